@@ -1,0 +1,23 @@
+# nneq_tile: the hardened tile, twelve instances in nneq
+kind = "block"
+kit = "asap7"
+cells = 54000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.6776
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
