@@ -37,6 +37,55 @@ LLR says the bit is more likely 0.
 The copy evaluates all four hypotheses p of the previous symbol's decision. Its map f sends p to d[p].
 Once the previous decision is known, the copy's decision is f[p] and its LLR pair is (m[p], l[p]).
 
+Worked examples
+~~~~~~~~~~~~~~~
+
+Activation of a hidden sum v at each shift. The columns are v = 1919 (the largest sum), 200, 24
+and -24. Half-way cases go up: 24 at shift 4 is 1.5 and gives 2, and 200 at shift 4 is 12.5 and
+gives 13. A negative sum always gives 0.
+
+====== ====== ====== ====== ======
+Shift  1919   200    24     -24
+====== ====== ====== ====== ======
+0      15     15     15     0
+1      15     15     12     0
+2      15     15     6      0
+3      15     15     3      0
+4      15     13     2      0
+5      15     6      1      0
+6      15     3      0      0
+7      15     2      0      0
+8      7      1      0      0
+9      4      0      0      0
+10     2      0      0      0
+11     1      0      0      0
+12     0      0      0      0
+13     0      0      0      0
+14     0      0      0      0
+15     0      0      0      0
+====== ====== ====== ====== ======
+
+The overflow case: b1 = 127, all seven weights -8 and all seven samples -32 give v = 127 + 7 * 256
+= 1919. At shift 9 the rounding add gives 1919 + 256 = 2175, which a 12-bit adder would wrap to
+-1921 and so to activation 0, while the right result is 2175 / 512 rounded down, 4. At shift 10 the
+result is 2.
+
+A copy with ``HIDDEN`` = 4 and the window (0, 0, 0, 10, 0, 0, 0): unit 0 has ``w1[0][3]`` = 3 and
+``b1[0]`` = 2, so v = 32, and at shift 2 its activation is (32 + 2) / 4 rounded down, 8. Unit 1 has
+``w1[1][3]`` = -2 and no bias, so v = -20 and its activation is 0. Units 2 and 3 have no weights and
+bias 5, so (5 + 2) / 4 gives 1. With ``w2[0][0]`` = ``w2[1][0]`` = 2, ``w2[3][2]`` = -4 and every
+other second-layer weight and bias 0, the logits are y = (16, 16, 0, -4).
+
+- With ``dfe[0]`` = (0, 0, 0, 0) and previous decision 0, levels 0 and 1 tie at 16 and the decision
+  is 0. The first LLR is max(16, 16) - max(0, -4) = 16 and the second is max(16, -4) - max(16, 0)
+  = 0.
+- With ``dfe[1]`` = (0, 1, 0, 0) and previous decision 1, z = (16, 17, 0, -4), the decision is 1,
+  and the LLRs are 17 and 16 - 17 = -1.
+- With ``b2[0]`` = 100 added, y = (116, 16, 0, -4): the first LLR is 116 saturated to 31, and the
+  second is 116 - 16 = 100, saturated to 31.
+
+The copy's map for this set with all ``dfe`` terms 0 is (0, 0, 0, 0), written 8'h00.
+
 Pipeline
 --------
 
