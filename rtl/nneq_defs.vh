@@ -1,0 +1,11 @@
+// Build-wide settings of the equalizer
+
+`ifndef NNEQ_DEFS_VH
+`define NNEQ_DEFS_VH
+
+// hidden units per network copy
+`ifndef NNEQ_HIDDEN
+`define NNEQ_HIDDEN 4
+`endif
+
+`endif
