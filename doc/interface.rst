@@ -221,19 +221,24 @@ Resets
 ``rst_n`` resets the compute domain and ``fab_rst_n`` the fabric domain. Each is synchronized in its
 own domain and also passed to the other, so that the two crossing FIFOs are emptied on both sides
 and neither side leaves reset before the other has seen the reset. Each reset must be held low for
-at least 4 cycles of its own clock. The handshake between the domains then completes inside the
-block, and ``cfg_in_tready`` stays low until it has.
+at least 4 cycles of its own clock, and both must be applied after power-up. The handshake between
+the domains then completes inside the block, and ``cfg_in_tready`` stays low until it has.
 
 The compute domain leaves reset on the second rising edge of ``clk`` after ``rst_n`` rises. A word
 taken at the third rising edge or later is processed; words presented earlier, and while ``rst_n``
 is low, are ignored. ``fec_valid`` is low from the third rising edge after ``rst_n`` falls until the
-first live word after the reset comes out.
+first live word after the reset comes out. In the same way the fabric domain enters reset on the
+second rising edge of ``fab_clk`` after ``fab_rst_n`` falls.
+
+Every count of edges and every time in this section assumes that each synchronizer settles at once.
+A synchronizer that resolves late adds one edge of its own clock for each crossing on the way.
 
 Compute reset alone (``rst_n``):
 
 - the stream pipeline is emptied, the sample history is zero and the decision state is 0;
 - ACTIVE, LOADED0, LOADED1, SET0, SET1 and SCRATCH are cleared, so no word is live until a set is
-  loaded and swapped in; the bank contents and the weight store are kept;
+  loaded and swapped in; the weight store is kept, and so are the bank contents except where a load
+  was in progress;
 - both FIFOs are emptied, and ``cfg_in_tready`` is low from at most 4 rising edges of ``fab_clk``
   after ``rst_n`` falls until the handshake has completed, at most 12 rising edges of ``fab_clk``
   after ``rst_n`` rises;
@@ -241,24 +246,27 @@ Compute reset alone (``rst_n``):
   own ``cfg_out_tlast``;
 - every other packet that was received through its last beat and not yet answered gets a RESET
   response, in order, after the response in progress;
-- a packet whose header was received before the fabric domain saw the reset and whose last beat
-  comes after it is cut: its remaining beats are taken and dropped through its last beat, it has no
-  effect, and it gets exactly one RESET response, in its place in the order;
+- a packet whose header was taken before ``cfg_in_tready`` fell for the reset and whose last beat is
+  taken after the handshake is cut: its remaining beats are taken and dropped through its last beat,
+  it has no effect, and it gets exactly one RESET response, in its place in the order;
 - a packet answered with RESET has taken effect in full or not at all, never in part: one that had
   been executed (a store write, a load, a swap) has taken effect, one still waiting in the FIFO has
-  not, and a cut packet never has.
+  not, and a cut packet never has;
+- while 16 packets are waiting for their responses to start, ``cfg_in_tready`` stays low. Only
+  RESET responses owed by several compute resets with ``cfg_out`` stalled can build up that many.
 
 Fabric reset alone (``fab_rst_n``):
 
-- the packet parser and the response sender are cleared, ``cfg_out_tvalid`` goes low at once, and
-  a response in progress is dropped;
+- the packet parser and the response sender are cleared, ``cfg_out_tvalid`` and ``cfg_in_tready``
+  are low from the second rising edge of ``fab_clk`` after ``fab_rst_n`` falls, and a response in
+  progress is dropped;
 - both FIFOs are emptied; packets waiting in the command FIFO are dropped with no effect;
-- a packet being executed in the compute domain when the reset reaches it is finished, so its effect
-  lands, and its response is discarded; no response to a packet from before the reset appears after
-  it;
+- at most 8 ns after ``fab_rst_n`` falls the register block stops taking packets from the command
+  FIFO; a packet it has already taken is finished, so its effect lands, and its response is
+  discarded; no response to a packet from before the reset appears after it;
 - registers, banks, the store and the stream are not touched;
-- ``cfg_in_tready`` is low while ``fab_rst_n`` is low and until the compute domain has acknowledged
-  the reset, at most 200 ns after ``fab_rst_n`` rises (a load in progress is the longest wait).
+- ``cfg_in_tready`` stays low until the compute domain has acknowledged the reset, at most 200 ns
+  after ``fab_rst_n`` rises (a load in progress is the longest wait).
 
 Both resets together do both of the above. No RESET responses are sent after a fabric reset, since
 the fabric side has forgotten every packet.
