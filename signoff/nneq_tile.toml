@@ -8,3 +8,72 @@ sdc = ["sdc/nneq_tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["sdc/nneq_tile_shift.sdc"]
+
+[files]
+synth = "build/nneq_tile/synth.v"
+
+# Scan flops and chains come in at layout, and the RTL ties scan_out low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# Port budgets, from the top's timing across the spine (sdc/nneq_tile_func.sdc)
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["rst_n", "win_*", "wt_*"]
+modes = ["func"]
+input_ns = [0.0, 0.38]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["pre_map*"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["dec_state*"]
+modes = ["func"]
+input_ns = [0.0, 0.42]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["map_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.48]
+load_ff = 5
+
+[[timing.port]]
+name = ["llr_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.30]
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_en"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.30]
+load_ff = 5
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5

@@ -1,0 +1,48 @@
+# nneq_tile flow settings
+
+# design
+export DESIGN_NAME = nneq_tile
+DESIGN_JSON = designs/nneq_tile.json
+
+# Threshold voltages: LVT first. RVT is read only for the clock gates that the RTL
+# instantiates, since synthesis otherwise trades speed for leakage on late paths.
+export ASAP7_VTS = L R
+ASAP7_VTS_BARRED = R
+
+# synthesis
+SYNTH_BLACKBOXES =
+SYNTH_EFFORT = high
+
+# floorplan
+export CORE_UTILIZATION = 70
+export CORE_ASPECT_RATIO = 1.91
+export CORE_MARGIN = 0.54
+export PIN_LAYER = M5
+export PIN_SPACING = 0.096
+export PIN_DEPTH = 0.384
+export TAPCELL_DISTANCE = 25
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+export PDN_PIN_LAYER = M6
+export RESOLVE_REGISTERS = u_resolve.llr_out* u_resolve.entry_llr_held*
+export RESOLVE_CONE_ENDS = u_resolve.llr_out*
+export RESOLVE_BAND_HEIGHT = 6
+
+# placement
+export PLACE_DENSITY = 0.78
+export SCAN_CHAINS = 2
+export SCAN_STRIP = 1.08
+
+# clock tree
+export CTS_WIRE_LAYER = M5
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 5
+
+# views from the database with the clock tree, so that they carry its insertion delay
+VIEW_SOURCE = clock
+
+# picture: registers of the three copies, the weight bank and the resolve stage in colour
+export PICTURE_GROUPS = g_copy[0]. g_copy[1]. g_copy[2]. u_bank. u_resolve.
+export PICTURE_WIDTH = 216
