@@ -5,7 +5,7 @@
 
 // hidden units per network copy
 `ifndef NNEQ_HIDDEN
-`define NNEQ_HIDDEN 4
+`define NNEQ_HIDDEN 5
 `endif
 
 `endif
