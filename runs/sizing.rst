@@ -12,7 +12,8 @@ the top's own logic at 7,788 cells (2,186 registers, 1,494 um2) besides the twel
 5          23,569  -             3,367             +23.4 ps     +7.1 ps
 ========== ======= ============= ================= ============ ==========
 
-Trial synthesis of the tile alone at the other values gave 12,851 cells at 2 and 15,762 at 3, so 5
+Trial synthesis of the tile alone at the other values, without the setting that keeps register
+polarity, gave 12,851 cells at 2 and 15,762 at 3 (19,011 at 4), so 5
 is nearest to 27,000 and is now the value in ``rtl/nneq_defs.vh``. Throughput is unchanged, because
 every copy still takes one symbol per cycle, and the stage depths did not move: the worst placed path
 is still the entry of ``dec_state`` into the resolve registers.
