@@ -18,8 +18,9 @@ is nearest to 27,000 and is now the value in ``rtl/nneq_defs.vh``. Throughput is
 every copy still takes one symbol per cycle, and the stage depths did not move: the worst placed path
 is still the entry of ``dec_state`` into the resolve registers.
 
-The top's own logic is far below the estimate of 20,000 cells: 7,788 at the first synthesis. The
-estimate counted a larger configuration path and FIFO storage in flip-flops. We have neither padded
+The top's own logic is far below the estimate of 20,000 cells: 7,788 at the first synthesis. Its
+largest parts are the FEC port register (433 flip-flops), the port and hold registers, the prefix
+network and the configuration path, and the function needs nothing more. We have neither padded
 the top nor cut any function to meet it, so the west column and the spine come out smaller than the
 plan's first outline, and the outline follows the measured areas.
 
