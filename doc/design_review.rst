@@ -30,8 +30,9 @@ R5   serious  The first pipeline allocation misses the     Three hidden, two log
 R6   serious  At the first outline the top region is 46%   A 16-bit weight bus. Spine and column are    first placement: utilization by
               full, and a spine thin enough for 64% cannot sized from the east-west track count and the region and spine congestion
               carry the east-west nets.                    SRAM, the rest from measured areas.          (runs/)
-R7   minor    The rounding add overflows 12 bits (1919 +   A 13-bit rounding add for shifts up to 11.   ``cases`` (tests/cases, shifts 9
-              256 at shift 9 gives 0 instead of 4).                                                     and 10)
+R7   minor    The rounding add overflows 12 bits (1919 +   The rounding is done on the doubled sum      ``cases`` (tests/cases, shifts 9
+              256 at shift 9 gives 0 instead of 4).        shifted right, which equals a 13-bit add     and 10)
+                                                           and cannot overflow.
 R8   minor    Hidden units beyond ``HIDDEN`` are silently  The set format keeps eight slots, slots from ``swaps`` and ``cases`` (a set
               dropped, so an eight-unit model disagrees.   ``HIDDEN`` up are ignored by definition, the with weights in unused slots)
                                                            model takes ``HIDDEN`` and STATUS reports

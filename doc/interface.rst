@@ -153,15 +153,25 @@ malformed packet is answered in its place in the order, after every earlier pack
 Registers
 ---------
 
-=========== ===== ====== ==========================================================================
-Number      Name  Access Contents
-=========== ===== ====== ==========================================================================
-0           ID    RO     32'h4E4E_4551
-1           STATUS RO    bit 0 ACTIVE (the active bank); bit 1 LOADED0; bit 2 LOADED1; bits 6..4
-                         SET0 (set last loaded into bank 0); bits 10..8 SET1; bits 19..16 HIDDEN;
-                         other bits 0
-2           SCRATCH RW   32 bits, read back as written
-=========== ===== ====== ==========================================================================
+====== ======= ====== ========================================================================
+Number Name    Access Contents
+====== ======= ====== ========================================================================
+0      ID      RO     32'h4E4E_4551
+1      STATUS  RO     see below
+2      SCRATCH RW     32 bits, read back as written
+====== ======= ====== ========================================================================
+
+======= ======== ==============================================
+Bits    Field    STATUS contents
+======= ======== ==============================================
+0       ACTIVE   the active bank
+1       LOADED0  bank 0 holds a loaded set
+2       LOADED1  bank 1 holds a loaded set
+6..4    SET0     set last loaded into bank 0
+10..8   SET1     set last loaded into bank 1
+19..16  HIDDEN   hidden units implemented per copy
+others           0
+======= ======== ==============================================
 
 A compute reset clears ACTIVE, LOADED0, LOADED1, SET0, SET1 and SCRATCH. HIDDEN is the number of
 hidden units that the tiles implement. A write to register 0 or 1, and any access to register 3 or

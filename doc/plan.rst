@@ -1,6 +1,14 @@
 Ludlamite-NNEQ plan
 ===================
 
+Ludlamite-NNEQ equalizes one 106.25 Gb/s PAM4 receive lane. It is an ASAP7 hard macro, ``nneq``,
+clocked at 1.4757 GHz (``clk``, 677.6 ps), that takes a word of 36 samples in every cycle and
+returns 36 pairs of bit LLRs to the FEC decoder, a throughput of 36 symbols per cycle. The design
+has two levels. Twelve instances of the hardened tile ``nneq_tile`` each hold three copies of the
+network, one for each of their symbols. The top holds the sample and FEC ports, the decision prefix
+network, the configuration path and the weight store, one 128 x 64 SRAM that holds eight weight sets.
+What is seen at the ports and registers is specified in Ludlamite-NNEQ interface.
+
 Network arithmetic
 ------------------
 
@@ -18,7 +26,7 @@ shifted              r = floor(t / 2^s) (arithmetic shift right by s)           
 activation           a[h] = r clamped to 0..15                                  0..15, 4 bits unsigned
 logit                y[k] = b2[k] + sum over h < HIDDEN of w2[k][h] * a[h]      12 bits for any HIDDEN <= 8
 hypothesis           z[p][k] = y[k] + dfe[p][k], for p = 0..3                   12 bits
-decision             d[p] = the k with the largest z[p][k]; on a tie the lowest k
+decision             d[p] = the k of the largest z[p][k], on a tie the lowest k
 bit LLRs             m[p] = max(z[p][0], z[p][1]) - max(z[p][2], z[p][3])       saturated to -32..31
                      l[p] = max(z[p][0], z[p][3]) - max(z[p][1], z[p][2])       saturated to -32..31
 ==================== ========================================================== ===============
@@ -100,9 +108,11 @@ Edge   Where                   Register
 3      tile                    window register, with the word's bank and live bit
 4..6   tile, ``nneq_copy``     hidden layer: products, sums with bias, shift and activation
 7..8   tile, ``nneq_copy``     output logits
-9..10  tile, ``nneq_copy``     four hypotheses: decision maps and LLR candidates
-11     tile                    composed tile map on ``map_out``
+9      tile, ``nneq_copy``     six logit differences y[i] - y[j]
+10     tile, ``nneq_copy``     four hypotheses: decision maps and LLR candidates
+11     tile                    tile map on ``map_out`` and LLR pairs for all four entry states
 12     top, ``nneq_decide``    exclusive prefix maps (``pre_map``) and the word map W
+12     tile                    LLR table held while ``pre_map`` is formed
 13     tile and top            tile resolve register (``llr_out``); ``dec_last <= W[dec_last]``
 14     top, ``nneq_fec_out``   FEC port register
 ====== ======================= ================================================================
@@ -118,3 +128,388 @@ resolves its three decisions through its copies' maps and selects the matching L
 while the top updates ``dec_last`` with the word map W for a live word. ``dec_state`` is driven from
 replicated copies of ``dec_last``, each feeding a group of tiles, and the copies are kept apart in
 synthesis.
+
+Hidden units
+------------
+
+The requirements describe a copy with eight hidden units, and they also plan the size at four
+units, accepted from two to five after trial synthesis. Both hold through the weight-set format. A
+set always has eight hidden-unit slots (Ludlamite-NNEQ interface, section "Weight store and weight
+sets"), so the stored sets never change with the sizing. The hardware implements the first
+``HIDDEN`` slots, and slots from ``HIDDEN`` up are ignored by definition. The tile banks keep no
+register for them and drop their beats. The reference model takes ``HIDDEN`` as its parameter, and
+STATUS reports it, so that software and the testbench know how many slots count.
+
+``HIDDEN`` is set in ``rtl/nneq_defs.vh`` and is now 5. The first synthesis used 4 and gave a tile
+well under the estimate of 27,000 cells, so we took the value from 2 to 5 that comes nearest to it
+(runs sizing-h4 and sizing-h5 in runs/):
+
+=========== =========== ==========================================================
+``HIDDEN``  Tile cells  Run
+=========== =========== ==========================================================
+2           12,851      trial synthesis in the sizing record, polarity not kept
+3           15,762      trial synthesis in the sizing record, polarity not kept
+4           19,011      trial synthesis in the sizing record, polarity not kept
+4           20,023      sizing-h4
+5           23,569      sizing-h5, the value in use
+=========== =========== ==========================================================
+
+The trial runs left out the synthesis setting that keeps register polarity, which costs about 5%
+(19,011 against 20,023 cells at 4). Throughput does not depend on ``HIDDEN``, because every copy
+takes one symbol per cycle and the stage depths of section "Pipeline" are the same at 4 and 5. The
+logit sum fits 12 bits for any ``HIDDEN`` up to 8, so a later change touches neither the widths nor
+the set format.
+
+Clocks and resets
+-----------------
+
+The block has two clock domains. ``clk`` (677.6 ps) runs the stream, the tiles, the register block,
+the weight store and the loader. ``fab_clk`` (2.0 ns, asynchronous to ``clk``) runs only the packet
+parser (``nneq_cfg_rx``), the response sender (``nneq_cfg_tx``) and its own side of the FIFOs and
+the reset handshake, all beside the configuration ports. In scan shift both clocks run at 10 ns. The
+top's clock tree runs from the ``clk`` pin to the spine and along it to the twelve tile clock pins
+and the top's own flops, balanced against the tiles' insertion delay from their timing views, and
+the port registers stay within 5% of the period of the mean arrival.
+
+Every signal that passes between the domains goes through one of these crossings:
+
+================================ ============ ==============================================================
+Crossing                         Direction    Structure
+================================ ============ ==============================================================
+command FIFO (``u_cmd_fifo``)    fabric to    four entries of 87 bits, one packet each, with a 3-bit Gray
+                                 compute      write pointer into the compute domain and a Gray read pointer
+                                              back, each bit through a two-flop synchronizer
+response FIFO (``u_rsp_fifo``)   compute to   four entries of 98 bits, one whole response each, with
+                                 fabric       pointers as in the command FIFO
+reset handshake                  both ways    a request bit and an acknowledge bit in each direction, each
+                                              through a two-flop synchronizer (``nneq_sync``)
+``rst_n``, ``fab_rst_n``         pin to own   two-flop reset synchronizer (``nneq_reset_sync``)
+                                 domain
+================================ ============ ==============================================================
+
+A FIFO slot is written on the edge that steps the write pointer, and the step then takes two edges
+of the reading clock to cross, so the reading side sees only a settled slot. The constraints hold every crossing path within one compute period,
+without clock latency, so that a pointer step lands before the next one can follow. Hold is not
+timed on them because the clocks have no phase relation. The reset pins are held within one period
+of their own clock in the same way.
+
+The kit's scan flops have no reset pin, so every flop has a synchronous reset, and only control state
+is reset. Each reset pin enters its synchronizer as data, and the compute domain leaves reset on the
+second rising edge of ``clk`` after ``rst_n`` rises. The tiles take their ``rst_n`` from six
+registers in the spine, one for each column, so a tile leaves reset one edge after the top.
+
+The reset handshake lives in ``nneq.v``. It makes either reset empty both sides of both FIFOs, and
+keeps each side from running again before the other has seen the reset. Each side keeps a link state:
+
+- Its own reset puts a side into request, which it holds until it sees the other side's acknowledge.
+  It then keeps its FIFO pointers cleared until the acknowledge falls, and returns to run.
+- A request from the other side clears the local pointers at once. The fabric side acknowledges at
+  once. The compute side acknowledges only when the register block is idle, so that a command it has
+  already taken is finished and its response dropped (case C1 of Design review).
+- A settle flop on each side keeps the pointers cleared one cycle longer, while the other side's
+  zeroed pointers may still be passing the synchronizers.
+
+While its side is held, the parser takes no beat (``cfg_in_tready`` is low) and the register block
+pops no command. What each reset does at the ports, and how long each must be held, are given in
+Ludlamite-NNEQ interface, section "Resets".
+
+Every clock gate is the kit's integrated clock gate behind ``nneq_clock_gate``, with ``scan_en`` on
+its test enable, so that every gate is open while scan shifts. The gates sit where registers load
+rarely, or only for some words:
+
+=============================== ================================================ ==========================================
+Gate                            Open for                                         Reason
+=============================== ================================================ ==========================================
+weight store SRAM               a store access or a loader read                  ungated, the SRAM draws 3.97 mW, over the
+                                                                                 3 mW that the IR budget counts (R13 of
+                                                                                 Design review)
+tile banks, two in each tile    a weight beat for that bank                      the banks change only during a load
+tile stages, edges 3 to 13      a valid and live word entering the stage         the 36 copies run only for words that
+                                                                                 produce output, and a gap or a word that
+                                                                                 is not live leaves every stage still
+register block                  a command pop and its execution                  the command and data registers load only
+                                                                                 for a command
+loader                          a load, the drain count after a swap, and one    the loader is idle between loads
+                                cycle after the last beat so that ``wt_we``
+                                falls
+=============================== ================================================ ==========================================
+
+One stage gate serves the three copies of a tile. Note that a gate's clock pin sits early in the
+tree, so its enable has less time than a register's data input. The enable of the edge 3 gate, from
+``win_valid`` and ``win_live``, is the tile's worst path after the clock tree (section "Stage
+budget").
+
+Stage budget
+------------
+
+Every register stage must fit one period at SS. The period less 20 ps of uncertainty and about 30 ps
+of flop setup, divided by the 5% late derate, leaves (677.6 - 20 - 30) / 1.05, about 597 ps, for
+clock-to-Q and logic. The pipeline of section "Pipeline" is cut to that figure.
+
+Two choices keep bank selection and feedback arithmetic out of the datapath stages. First, the tile
+registers the weights of each stage one edge before the stage that reads them, from the bank named
+by the tag of the word entering that stage. For example ``u_bank.w1`` takes the first-layer weights
+of the bank named by ``win_bank`` at edge 3 for the products at edge 4, and the feedback differences
+are taken at edge 9 for the hypotheses at edge 10. Second, the hypotheses compare logits only
+through differences. Edge 9 registers the six logit differences y[i] - y[j], the bank supplies the
+matching differences dfe[p][i] - dfe[p][j], and each hypothesis adds the two. The sign of each sum
+gives the decision, and the LLRs are saturated sums, with no wide maximum in the stage.
+
+The table gives the worst setup slack into each group of tile registers in run sizing-h5 in runs/
+(``HIDDEN`` = 5). It is taken at SS with 5% OCV and 20 ps uncertainty, after placement with an ideal
+clock and after the clock tree with the propagated clock (latency 188 to 206 ps, skew 17.6 ps). Ports
+are timed at their budgets (section "Port budgets, drivers and loads"), and the edge is the one at
+which the registers take their data.
+
+====== ================================================== ========== ==========
+Edge   Registers                                          Placed ps  Tree ps
+====== ================================================== ========== ==========
+3      window register (``window``)                       178.9      134.1
+3..13  stage clock gate enables                           171.6      7.1
+3      weights of edge 4 (``u_bank.w1``)                  38.9       26.8
+4..7   weights of edges 5 to 8                            272.4      260.1
+3..12  bank tags and live bits beside the word            62.7       39.6
+4      hidden products (``product``)                      30.6       11.7
+5      hidden sums with bias (``hidden_sum``)             23.4       8.3
+6      activations (``activation``)                       89.3       52.6
+7      logit products (``logit_product``)                 60.7       51.7
+8      logits (``logit``)                                 32.2       17.4
+9      logit differences (``difference``)                 38.4       19.2
+9      feedback differences (``u_bank.dfe_difference``)   77.2       61.3
+10     LLR candidates (``llr_candidates``)                28.0       15.5
+10     decision maps (``decision_map``)                   76.0       55.9
+11     tile map and LLR table (``u_resolve``)             176.2      151.6
+12     held LLR table (``entry_llr_held``)                514.2      496.3
+13     resolve register (``llr_out``)                     26.7       7.8
+any    weight bus and bank registers                      166.5      110.8
+out    ``map_out`` at its 480 ps budget                   55.3       29.6
+out    ``llr_out`` at its 300 ps budget                   230.3      194.2
+====== ================================================== ========== ==========
+
+The worst path after placement runs from a bias register through the seven-term hidden sum. After
+the tree it is the edge 3 gate enable, followed by ``dec_state`` into ``llr_out``, which passes six
+cells from the pin, among them the gate that drives all 36 selectors. The resolve band of section
+"Tile floorplan" keeps that path short. The tile registers the LLR pairs for each of the four entry
+states at edge 11 and holds them at edge 12, so only the selection by ``pre_map`` and ``dec_state``
+is left for edge 13.
+
+Three groups of top-level nets span the whole width of the tile rows in one cycle (R9 of Design
+review). They are budgeted by name, and the registers at their ends are placed to keep them short:
+
+- The prefix path runs from ``map_out`` of the far tiles (tiles 0 and 11) along the spine to the
+  prefix and word map registers of ``nneq_decide`` at mid-spine, and from there to every tile's
+  ``pre_map``.
+- The word-wrap samples run from the port register (samples 0..2 of the next word) to the window of
+  tile 11, and from the hold register (samples 33..35) to the history register beside tile 0.
+- ``dec_state`` runs from the four ``dec_last`` replicas at mid-spine, each driving its own group of
+  three tiles, to every tile.
+
+The tile's side of each is held by the port budgets below. The top's side is checked in flat timing
+at SS and FF once the top is placed.
+
+Port budgets, drivers and loads
+-------------------------------
+
+Port delays count from the mean arrival of the clock at the level's own registers, not from the
+clock pin, so that a budget does not move with the depth of the tree. The minimum delay of every port
+is 0. The top's budgets are the specification's and are locked. Each budget leaves the block the
+period less the clock uncertainty and the budget:
+
+================================ ====== ============ ==================================================
+Ports                            Dir    Budget       Derivation
+================================ ====== ============ ==================================================
+``smp_*``                        in     270 ps       387.6 ps remain from the south edge, across the
+                                                     south tile row on M7, to the port register in the
+                                                     spine
+``fec_*``                        out    305 ps       352.6 ps remain from the FEC port register in the
+                                                     spine, across the north row, to the north edge
+``cfg_*``                        both   1.0 ns       950 ps of the 2.0 ns ``fab_clk`` period remain for
+                                                     the parser and sender beside the west edge
+``scan_in[0]``, ``scan_out[0]``  both   1.0 ns       chain 0 holds fabric registers, like the
+                                                     configuration ports
+other ``scan_*``                 both   300 ps       compute registers, as at the tile's scan ports
+every port, shift mode           both   3.0 ns       of the 10 ns shift period
+``rst_n``, ``fab_rst_n``         in     one period   of their own clock, without clock latency, into a
+                                                     synchronizer, with hold not timed
+================================ ====== ============ ==================================================
+
+The tile's budgets come from the top's timing across the spine. The tile keeps 657.6 ps less the
+budget:
+
+================================ ====== ========== ======================================================
+Ports                            Dir    Budget ps  Derivation
+================================ ====== ========== ======================================================
+``win_*``, ``wt_*``, ``rst_n``   in     380        from spine registers. The longest run, the word-wrap
+                                                   samples, crosses about 300 um in about 250 ps with
+                                                   clock-to-Q. The tile keeps 277.6 ps.
+``pre_map``                      in     300        prefix registers at mid-spine, at most about 170 um
+                                                   away. The tile keeps 357.6 ps.
+``dec_state``                    in     420        a ``dec_last`` replica and its spine wire take about
+                                                   150 ps. The tile keeps 237.6 ps for its input buffer,
+                                                   the fanout to 36 selectors, the last selection into
+                                                   ``llr_out`` and about 30 ps of clock variation after
+                                                   the tree.
+``map_out``                      out    480        about 100 ps of spine wire to mid-spine, about 200 ps
+                                                   for the four prefix levels, and setup. The tile keeps
+                                                   177.6 ps from its register.
+``llr_out``                      out    300        the FEC port register stands in the spine next to the
+                                                   tile. The tile keeps 357.6 ps.
+``scan_in``, ``scan_out``        both   300        as the top's compute chains, and 3,000 in shift mode
+================================ ====== ========== ======================================================
+
+Both levels assume the same drivers and loads at their ports:
+
+======================== ===================== ================================================================
+Ports                    Driver or load        Reason
+======================== ===================== ================================================================
+data inputs              ``BUFx4_ASAP7_75t_L`` the repeater size of the spine, which drives every tile input, and
+                                               a moderate driver outside the top
+``clk``, ``fab_clk``     ``BUFx8_ASAP7_75t_L`` a buffer of the clock tree's own set (``BUFx4``, ``BUFx8``,
+                                               ``BUFx12``), as a branch of the driving tree
+outputs                  5 fF                  about 20 um of M4 or M5 at 0.19 fF/um and the input of a repeater
+======================== ===================== ================================================================
+
+Tile floorplan
+--------------
+
+The tile's outline comes from its measured cell area at 70% utilization, with every flop counted at
+the area of the scan twin that replaces it. The core width is the square root of the core area over
+the aspect ratio 1.91, which keeps the shape of the plan's first estimate (55 x 105 um), rounded up
+to whole sites. The row count is rounded up to an even number, so that a tile mirrored for the north
+row shows the same rails at its edges, and the die adds a margin of 0.54 um on each side.
+
+=============================== ============================= =============================
+Figure                          run sizing-h4 (``HIDDEN`` 4)  run sizing-h5 (``HIDDEN`` 5)
+=============================== ============================= =============================
+cell area with scan flops       3,155.5 um2                   3,658.2 um2
+core                            48.600 x 92.880 um, 344 rows  52.326 x 99.900 um, 370 rows
+die                             49.680 x 93.960 um            53.406 x 100.980 um
+utilization after placement     72.3%                         72.4%
+utilization after clock tree    74%                           76%
+=============================== ============================= =============================
+
+Every signal pin is on the north edge, which faces the spine both in the south row and, mirrored,
+in the north row. Pins are on M5, 0.096 um (two tracks) apart and 0.384 um deep, each on a free M5
+track clear of the supply straps. Each pin has a wanted place, as a share of the width from the
+west, and the pins take free tracks in that order:
+
+===================================== ===================================================================
+Place along the edge                  Pins
+===================================== ===================================================================
+spread in sample order                ``win_data``, sample m in the m-th ninth of the width
+spread in symbol order                ``llr_out``, symbol j in the j-th third
+one group near 0.3 of the width       ``wt_we``, ``wt_bank``, ``wt_addr`` and ``wt_data``
+the middle                            ``clk``, ``dec_state``, ``pre_map`` and ``map_out`` bit by bit,
+                                      ``rst_n``, ``win_valid``, ``win_live``, ``win_bank`` and
+                                      ``scan_en``, next to the prefix network and ``dec_last`` in the
+                                      spine
+within chain k's half of the width    ``scan_in[k]`` at a quarter and ``scan_out[k]`` at three quarters
+===================================== ===================================================================
+
+The tile routes signals on M2 to M6 and its clock on M4 to M6. Its abstract blocks M1 to M6 over the
+whole die, so that the top routes over the tiles on M7 alone.
+
+The power grid has rails on M1 and M2 along the rows, straps on M5 (0.12 um wide) and M6 (0.288 um
+wide), both at a pitch of 5.4 um, and vias from M2 to M5 and from M5 to M6. The supply pins are the
+M6 straps, where the top's grid connects. Tap cells (``TAPCELL_ASAP7_75t_L``) stand every 25 um and
+also serve as end caps (372 taps and 740 end caps in run sizing-h5).
+
+A resolve band 6 um high runs along the north edge. It holds the ``llr_out`` registers, the held LLR
+table and all the logic that feeds ``llr_out`` (321 cells in run sizing-h5), beside the
+``dec_state`` and ``pre_map`` pins, because ``dec_state`` is the latest input and steers only that
+last selection.
+
+Every flop is swapped for its scan twin (``SDFHx``) after the floorplan, 3,990 flops in run
+sizing-h5. After a first placement they are stitched by location into two chains of 1,995. Chain k
+takes the k-th share of the flops from west to east, runs north to south through the west half of
+that share and back north through the east half, in strips 1.08 um high that alternate direction, so
+that both its ends lie near the north edge. The chains are stitched through the inverted outputs, so
+a chain inverts. ``scan_en`` is left free in the layout so that it gets a port buffer and a buffer
+tree, and each mode's constraints fix it at sign-off. At the top, chain 2 + c runs through the chains
+of tiles 2c and 2c + 1.
+
+Top floorplan
+-------------
+
+The tiles stand in two rows of six, in symbol order by column, with the north row mirrored (MX) so
+that every tile's pins face the spine between the rows. The spine holds the compute-domain stream
+logic of the top, and a column on the west edge holds the SRAM and the configuration logic. The
+outline is the tiles at their measured outline (70% utilization) and the top logic with the SRAM at
+64%, with two lower bounds: the spine must be tall enough that its east-west nets take at most 70% of
+the horizontal tracks on M2, M4 and M6, and the column must be wide enough for the SRAM and its pin
+access. Channels between tiles are at most 10 um wide and the outline is near 1.6:1. The inputs
+measured so far are the tile outline (53.406 x 100.980 um in run sizing-h5), the top logic (7,788
+cells and 1,494 um2 before the scan swap in run sizing-h4) and the SRAM (16.72 x 21.6 um, 361 um2).
+The numbers are added here when the top is placed.
+
+::
+
+  height    H  = 2 H_tile + h_spine
+  width     W  = w_column + 6 W_tile + channels
+  spine     h_spine  >= N_ew / (0.7 (t_M2 + t_M4 + t_M6))
+            h_spine  >= A_spine / (0.64 (6 W_tile + channels))
+  column    w_column >= W_sram + pin access
+            w_column >= (A_column + A_sram) / (0.64 H)
+
+  N_ew      east-west nets at the busiest column cut (overlap and word-wrap samples, prefix
+            maps, dec_state, the 24-net weight bus and controls)
+  t_L       horizontal tracks per um on layer L (M2 seven per 0.27 um row, M4 one per
+            0.048 um, M6 one per 0.064 um)
+  A_spine   cell area of the spine logic, A_column that of the column logic, flops at the
+            area of their scan twins
+
+Verification plan
+-----------------
+
+The top testbench (``tb/nneq_tb.sv``) is self-checking and written from the specification. It
+compares every word on ``fec_llr`` with the sequential reference model (``model/nneq_model.sv``),
+which takes ``HIDDEN`` as its parameter, and it checks the configuration responses, the AXI4-Stream
+rules and the reset behavior of Ludlamite-NNEQ interface. The tile has no bench of its own and is
+tested where it stands, all twelve instances. A run is chosen with ``+test=NAME`` and ``+seed=N``.
+The bench's entry in ``design.json`` lists the runs below, with ``mixed`` at two seeds, and all of
+them together take under 40 seconds.
+
+=============== ========================================================================================
+Run             What it covers
+=============== ========================================================================================
+``workload``    a continuous stream with one set and a few reads in the middle. It prints
+                ``FIGURE symbols_per_cycle`` (36) and ``FIGURE latency_cycles`` (at most 15), and gives
+                the activity for power.
+``gaps``        single words between long gaps, gaps of one cycle, random bursts, and a load and swap
+                among the bursts
+``swaps``       a stream from reset with no set and the first set swapped in (R1), swaps back and forth,
+                a load right behind a swap, a gap, swap and reload of the old bank (R2), weights in the
+                slots above ``HIDDEN`` and in unused fields (R8), store writes around a load, and a
+                swap to an empty bank
+``config``      every register, every opcode with too few and too many beats, addresses out of range,
+                the whole store under backpressure on both streams, STATUS after loads and swaps, a
+                bad packet right behind a load (R11), and both FIFOs filled behind a stalled
+                ``cfg_out``
+``rst_compute`` compute resets in mid-traffic: a store write cut after its first data beat (C3), an
+                executing write with a read queued (R4), a read response half taken (C2), a reset
+                during a load, zero history and decision 0 afterwards, and a word and a packet in the
+                first cycle after the reset
+``rst_fabric``  fabric resets in mid-traffic and mid-packet, with a response held behind a full
+                response FIFO (C1), during a load, and a packet in the first cycle after the reset
+``rst_both``    both resets together, and each inside the other
+``rst_sweep``   each reset at its minimum length, started at every cycle of a write and read between
+                the clocks and followed at once by accesses
+``cases``       the model against the directed vectors at ``HIDDEN`` 1 to 8, then every vector through
+                the design after a compute reset
+``xcheck``      control outputs (``fec_valid``, ``cfg_in_tready``, ``cfg_out_tvalid``,
+                ``cfg_out_tlast``) never unknown after reset
+``mixed``       40 rounds of random loads, swaps, stream modes, backpressure, traffic and resets
+=============== ========================================================================================
+
+The directed vectors in ``tests/cases`` are written by ``tests/gen_cases.tcl`` from its own
+arithmetic, apart from the model. Its 13 cases cover the largest hidden sum at shifts 9 to 12 (R7),
+shifts 0 and 15, negative sums, tied logits, LLR saturation at both ends, feedback terms that flip the
+decision, weights in the unused slots, and two random sets. Each case holds the expected LLRs for
+every ``HIDDEN`` from 1 to 8, and the generator fails when one of a few of them differs from its
+hand-worked value.
+
+CI runs the design and bench checks of the sign-off command on every change, with mutants from the
+first change at which the bench passes, and coverage of lines and branches from RTL freeze on. The
+simulator runs the ``xcheck`` run in four states, starting from unknown values, where an unknown
+control output after reset fails the run. The sign-off command also repeats every run on the
+synthesized and routed netlists from random start states.
