@@ -32,7 +32,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps",
+      "+test=swaps",
+      "+test=config",
+      "+test=rst_compute",
+      "+test=rst_fabric",
+      "+test=rst_both",
+      "+test=rst_sweep",
+      "+test=cases",
+      "+test=xcheck",
+      "+test=mixed +seed=2",
+      "+test=mixed +seed=3"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/nneq_model.sv",
