@@ -49,7 +49,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/nneq_model.sv",
-  "macros": ["fakeram7_128x64"],
+  "macros": ["fakeram7_128x64", "nneq_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/nneq/config.mk", "sdc": ["sdc/nneq_func.sdc"]},
   "goal": {"figure": "bench_symbols_per_cycle", "claimed": null},
