@@ -91,7 +91,7 @@ module nneq_cfg_tx (
   // output beat
   assign last = (beat + 2'd1 == count);
   assign out_tvalid = sending && rst_n;
-  assign out_tlast = last;
+  assign out_tlast = sending && last;
   assign out_tdata = (beat == 2'd0) ? status_beat : (beat == 2'd1) ? data_low : data_high;
 
 endmodule
