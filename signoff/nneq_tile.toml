@@ -11,6 +11,8 @@ sdc = ["sdc/nneq_tile_shift.sdc"]
 
 [files]
 synth = "build/nneq_tile/synth.v"
+def = "build/nneq_tile/final.def"
+gds = "build/nneq_tile/final.gds"
 
 # Scan flops and chains come in at layout, and the RTL ties scan_out low.
 [[inserted]]
@@ -18,6 +20,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# Power of the top's workload run, taken at dut.u_tile0
+[power]
+workload = "test=workload"
 
 # Port budgets, from the top's timing across the spine (sdc/nneq_tile_func.sdc)
 [[timing.port]]

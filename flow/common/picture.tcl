@@ -4,6 +4,11 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) {
   read_lef $lef
 }
+if {[info exists ::env(MACRO_LEFS)]} {
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+}
 read_def $::env(INPUT_DEF)
 
 # Highlights need the viewer, so the drawing runs inside an offscreen one.

@@ -61,3 +61,14 @@ proc write_reports {stage} {
   }
   close $paths
 }
+
+# A route that the router left with violations stops the stage.
+proc require_clean_route {drc_report} {
+  set file [open $drc_report]
+  set violations [regexp -all -line {^violation type} [read $file]]
+  close $file
+  puts "router violations: $violations"
+  if {$violations > 0} {
+    error "$violations router violations, see $drc_report"
+  }
+}

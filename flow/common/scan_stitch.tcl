@@ -2,7 +2,6 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set chains $::env(SCAN_CHAINS)
 set strip [expr {round($::env(SCAN_STRIP) * $dbu)}]
 set top [[$block getCoreArea] yMax]
 
@@ -14,6 +13,7 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -integer -index 0 $flops]
 set count [llength $flops]
+set chain_orders {}
 
 # Chain k takes the k-th share of the flops from west to east. It runs north to south through
 # the west half of its share and back north through the east half, in strips that alternate
@@ -45,14 +45,100 @@ proc output_net {inst} {
   return $net
 }
 
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $count / $chains}]
-  set last [expr {($chain + 1) * $count / $chains - 1}]
-  set middle [expr {($first + $last + 1) / 2}]
-  set order [concat \
-    [strip_order [lrange $flops $first [expr {$middle - 1}]] down $top $strip] \
-    [strip_order [lrange $flops $middle $last] up $top $strip]]
+# With SCAN_CHAIN_CLOCKS, chain k holds the flops clocked from the k-th clock port of that list
+# instead, in the order of a nearest-neighbour walk from its scan input pin.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set net NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A}} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
 
+# A synchronizer's first stage takes its data from a flop of another clock or from an
+# asynchronous input, through inverters and buffers at most. No chain may end on one, since its output would then reach the next
+# chain's capture without the synchronizer.
+proc first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] in $::env(SCAN_ASYNC_INPUTS)}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [expr {[clock_port [$driver getInst]] ne [clock_port $inst]}]
+    }
+    if {![regexp {^(INV|BUF)} $master]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+proc nearest_walk {group x y} {
+  set order {}
+  while {[llength $group]} {
+    set best 0
+    set best_distance 1e18
+    set index 0
+    foreach flop $group {
+      set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $index
+      }
+      incr index
+    }
+    lassign [lindex $group $best] x y inst
+    lappend order $inst
+    set group [lreplace $group $best $best]
+  }
+  return $order
+}
+
+if {[info exists ::env(SCAN_CHAIN_CLOCKS)]} {
+  set chain 0
+  foreach port $::env(SCAN_CHAIN_CLOCKS) {
+    set group {}
+    foreach flop $flops {
+      if {[clock_port [lindex $flop 2]] eq $port} {
+        lappend group $flop
+      }
+    }
+    set pin [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+    set order [nearest_walk $group [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+      if {![first_stage [lindex $order $index]]} break
+    }
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    lappend chain_orders $order
+    incr chain
+  }
+} else {
+  set chains $::env(SCAN_CHAINS)
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set middle [expr {($first + $last + 1) / 2}]
+    lappend chain_orders [concat \
+      [strip_order [lrange $flops $first [expr {$middle - 1}]] down $top $strip] \
+      [strip_order [lrange $flops $middle $last] up $top $strip]]
+  }
+}
+
+set chain 0
+foreach order $chain_orders {
   # scan input port to the first flop, each flop to the next
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach inst $order {
@@ -81,6 +167,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
   puts "scan chain $chain: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  incr chain
 }
 
 # tie cells left without a load

@@ -40,8 +40,20 @@ export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5
 
-# views from the database with the clock tree, so that they carry its insertion delay
-VIEW_SOURCE = clock
+# routing
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+# Fill comes in each threshold voltage, since a gap takes the implant of the cells beside it.
+export FILL_CELLS = $(foreach vt,$(ASAP7_VTS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
+  FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+export PHYSICAL_CELLS = $(TAPCELL_MASTER) $(FILL_CELLS)
+
+# ECO on the routed tile
+export ECO_SETUP_MARGIN = 0
+
+# views from the routed tile and its extracted parasitics
+VIEW_SOURCE = final
+VIEW_SPEF = final.spef
 
 # picture: registers of the three copies, the weight bank and the resolve stage in colour
 export PICTURE_GROUPS = g_copy[0]. g_copy[1]. g_copy[2]. u_bank. u_resolve.
