@@ -17,3 +17,25 @@ run_openroad = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -thread
 # four-state simulation of one bench run: $(call run_fourstate,FILE_LIST,PLUSARGS)
 POPPY ?= poppy
 run_fourstate = $(POPPY) sim -f $(1) --top nneq_tb --timescale 1ns/1ps -nospecify $(2)
+
+# gate-level run of a generated bench, with the kit's cell models: $(call run_netlist_sim,FILE_LIST,TOP)
+run_netlist_sim = $(POPPY) sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads $(CHECK_THREADS)
+
+# equivalence with the RTL
+EQCHECK ?= eqcheck
+EQCHECK_BUDGET_S ?= 1800
+
+# flat reference of the RTL, black boxes and outputs left out as given:
+# $(call run_reference,TOP,LIBS,BLACKBOXES,INCLUDES,REMOVED_PORTS,FILES,OUTPUT)
+run_reference = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(2)) $(addprefix --blackbox ,$(3)) \
+  $(addprefix -I ,$(4)) $(addprefix --remove-port ,$(5)) --threads $(CHECK_THREADS) \
+  --findings $(7).findings -o $(7) $(6)
+
+# job file: $(call eqcheck_job,JOB,TOP,LIBS,CLOCKS,CONSTANTS)
+eqcheck_job = $(PYTHON) tools/eqcheck_job.py $(1) --top $(2) --libs $(3) --clocks $(4) --constants $(5) \
+  --threads $(CHECK_THREADS) --budget-s $(EQCHECK_BUDGET_S)
+
+# One job in its folder, which must be a real path with the inputs in in/. The exit status is the
+# tool's: 0 equivalent, 1 not equivalent, 2 no answer within the budget, 3 and up refused.
+run_eqcheck = (cd "$$(realpath $(1))" && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+  grep -h 'Verdict' run.log || tail -n 5 run.log; exit $$status; })
