@@ -5,6 +5,7 @@ THREADS ?= 8
 BUILD ?= build
 PYTHON ?= python3
 SIGNOFF ?= signoff
+KLAYOUT ?= klayout
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 export THREADS PLATFORM_DIR
@@ -28,7 +29,9 @@ all: tile top
 
 tile: nneq_tile-layout
 
-top: nneq-synth
+# The top's layout reads the tile's views, so the tile is built through its views first.
+top: nneq_tile-views
+	@$(MAKE) --no-print-directory LEVEL=nneq layout
 
 nneq_tile-%:
 	@$(MAKE) --no-print-directory LEVEL=nneq_tile $*
@@ -43,12 +46,41 @@ early: early-tile early-top
 early-tile: nneq_tile-place
 	$(SIGNOFF) run signoff/nneq_tile.toml --early $(BUILD)/nneq_tile/place.def --out $(BUILD)/flow/early_tile
 
-early-top: nneq-synth
-	$(SIGNOFF) run signoff/nneq.toml --early $(BUILD)/nneq/synth.v --out $(BUILD)/flow/early_top
+early-top: nneq_tile-views
+	@$(MAKE) --no-print-directory LEVEL=nneq place
+	$(SIGNOFF) run signoff/nneq.toml --early $(BUILD)/nneq/place.def --out $(BUILD)/flow/early_top
 
-check-floorplan: nneq_tile-check-floorplan
+check-floorplan: nneq_tile-check-floorplan nneq-check-floorplan
 
-check-floorplan-selftest: nneq_tile-check-floorplan-selftest
+check-floorplan-selftest: nneq_tile-check-floorplan-selftest nneq-check-floorplan-break
+
+# four-state run: no control output unknown after reset
+.PHONY: xcheck check
+XCHECK := $(BUILD)/xcheck
+
+xcheck:
+	mkdir -p $(XCHECK)
+	$(PYTHON) -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + ["model/fakeram7_128x64.v"] + d["bench"]["files"] + ["+incdir+rtl"]))' > $(XCHECK)/files.f
+	echo $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $(XCHECK)/files.f
+	$(call run_fourstate,$(XCHECK)/files.f,+test=xcheck +period_ns=0.6776) > $(XCHECK)/xcheck.log 2>&1
+	$(call run_fourstate,$(XCHECK)/files.f,+test=xcheck +period_ns=0.6776 --two-state=random:1 --two-state-module nneq) > $(XCHECK)/xcheck_random.log 2>&1
+	tail -n 1 $(XCHECK)/xcheck.log | grep -qx 'BENCH PASS'
+	tail -n 1 $(XCHECK)/xcheck_random.log | grep -qx 'BENCH PASS'
+
+# the landing checks
+check:
+	scripts/ci_checks.sh
+
+# equivalence with the RTL, and scan shift through every chain, at both levels
+.PHONY: eqcheck eqcheck-selftest scan-shift scan-shift-selftest
+
+eqcheck: nneq_tile-eqcheck nneq-eqcheck
+
+eqcheck-selftest: nneq_tile-eqcheck-selftest nneq-eqcheck-selftest
+
+scan-shift: nneq_tile-scan-shift nneq-scan-shift
+
+scan-shift-selftest: nneq_tile-scan-shift-selftest nneq-scan-shift-selftest
 
 else
 
@@ -60,16 +92,6 @@ REPORTS := $(OUT)/reports
 VIEWS := $(OUT)/views
 
 -include flow/$(LEVEL)/config.mk
-
-# The top has no layout settings yet: it is synthesized with the tile as a black box.
-ifeq ($(LEVEL),nneq)
-DESIGN_NAME ?= nneq
-DESIGN_JSON ?= design.json
-SYNTH_BLACKBOXES ?= nneq_tile
-MACRO_LIBS ?= $(LIB_DIR)/fakeram7_128x64.lib
-ASAP7_VTS_BARRED ?= R
-SYNTH_EFFORT = high
-endif
 
 export DESIGN_NAME
 ASAP7_VTS ?= L R
@@ -92,6 +114,8 @@ LIBS_TT := $(strip $(call corner_libs,TT) $(MACRO_LIBS))
 
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF := $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export GDS_FILES := $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export PLACE_SITE := asap7sc7p5t
 export TAPCELL_MASTER := TAPCELL_ASAP7_75t_$(firstword $(ASAP7_VTS))
 
@@ -127,12 +151,14 @@ define timed
   echo "$(1) $$(( $$(date +%s) - start )) s" >> $(OUT)/times.txt
 endef
 
-.PHONY: synth floorplan place clock views picture layout check-floorplan check-floorplan-selftest
+.PHONY: synth floorplan place clock route eco gds views picture layout flat-timing check-floorplan \
+  check-floorplan-selftest check-floorplan-break
 
 # a level with layout scripts is built through its views, the others through synthesis
 .DEFAULT_GOAL := $(if $(wildcard flow/$(LEVEL)/place.tcl),layout,synth)
 
-layout: place clock views picture
+LAYOUT_STAGES ?= place clock $(if $(wildcard flow/$(LEVEL)/route.tcl),route eco gds) views picture
+layout: $(LAYOUT_STAGES)
 
 # synthesis
 
@@ -183,7 +209,7 @@ export vt_count
 floorplan: $(OUT)/floorplan.odb
 
 floorplan_inputs := $(OUT)/synth.v $(SDC_FUNC) flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl \
-  flow/$(LEVEL)/floorplan.tcl flow/common/scan_swap.tcl tools/tools.mk
+  flow/$(LEVEL)/floorplan.tcl flow/common/scan_swap.tcl tools/tools.mk $(LAYOUT_INPUTS)
 
 $(OUT)/floorplan.md5: $(OUT)/synth.v FORCE
 	$(call stamp,$(floorplan_inputs),$(LIB_FILES) $(SC_LEF))
@@ -196,7 +222,7 @@ $(OUT)/floorplan.odb: $(OUT)/floorplan.md5
 place: $(OUT)/place.odb
 
 place_inputs := $(OUT)/floorplan.odb $(SDC_FUNC) flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl \
-  flow/$(LEVEL)/place.tcl flow/common/scan_stitch.tcl tools/tools.mk
+  flow/$(LEVEL)/place.tcl flow/common/scan_stitch.tcl tools/tools.mk $(LAYOUT_INPUTS)
 
 $(OUT)/place.md5: $(OUT)/floorplan.odb FORCE
 	$(call stamp,$(place_inputs),$(LIB_FILES))
@@ -210,7 +236,7 @@ $(OUT)/place.odb $(OUT)/place.def &: $(OUT)/place.md5
 clock: $(OUT)/clock.odb
 
 clock_inputs := $(OUT)/place.odb $(SDC_FUNC) flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl \
-  flow/$(LEVEL)/clock.tcl tools/tools.mk
+  flow/$(LEVEL)/clock.tcl tools/tools.mk $(LAYOUT_INPUTS)
 
 $(OUT)/clock.md5: $(OUT)/place.odb FORCE
 	$(call stamp,$(clock_inputs),$(LIBS_SS) $(LIBS_FF))
@@ -218,6 +244,48 @@ $(OUT)/clock.md5: $(OUT)/place.odb FORCE
 $(OUT)/clock.odb $(OUT)/clock.def &: $(OUT)/clock.md5
 	$(call timed,clock,INPUT_DB=$(OUT)/place.odb OUTPUT_DB=$(OUT)/clock.odb OUTPUT_DEF=$(OUT)/clock.def \
 	  LIB_FILES_FAST="$(LIBS_FF)" $(call run_layout,flow/$(LEVEL)/clock.tcl))
+
+# routing with fill, keeping the global route's database too
+
+route: $(OUT)/route.odb
+
+route_inputs := $(OUT)/clock.odb $(SDC_FUNC) flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl \
+  flow/$(LEVEL)/route.tcl flow/common/reports.tcl tools/tools.mk $(LAYOUT_INPUTS)
+
+$(OUT)/route.md5: $(OUT)/clock.odb FORCE
+	$(call stamp,$(route_inputs),$(LIBS_SS) $(LIBS_FF))
+
+$(OUT)/route.odb $(OUT)/route.def $(OUT)/route.spef &: $(OUT)/route.md5
+	$(call timed,route,INPUT_DB=$(OUT)/clock.odb GLOBAL_ROUTE_DB=$(OUT)/global_route.odb \
+	  OUTPUT_DB=$(OUT)/route.odb OUTPUT_DEF=$(OUT)/route.def OUTPUT_SPEF=$(OUT)/route.spef \
+	  CLOCK_TREE_BUILT=1 LIB_FILES_FAST="$(LIBS_FF)" $(call run_layout,flow/$(LEVEL)/route.tcl))
+
+# timing repair on the routed database, then the final database, netlist and parasitics
+
+eco: $(OUT)/final.odb
+
+eco_inputs := $(OUT)/route.odb $(SDC_FUNC) flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl \
+  flow/$(LEVEL)/eco.tcl flow/common/reports.tcl tools/tools.mk $(LAYOUT_INPUTS)
+
+$(OUT)/eco.md5: $(OUT)/route.odb FORCE
+	$(call stamp,$(eco_inputs),$(LIBS_SS) $(LIBS_FF))
+
+FINAL_FILES := $(foreach suffix,odb def v spef,$(OUT)/final.$(suffix))
+
+$(FINAL_FILES) &: $(OUT)/eco.md5
+	$(call timed,eco,INPUT_DB=$(OUT)/route.odb OUTPUT_DB=$(OUT)/final.odb OUTPUT_DEF=$(OUT)/final.def \
+	  OUTPUT_NETLIST=$(OUT)/final.v OUTPUT_SPEF=$(OUT)/final.spef \
+	  CLOCK_TREE_BUILT=1 LIB_FILES_FAST="$(LIBS_FF)" $(call run_layout,flow/$(LEVEL)/eco.tcl))
+
+# GDS: the final DEF with the kit's cell layouts, cells kept as instances
+
+gds: $(OUT)/final.gds
+
+$(OUT)/gds.md5: $(OUT)/final.def FORCE
+	$(call stamp,$(OUT)/final.def flow/common/stream.py $(MACRO_GDS) $(MACRO_LEFS),$(GDS_FILES) $(KLAYOUT_TECH) $(SC_LEF))
+
+$(OUT)/final.gds: $(OUT)/gds.md5
+	$(call timed,gds,INPUT_DEF=$(OUT)/final.def OUTPUT_GDS=$@ $(KLAYOUT) -zz -r flow/common/stream.py)
 
 # views for the level above: abstract LEF and one Liberty file per corner (slow, fast and the
 # typical one that power and sign-off read), each written in a session with that corner alone,
@@ -228,9 +296,12 @@ VIEW_FILES := $(VIEWS)/$(DESIGN_NAME).lef $(foreach corner,ss ff tt,$(VIEWS)/$(D
 views: $(VIEW_FILES)
 
 VIEW_SOURCE ?= place
-view_clock := $(if $(filter clock,$(VIEW_SOURCE)),CLOCK_TREE_BUILT=1)
-views_inputs := $(OUT)/$(VIEW_SOURCE).odb $(SDC_FUNC) flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl \
-  flow/common/views.tcl tools/tools.mk
+VIEW_SPEF ?=
+view_clock := $(if $(filter-out floorplan place,$(VIEW_SOURCE)),CLOCK_TREE_BUILT=1)
+view_spef := $(if $(VIEW_SPEF),VIEW_SPEF=$(OUT)/$(VIEW_SPEF))
+views_inputs := $(OUT)/$(VIEW_SOURCE).odb $(addprefix $(OUT)/,$(VIEW_SPEF)) $(SDC_FUNC) \
+  flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl flow/common/views.tcl flow/common/abstract.tcl \
+  tools/tools.mk
 
 $(OUT)/views.md5: $(OUT)/$(VIEW_SOURCE).odb FORCE
 	$(call stamp,$(views_inputs),$(LIBS_SS) $(LIBS_FF) $(LIBS_TT))
@@ -239,13 +310,13 @@ $(VIEW_FILES) &: $(OUT)/views.md5
 	@mkdir -p $(VIEWS)
 	grep -v set_driving_cell $(SDC_FUNC) > $(VIEWS)/$(DESIGN_NAME).sdc
 	$(call timed,views_ss,INPUT_DB=$(OUT)/$(VIEW_SOURCE).odb SDC_FILE=$(VIEWS)/$(DESIGN_NAME).sdc \
-	  $(view_clock) VIEW_CORNER=ss VIEW_LEF=$(VIEWS)/$(DESIGN_NAME).lef \
+	  $(view_clock) $(view_spef) VIEW_CORNER=ss VIEW_LEF=$(VIEWS)/$(DESIGN_NAME).lef \
 	  VIEW_LIB=$(VIEWS)/$(DESIGN_NAME)_ss.lib $(call run_layout,flow/common/views.tcl))
 	$(call timed,views_ff,INPUT_DB=$(OUT)/$(VIEW_SOURCE).odb SDC_FILE=$(VIEWS)/$(DESIGN_NAME).sdc \
-	  $(view_clock) LIB_FILES="$(LIBS_FF)" VIEW_CORNER=ff \
+	  $(view_clock) $(view_spef) LIB_FILES="$(LIBS_FF)" VIEW_CORNER=ff \
 	  VIEW_LIB=$(VIEWS)/$(DESIGN_NAME)_ff.lib $(call run_layout,flow/common/views.tcl))
 	$(call timed,views_tt,INPUT_DB=$(OUT)/$(VIEW_SOURCE).odb SDC_FILE=$(VIEWS)/$(DESIGN_NAME).sdc \
-	  $(view_clock) LIB_FILES="$(LIBS_TT)" VIEW_CORNER=tt \
+	  $(view_clock) $(view_spef) LIB_FILES="$(LIBS_TT)" VIEW_CORNER=tt \
 	  VIEW_LIB=$(VIEWS)/$(DESIGN_NAME)_tt.lib $(call run_layout,flow/common/views.tcl))
 
 # picture of the placed level
@@ -259,6 +330,14 @@ $(OUT)/picture.md5: $(OUT)/place.def FORCE
 
 $(PICTURE): $(OUT)/picture.md5
 	$(call timed,picture,INPUT_DEF=$(OUT)/place.def PICTURE=$@ $(call run_openroad,flow/common/picture.tcl))
+
+# Flat timing of the level and the tiles in it, from each level's final netlist and parasitics.
+# A missing file stops it, so it runs from whatever the last flow left.
+
+flat-timing:
+	@mkdir -p $(REPORTS)
+	FLAT_BUILD=$(BUILD) FLAT_TOP=$(DESIGN_NAME) FLAT_REPORT=$(REPORTS)/flat_timing.rpt \
+	  LIB_FILES="$(LIBS_SS)" LIB_FILES_FAST="$(LIBS_FF)" $(call run_layout,scripts/flat_timing.tcl)
 
 # floorplan targets of the placed level, and the same check on a bad input, which must fail
 
@@ -277,5 +356,117 @@ check-floorplan-selftest: $(OUT)/place.def
 	  grep '^FAIL' $(BAD_DEF:.def=.log); \
 	  echo "check_floorplan failed on $(BAD_DEF), as it must"; \
 	fi
+
+# The top's check on a copy that it breaks itself, with a sample pin on the north edge and a wire
+# on a reserved M7 track, which must fail on both.
+BROKEN_LOG := $(BUILD)/flow/$(LEVEL)_broken.log
+
+check-floorplan-break: $(OUT)/place.def
+	@mkdir -p $(BUILD)/flow
+	@if CHECK_BREAK=1 CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(OUT)/place.def \
+	    $(call run_openroad,scripts/check_floorplan.tcl) > $(BROKEN_LOG) 2>&1; then \
+	  echo "check_floorplan passed a broken copy of $(OUT)/place.def"; exit 1; \
+	fi
+	@grep '^FAIL' $(BROKEN_LOG)
+	@grep -q '^FAIL pins/edge' $(BROKEN_LOG) && grep -q '^FAIL routing/reserved_tracks' $(BROKEN_LOG) || \
+	  { echo "check_floorplan failed on the broken copy, but not on both faults"; exit 1; }
+	@echo "check_floorplan failed on a broken copy of $(OUT)/place.def, as it must"
+
+
+# Last netlist of the level, copied so that a layout run beside the checks cannot change it. A level
+# whose views come from its final database is checked from final.v, which the level above takes.
+# Any other follows the newest of its stages, through a netlist written from that stage's database.
+# These targets use what the flow left and never start it.
+CHECK_THREADS ?= 4
+STAGE_FILES := $(wildcard $(OUT)/final.v $(OUT)/route.odb $(OUT)/clock.odb $(OUT)/place.odb)
+LAST_STAGE := $(if $(filter final,$(VIEW_SOURCE)),final,$(if $(STAGE_FILES),$(basename $(notdir \
+  $(firstword $(shell ls -t $(STAGE_FILES)))))))
+
+# $(call last_netlist,COPY)
+define last_netlist
+@test -n "$(LAST_STAGE)" || { echo "$(LEVEL): no netlist or layout database in $(OUT)"; exit 1; }
+@mkdir -p $(dir $(1))
+@echo "$(LEVEL): last netlist from the $(LAST_STAGE) stage"
+$(if $(filter final,$(LAST_STAGE)),cp $(OUT)/final.v $(1),INPUT_DB=$(OUT)/$(LAST_STAGE).odb OUTPUT_NETLIST=$(1) \
+  THREADS=$(CHECK_THREADS) $(call run_layout,scripts/write_netlist.tcl) > $(1:.v=.log) 2>&1)
+endef
+
+DESIGN_CLOCKS := $(shell $(PYTHON) -c 'import json, sys; \
+  print(" ".join(clock["port"] for clock in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_JSON))
+DESIGN_MACROS := $(call json_list,macros)
+
+# equivalence of the last netlist with the RTL, scan held off and scan outputs left out
+
+.PHONY: eqcheck eqcheck-selftest scan-shift scan-shift-selftest
+
+EQ := $(BUILD)/eq/$(LEVEL)
+EQ_SELFTEST := $(BUILD)/eq/$(LEVEL)_selftest
+
+# $(call eq_inputs,FOLDER): reference, netlist copy and job, in the layout the check needs
+define eq_inputs
+$(call last_netlist,$(1)/last.v)
+@mkdir -p $(1)/in
+$(call run_reference,$(DESIGN_NAME),$(LIBS_SS),$(SYNTH_BLACKBOXES),$(RTL_INCLUDES),scan_out,$(RTL_FILES),$(1)/in/ref.v) \
+  > $(1)/reference.log 2>&1 || { tail -n 20 $(1)/reference.log; exit 1; }
+$(PYTHON) scripts/netlist_edit.py $(1)/last.v $(1)/in/net.v --module $(DESIGN_NAME) --remove-port scan_out
+$(call eqcheck_job,$(1)/job.yaml,$(DESIGN_NAME),$(LIBS_SS),$(DESIGN_CLOCKS),scan_en=0)
+endef
+
+eqcheck:
+	$(call eq_inputs,$(EQ))
+	@start=$$(date +%s); $(call run_eqcheck,$(EQ)); status=$$?; \
+	  echo "$(LEVEL): equivalence $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+# The same check on a copy with one XOR gate made an XNOR, which must come out not equivalent.
+eqcheck-selftest:
+	$(call eq_inputs,$(EQ_SELFTEST))
+	$(PYTHON) scripts/netlist_edit.py $(EQ_SELFTEST)/in/net.v $(EQ_SELFTEST)/in/net.v --swap XOR2 XNOR2
+	@$(call run_eqcheck,$(EQ_SELFTEST)); status=$$?; \
+	  if [ $$status -eq 1 ]; then \
+	    echo "$(LEVEL): the equivalence check failed on a changed gate, as it must"; \
+	  else \
+	    echo "$(LEVEL): the equivalence check ended with $$status on a changed gate, not 1"; exit 1; \
+	  fi
+
+# scan shift: a pattern through every chain of the last netlist, with the blocks as their final
+# netlists and the kit's cell models, scan_en high and every clock at 10 ns
+
+SCAN := $(BUILD)/scan/$(LEVEL)
+SCAN_BLOCKS := $(foreach macro,$(DESIGN_MACROS),$(if $(wildcard flow/$(macro)/config.mk),$(macro)))
+SCAN_MACRO_MODELS := $(foreach macro,$(DESIGN_MACROS),$(wildcard model/$(macro).v))
+SCAN_NETLISTS := $(SCAN)/$(DESIGN_NAME).v $(foreach block,$(SCAN_BLOCKS),$(SCAN)/$(block).v)
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+
+# $(call scan_files,NETLIST): file list of one run
+scan_files = $(CELL_MODELS) $(abspath $(SCAN_MACRO_MODELS)) \
+  $(foreach block,$(SCAN_BLOCKS),$(abspath $(SCAN)/sim/$(block).v)) $(abspath $(1)) \
+  $(abspath $(SCAN)/scan_shift_tb.sv)
+
+scan-shift:
+	$(call last_netlist,$(SCAN)/$(DESIGN_NAME).v)
+	@mkdir -p $(SCAN)/sim
+	$(foreach block,$(SCAN_BLOCKS),cp $(BUILD)/$(block)/final.v $(SCAN)/$(block).v;)
+	$(PYTHON) scripts/scan_shift.py chains $(SCAN_NETLISTS) --top $(DESIGN_NAME) --out $(SCAN)/chains.tsv
+	$(PYTHON) scripts/scan_shift.py bench $(SCAN)/$(DESIGN_NAME).v --top $(DESIGN_NAME) --chains $(SCAN)/chains.tsv \
+	  --clocks $(DESIGN_CLOCKS) --period-ns 10 --out $(SCAN)/scan_shift_tb.sv
+	$(foreach netlist,$(SCAN_NETLISTS),$(PYTHON) scripts/scan_shift.py rename $(netlist) $(SCAN)/sim/$(notdir $(netlist));)
+	@printf '%s\n' $(call scan_files,$(SCAN)/sim/$(DESIGN_NAME).v) > $(SCAN)/files.f
+	@start=$$(date +%s); $(call run_netlist_sim,$(SCAN)/files.f,scan_shift_tb) > $(SCAN)/scan_shift.log 2>&1; \
+	  status=$$?; grep '^chain\|SCAN SHIFT\|ERROR' $(SCAN)/scan_shift.log; \
+	  echo "$(LEVEL): scan shift $$(( $$(date +%s) - start )) s, exit $$status"; \
+	  [ $$status -eq 0 ] && grep -qx 'SCAN SHIFT PASS' $(SCAN)/scan_shift.log
+
+# The same bench on a copy whose first chain is cut before its last flop, which must fail.
+scan-shift-selftest: scan-shift
+	$(PYTHON) scripts/scan_shift.py cut $(SCAN)/sim/$(DESIGN_NAME).v $(SCAN)/sim/$(DESIGN_NAME)_cut.v \
+	  --chains $(SCAN)/chains.tsv --chain 0
+	@printf '%s\n' $(call scan_files,$(SCAN)/sim/$(DESIGN_NAME)_cut.v) > $(SCAN)/files_cut.f
+	@if $(call run_netlist_sim,$(SCAN)/files_cut.f,scan_shift_tb) > $(SCAN)/scan_shift_cut.log 2>&1; then \
+	  echo "$(LEVEL): the scan shift passed with a cut chain"; exit 1; \
+	fi
+	@grep '^chain\|SCAN SHIFT' $(SCAN)/scan_shift_cut.log
+	@grep -q 'SCAN SHIFT FAIL' $(SCAN)/scan_shift_cut.log || \
+	  { echo "$(LEVEL): the scan shift did not run on the cut chain"; tail -n 20 $(SCAN)/scan_shift_cut.log; exit 1; }
+	@echo "$(LEVEL): the scan shift failed on a cut chain, as it must"
 
 endif
