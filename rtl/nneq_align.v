@@ -31,9 +31,10 @@ module nneq_align (
       port_valid <= smp_valid;
   end
 
+  // The word register loads every cycle, because it is read only while port_valid is high. An
+  // enable from smp_valid would fan out to 216 registers within the input budget.
   always @(posedge clk) begin
-    if (smp_valid)
-      port_data <= smp_data;
+    port_data <= smp_data;
   end
 
   // hold register
