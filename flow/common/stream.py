@@ -42,6 +42,24 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
+# A hard macro that comes without a layout (the kit's SRAM) keeps the pins of its LEF abstract,
+# on the pin and the drawn datatypes, so that the wires of the level end on metal.
+abstract_options = technology.load_layout_options
+abstract_options.lefdef_config.lef_files = [os.path.abspath(settings["TECH_LEF"])]
+for path in settings.get("MACRO_LEFS", "").split():
+    abstract = pya.Layout()
+    abstract.read(path, abstract_options)
+    for source in abstract.each_cell():
+        target = layout.cell(source.name)
+        if target is None or not target.bbox().empty():
+            continue
+        target.copy_shapes(source)
+        for info in list(layout.layer_infos()):
+            if info.datatype == 251:
+                for shape in target.shapes(layout.layer(info)).each():
+                    target.shapes(layout.layer(info.layer, 0)).insert(shape)
+        print(f"{source.name}: LEF abstract, no layout of its own")
+
 empty = sorted({layout.cell(index).name for index in top.each_child_cell()
                 if layout.cell(index).bbox().empty()})
 if empty:

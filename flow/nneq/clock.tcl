@@ -1,0 +1,65 @@
+# Top clock trees and repair against them
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The platform's clock wire estimate is far above the layer the tree is routed on.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# The tree builder would put the SRAM on the tiles' macro tree, clocked well before the
+# registers. Its clock pin is taken off for the build and hung on its clock gate again after, so
+# that it sits on the register tree.
+set sram_clock [[$block findInst $::env(SRAM_INSTANCE)] findITerm clk]
+set sram_clock_net [$sram_clock getNet]
+$sram_clock disconnect
+
+# The SRAM's clock gate alone drives its clock pin, so it moves next to that pin. Legalization
+# below finds it a site.
+set sram_gate [[$sram_clock_net getFirstOutput] getInst]
+set pin_box [$sram_clock getBBox]
+$sram_gate setLocation [expr {[$pin_box xMax] + 1000}] [expr {[$pin_box yMin] - 1000}]
+
+# Both trees from their pins: clk along the spine to the tiles and the top's registers, balanced
+# against the tiles' insertion delay from their views, and fab_clk in the west column.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr $::env(CTS_NDR)
+$sram_clock connect $sram_clock_net
+
+# The SRAM's clock pin takes 25 fF, which the gate's weak output would drive with a 380 ps edge,
+# over the slew limit, so a clock buffer drives it.
+insert_buffer -net [$sram_clock_net getName] -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
+  -buffer_name sram_clock_buffer -net_name sram_clock
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the mean arrival at the registers, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# repair against the built trees, hold at the fast corner
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+join_regions
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+source [file join $::env(FLOW_COMMON) reports.tcl]
+write_reports clock
+report_clock_skew > [file join $::env(REPORTS_DIR) clock_skew.rpt]
+report_clock_latency >> [file join $::env(REPORTS_DIR) clock_skew.rpt]
+report_clock_latency -include_internal_latency >> [file join $::env(REPORTS_DIR) clock_skew.rpt]
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 \
+  > [file join $::env(REPORTS_DIR) clock_hold_paths.rpt]
+report_port_registers [file join $::env(REPORTS_DIR) clock_port_registers.rpt]
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)

@@ -1,0 +1,86 @@
+# nneq flow settings
+
+# design
+export DESIGN_NAME = nneq
+DESIGN_JSON = design.json
+
+# LVT only, RVT read for the clock gate that the weight store instantiates
+export ASAP7_VTS = L R
+ASAP7_VTS_BARRED = R
+
+# synthesis, with the tile as a black box
+SYNTH_BLACKBOXES = nneq_tile
+SYNTH_EFFORT = high
+MACRO_LIBS = $(LIB_DIR)/fakeram7_128x64.lib
+
+# hard macros: the SRAM from the platform, the tile from its own flow's views
+TILE_VIEWS = $(BUILD)/nneq_tile/views
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(TILE_VIEWS)/nneq_tile.lef
+export BLOCK_LIBS_SS = $(TILE_VIEWS)/nneq_tile_ss.lib
+export BLOCK_LIBS_FF = $(TILE_VIEWS)/nneq_tile_ff.lib
+LAYOUT_INPUTS = $(MACRO_LEFS) $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
+
+# The tile's GDS is merged into the top's. The kit's SRAM has no layout, so its LEF abstract
+# stands in the GDS.
+export MACRO_GDS = $(BUILD)/nneq_tile/final.gds
+
+# floorplan
+export CORE_UTILIZATION = 64
+export TILE_UTILIZATION = 70
+export TILE_CHANNEL = 0
+export SRAM_ACCESS_WIDTH = 5.4
+export SPINE_TRACK_SHARE = 70
+export SPINE_LAYERS = M2 M4 M6
+export CORE_MARGIN = 0.54
+export TAPCELL_DISTANCE = 25
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export PIN_LAYER = M7
+export SIDE_PIN_LAYER = M4
+export PIN_DEPTH = 0.384
+export RESERVED_TRACK_LAYER = M7
+export RESERVED_TRACK_STEP = 3
+export PDN_PIN_LAYER = M9
+export MID_SPINE_WIDTH = 5.4
+export MID_SPINE_REGISTERS = u_decide.word_map* u_decide.dec_last_*
+export SPINE_WEST_WIDTH = 5.4
+export SPINE_WEST_REGISTERS = u_align.history*
+
+# placement, with chain 0 on the fabric clock and chain 1 on the compute clock
+export PLACE_DENSITY = 0.70
+export SCAN_STRIP = 1.08
+export SCAN_CHAIN_CLOCKS = fab_clk clk
+export SCAN_ASYNC_INPUTS = rst_n fab_rst_n
+export OUTPUT_BUFFER = BUFx12f_ASAP7_75t_L
+
+# clock tree
+export CTS_WIRE_LAYER = M5
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW = 25
+# Leaves of 16 registers keep the clock-pin slew under sign-off's 60 ps at the typical corner;
+# the default clusters of 30 and more reached 65 ps there.
+export CTS_CLUSTER_SIZE = 16
+# The trees' default non-default rule (double spacing on half the levels) crowded the spine's west
+# end, where both trees and the column's logic meet: the router needed a second call and 400 s.
+export CTS_NDR = none
+export HOLD_SLACK_MARGIN = 5
+export SRAM_INSTANCE = u_regs.u_store.u_ram
+export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export PORT_REGISTERS = u_align.port_* u_fec_out.*
+
+# routing to M7, fill, and repair on the routed top
+export ROUTING_LAYER_ADJUSTMENT = 0.10
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export FILL_CELLS = $(foreach vt,$(ASAP7_VTS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
+  FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+export PHYSICAL_CELLS = $(TAPCELL_MASTER) $(FILL_CELLS)
+export ECO_SETUP_MARGIN = 0
+
+# The top has no views of its own yet, and its GDS waits for the tile's.
+LAYOUT_STAGES = place clock route eco $(if $(wildcard $(BUILD)/nneq_tile/final.gds),gds) picture
+
+# picture
+export PICTURE_GROUPS = u_align. u_decide. u_fec_out. u_regs. u_cmd_fifo. u_rsp_fifo.
+export PICTURE_WIDTH = 720
