@@ -16,10 +16,22 @@ sdc = ["sdc/nneq_shift.sdc"]
 
 [files]
 synth = "build/nneq/synth.v"
+def = "build/nneq/final.def"
+gds = "build/nneq/final.gds"
 
 # The hardened tile; its views come from the tile's own flow.
 [[macro]]
 name = "nneq_tile"
+lef = "build/nneq_tile/views/nneq_tile.lef"
+gds = "build/nneq_tile/final.gds"
+lib = { slow = "build/nneq_tile/views/nneq_tile_ss.lib", typical = "build/nneq_tile/views/nneq_tile_tt.lib", fast = "build/nneq_tile/views/nneq_tile_ff.lib" }
+
+# Chains 0 and 1 of the top are stitched in layout, and the RTL ties their outputs low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[0]", "scan_in[1]", "scan_out[0]", "scan_out[1]"]
+stage = "layout"
+reason = "the top's scan flops are swapped in after the floorplan and chains 0 and 1 stitched after the first placement"
 
 # Drivers, loads and the budgets of the ports that the locked limits leave open (sdc/nneq_func.sdc)
 [[timing.port]]
@@ -51,3 +63,35 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# Crossings between clk and fab_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["compute_ack", "compute_link[0]", "fabric_ack", "fabric_link[0]", "u_cmd_fifo.rd_gray", "u_cmd_fifo.wr_gray", "u_rsp_fifo.rd_gray", "u_rsp_fifo.wr_gray"]
+reason = "reset request and acknowledge levels of the handshake between the domains, and the FIFOs' Gray-coded pointers, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fabric_reset.u_sync.stage"]
+modes = ["func"]
+reason = "the asynchronous fabric reset enters only its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_compute_reset.u_sync.stage"]
+modes = ["func"]
+reason = "the asynchronous compute reset enters only its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_fifo.slot"]
+to = ["u_regs.address", "u_regs.data", "u_regs.opcode", "u_regs.status"]
+reason = "command FIFO words, written before the write pointer moves and read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rsp_fifo.slot"]
+to = ["u_cfg_tx.count", "u_cfg_tx.data_high", "u_cfg_tx.data_low", "u_cfg_tx.status_beat"]
+reason = "response FIFO words, written before the write pointer moves and read only once the synchronized write pointer shows them"
