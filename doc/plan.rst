@@ -440,7 +440,29 @@ the horizontal tracks on M2, M4 and M6, and the column must be wide enough for t
 access. Channels between tiles are at most 10 um wide and the outline is near 1.6:1. The inputs
 measured so far are the tile outline (53.406 x 100.980 um in run sizing-h5), the top logic (7,788
 cells and 1,494 um2 before the scan swap in run sizing-h4) and the SRAM (16.72 x 21.6 um, 361 um2).
-The numbers are added here when the top is placed.
+The measured figures, from run top-place in runs/, are below.
+
+========================== ============================= ==========================================
+Quantity                   Value                         Source
+========================== ============================= ==========================================
+tile outline               53.406 x 100.980 um           tile views, run sizing-h5
+spine logic                632 um2                       top netlist after the scan swap
+column logic               1,039 um2                     top netlist after the scan swap
+east-west nets             88, 214, 248, 380, 172, 138   column cuts, west to east
+spine height               9.72 um (36 rows)             380 nets at 70% of M2, M4, M6 need 9.58 um;
+                                                         632 um2 at 64% would need 3.05 um
+column width               22.356 um                     SRAM 16.72 um plus a 5.4 um pin strip;
+                                                         the logic at 64% would need 10.3 um
+column pitch               54.0 um                       tile width plus a 0.594 um channel
+core                       346.356 x 211.680 um
+die                        347.436 x 212.760 um          73,920 um2, aspect ratio 1.63
+top-region utilization     26.9% spine, 23.9% column     after placement, against 64%
+========================== ============================= ==========================================
+
+The top cannot reach 64% in its own regions. The SRAM sets the column's width over the full height
+of both tile rows, and the east-west track count sets the spine, while the top's logic is about
+1,700 um2, far below the 20,000 cells of the first estimate. The shortfall is kept, rather than
+padding the top with logic that serves no function.
 
 ::
 
@@ -457,6 +479,14 @@ The numbers are added here when the top is placed.
             0.048 um, M6 one per 0.064 um)
   A_spine   cell area of the spine logic, A_column that of the column logic, flops at the
             area of their scan twins
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. The outline above, a die of 347.436 x
+212.760 um (73,920 um2) for the top and 53.406 x 100.980 um (5,393 um2) for the tile, is fixed as
+the goal on ``die_area_um2`` in the sign-off configurations. A later RTL change needs a reason from
+a report, a review finding or a failing test, and is recorded in runs/.
 
 Verification plan
 -----------------
