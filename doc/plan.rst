@@ -423,8 +423,10 @@ Every flop is swapped for its scan twin (``SDFHx``) after the floorplan, 3,990 f
 sizing-h5. After a first placement they are stitched by location into two chains of 1,995. Chain k
 takes the k-th share of the flops from west to east, runs north to south through the west half of
 that share and back north through the east half, in strips 1.08 um high that alternate direction, so
-that both its ends lie near the north edge. The chains are stitched through the inverted outputs, so
-a chain inverts. ``scan_en`` is left free in the layout so that it gets a port buffer and a buffer
+that both its ends lie near the north edge. The chains are stitched through the inverted outputs, so a
+chain inverts its data when its flops and inverters add up to an odd count. Both tile chains do
+(1,995 flops and 128 inverters each), and the eight chains of the top do not, as ``make scan-shift``
+shows. ``scan_en`` is left free in the layout so that it gets a port buffer and a buffer
 tree, and each mode's constraints fix it at sign-off. At the top, chain 2 + c runs through the chains
 of tiles 2c and 2c + 1.
 
