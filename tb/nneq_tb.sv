@@ -240,6 +240,88 @@ module nneq_tb;
     return words;
   endfunction
 
+  // Path sets: the decision is order[previous] while every own sample stays within -18..18, so
+  // each copy map is the permutation order and a tile's LLRs show its entry state. An own
+  // sample of 21 or more forces decision 1, and one of -21 or less forces decision 0, which
+  // lets a word end on a chosen decision. Forcing needs HIDDEN >= 2.
+  localparam int PATH_LIMIT = 18;
+  localparam int PATH_ORDERS = 2;
+  localparam int PATH_WORDS = 4;
+  int path_order [PATH_ORDERS][4] = '{'{1, 2, 3, 0}, '{0, 2, 3, 1}};
+
+  function automatic weight_set_t path_set(int order [4]);
+    weight_set_t words;
+    words = '0;
+    words[0][15:12] = 4'sd7;
+    words[0][39:32] = -8'sd128;
+    words[0][55:52] = 4'sd7;
+    words[1][15:12] = -4'sd7;
+    words[1][39:32] = -8'sd128;
+    words[1][51:48] = 4'sd7;
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 4; k++)
+        words[9 + p/2][8*(4*(p%2) + k) +: 6] = (k == order[p]) ? 6'sd24 : 6'(random_range(-32, 8));
+    for (int i = 11; i < 16; i++)
+      words[i] = random64();
+    return words;
+  endfunction
+
+  function automatic logic [215:0] path_word();
+    logic [215:0] word;
+    for (int i = 0; i < 36; i++)
+      word[6*i +: 6] = 6'(random_range(-PATH_LIMIT, PATH_LIMIT));
+    return word;
+  endfunction
+
+  // A word that leaves decision target behind under a path set of the given order
+  function automatic logic [215:0] steering_word(int order [4], int target);
+    logic [215:0] word;
+    int value;
+
+    word = path_word();
+    for (int forced = 0; forced < 2; forced++) begin
+      value = forced;
+      for (int back = 0; back < 4; back++) begin
+        if (value == target) begin
+          word[6*(35 - back) +: 6] = (forced == 1) ? 6'(random_range(21, 31))
+                                                   : 6'(random_range(-32, -21));
+          return word;
+        end
+        value = order[value];
+      end
+    end
+    fail($sformatf("testbench: no steering word reaches decision %0d", target));
+    return word;
+  endfunction
+
+  // Mostly a permutation of the previous decision, with the samples tipping some entries
+  function automatic weight_set_t mixed_map_set();
+    weight_set_t words;
+    int order [4];
+    int swap_with;
+    int kept;
+
+    words = random_set();
+    words[8][35:32] = 4'(random_range(5, 7));
+    for (int k = 0; k < 4; k++)
+      words[8][8*k +: 8] = 8'(random_range(-2, 2));
+    for (int h = 0; h < 8; h++)
+      for (int k = 0; k < 4; k++)
+        words[h][48 + 4*k +: 4] = 4'(random_range(-1, 1));
+    for (int p = 0; p < 4; p++)
+      order[p] = p;
+    for (int p = 3; p > 0; p--) begin
+      swap_with = random_range(0, p);
+      kept = order[p];
+      order[p] = order[swap_with];
+      order[swap_with] = kept;
+    end
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 4; k++)
+        words[9 + p/2][8*(4*(p%2) + k) +: 6] = 6'(random_range(-12, 12) + ((k == order[p]) ? 20 : 0));
+    return words;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Stream driver
 
@@ -343,6 +425,10 @@ module nneq_tb;
 
   int decision = 0;
   int decision_epoch = 0;
+
+  // Live words under each path set, by the decision that they start from
+  int path_sets [PATH_ORDERS] = '{NOT_LIVE, NOT_LIVE};
+  int path_entries [PATH_ORDERS][4] = '{default: '{default: 0}};
   int live_words = 0;
   int idle_words = 0;
   int swap_effects = 0;
@@ -455,6 +541,9 @@ module nneq_tb;
     if (options[hits[0]] == NOT_LIVE) begin
       idle_words++;
     end else begin
+      for (int order = 0; order < PATH_ORDERS; order++)
+        if (options[hits[0]] == path_sets[order])
+          path_entries[order][decision]++;
       decision = decisions[hits[0]];
       live_words++;
       if (entry.next_edge == entry.taken_edge + 1) begin
@@ -1622,6 +1711,42 @@ module nneq_tb;
     finish_checks();
   endtask
 
+  // Under each path set, every word start decision for several words in a row. With
+  // permutation maps a wrong entry in any prefix or decision state changes the LLRs, so the
+  // scoreboard sees it. Two orders are needed because a single one leaves each composed map
+  // right by chance for one of the four entries.
+  task automatic check_path_sets();
+    for (int order = 0; order < PATH_ORDERS; order++) begin
+      stop_stream();
+      write_set(6 + order, path_set(path_order[order]));
+      post(load_packet(6 + order));
+      settle();
+      path_sets[order] = bank_set[1 - bank_active];
+      post(swap_packet());
+      settle();
+      stream_mode = STREAM_SCRIPT;
+      for (int target = 0; target < 4; target++) begin
+        script_word(steering_word(path_order[order], target));
+        for (int i = 0; i < PATH_WORDS; i++)
+          script_word(path_word());
+      end
+
+      // releases the last word of the run of the last start decision
+      script_word(path_word());
+      wait_script();
+      wait_clk(LATENCY + 4);
+    end
+    for (int order = 0; order < PATH_ORDERS; order++)
+      note($sformatf("path set %0d: %0d, %0d, %0d and %0d words from decisions 0 to 3", order,
+                     path_entries[order][0], path_entries[order][1], path_entries[order][2],
+                     path_entries[order][3]));
+    for (int order = 0; order < PATH_ORDERS; order++)
+      for (int start = 0; start < 4; start++)
+        if (path_entries[order][start] < PATH_WORDS)
+          fail($sformatf("only %0d words of path set %0d started from decision %0d",
+                         path_entries[order][start], order, start));
+  endtask
+
   task automatic run_swaps();
     weight_set_t unused_slots;
 
@@ -1702,6 +1827,18 @@ module nneq_tb;
     post(swap_packet());
     settle();
     wait_clk(150);
+
+    step("decision paths through every level of the prefix network, from every decision");
+    check_path_sets();
+
+    step("maps that the samples tip away from a permutation");
+    write_set(5, mixed_map_set());
+    post(load_packet(5));
+    settle();
+    post(swap_packet());
+    settle();
+    stream_mode = STREAM_ON;
+    wait_clk(400);
 
     step("store writes just before and just after a load");
     write_set(6, random_set());
