@@ -273,25 +273,64 @@ module nneq_tb;
     return word;
   endfunction
 
-  // A word that leaves decision target behind under a path set of the given order
-  function automatic logic [215:0] steering_word(int order [4], int target);
-    logic [215:0] word;
+  // Forces one sample from lowest to last so that the decision after symbol last is target
+  function automatic logic [215:0] force_decision(logic [215:0] word, int order [4], int last,
+                                                  int target, int lowest);
     int value;
 
-    word = path_word();
     for (int forced = 0; forced < 2; forced++) begin
       value = forced;
-      for (int back = 0; back < 4; back++) begin
+      for (int back = 0; back < 4 && last - back >= lowest; back++) begin
         if (value == target) begin
-          word[6*(35 - back) +: 6] = (forced == 1) ? 6'(random_range(21, 31))
-                                                   : 6'(random_range(-32, -21));
+          word[6*(last - back) +: 6] = (forced == 1) ? 6'(random_range(21, 31))
+                                                     : 6'(random_range(-32, -21));
           return word;
         end
         value = order[value];
       end
     end
-    fail($sformatf("testbench: no steering word reaches decision %0d", target));
+    fail($sformatf("testbench: no forced sample from %0d to %0d reaches decision %0d", lowest,
+                   last, target));
     return word;
+  endfunction
+
+  // A word that leaves decision target behind
+  function automatic logic [215:0] steering_word(int order [4], int target);
+    return force_decision(path_word(), order, 35, target, 32);
+  endfunction
+
+  // Decisions entering each tile and after the word, from the model
+  function automatic void tile_decisions(nneq_weights set, logic [215:0] earlier,
+                                         logic [215:0] current, logic [215:0] later, int start,
+                                         output int entering [13]);
+    logic signed [5:0] sample;
+    int stream [42];
+    int window [7];
+    int previous;
+    int decided;
+    int first_llr;
+    int second_llr;
+
+    for (int i = 0; i < 3; i++) begin
+      sample = earlier[6*(33 + i) +: 6];
+      stream[i] = int'(sample);
+      sample = later[6*i +: 6];
+      stream[39 + i] = int'(sample);
+    end
+    for (int i = 0; i < 36; i++) begin
+      sample = current[6*i +: 6];
+      stream[3 + i] = int'(sample);
+    end
+    previous = start;
+    for (int i = 0; i < 36; i++) begin
+      if (i % 3 == 0)
+        entering[i/3] = previous;
+      for (int j = 0; j < 7; j++)
+        window[j] = stream[i + j];
+      set.symbol(window, previous, decided, first_llr, second_llr);
+      previous = decided;
+    end
+    entering[12] = previous;
   endfunction
 
   // Mostly a permutation of the previous decision, with the samples tipping some entries
@@ -1711,10 +1750,71 @@ module nneq_tb;
     finish_checks();
   endtask
 
+  // Level n of the prefix network composes, for tile t, the map of tiles t - 2^n + 1 .. t with
+  // the earlier map of tiles from max(0, t - 2^(n+1) + 1), and reads the later map at the
+  // decision that leaves the earlier span. For every such pair of spans we script words that
+  // enter the earlier span with each decision q and leave it with each decision a, with no
+  // forced sample after it, so that a wrong entry changes every later decision of the word.
+  task automatic script_span_pairs(int order [4], nneq_weights set);
+    bit done [16][16];
+    logic [215:0] previous_word;
+    logic [215:0] word;
+    int previous_end;
+    int entering [13];
+    int first;
+    int middle;
+    int pairs;
+
+    foreach (done[i, j])
+      done[i][j] = 1'b0;
+    previous_word = '0;
+    previous_end = 0;
+    pairs = 0;
+    for (int level = 0; level < 4; level++) begin
+      for (int tile = 1 << level; tile < 12; tile++) begin
+        first = tile - (2 << level) + 1;
+        if (first < 0)
+          first = 0;
+        middle = tile - (1 << level) + 1;
+        if (done[first][middle])
+          continue;
+        done[first][middle] = 1'b1;
+        for (int entry = 0; entry < 4; entry++) begin
+          for (int leaving = 0; leaving < 4; leaving++) begin
+            if (first == 0) begin
+              word = steering_word(order, entry);
+              tile_decisions(set, previous_word, word, '0, previous_end, entering);
+              script_word(word);
+              previous_word = word;
+              previous_end = entering[12];
+            end
+            word = path_word();
+            if (first > 0)
+              word = force_decision(word, order, 3*first - 1, entry, 0);
+            word = force_decision(word, order, 3*middle - 1, leaving, 3*first);
+            tile_decisions(set, previous_word, word, '0, previous_end, entering);
+            if (entering[first] != entry || entering[middle] != leaving)
+              fail($sformatf("testbench: tiles %0d to %0d entered with %0d and left with %0d, %s",
+                             first, middle - 1, entering[first], entering[middle],
+                             $sformatf("not %0d and %0d", entry, leaving)));
+            else
+              pairs++;
+            script_word(word);
+            previous_word = word;
+            previous_end = entering[12];
+          end
+        end
+      end
+    end
+    note($sformatf("%0d entry and exit pairs scripted across the spans of the prefix network", pairs));
+  endtask
+
   // Under each path set, every word start decision for several words in a row. With
   // permutation maps a wrong entry in any prefix or decision state changes the LLRs, so the
   // scoreboard sees it. Two orders are needed because a single one leaves each composed map
-  // right by chance for one of the four entries.
+  // right by chance for one of the four entries. A permutation taken over four tiles is always
+  // the identity, so the first set also runs the span pairs, whose forced samples set the
+  // decision that leaves each span.
   task automatic check_path_sets();
     for (int order = 0; order < PATH_ORDERS; order++) begin
       stop_stream();
@@ -1733,6 +1833,8 @@ module nneq_tb;
 
       // releases the last word of the run of the last start decision
       script_word(path_word());
+      if (order == 0)
+        script_span_pairs(path_order[order], set_table[path_sets[order]]);
       wait_script();
       wait_clk(LATENCY + 4);
     end
@@ -1927,6 +2029,24 @@ module nneq_tb;
     post(reg_read(2));
     settle();
 
+    step("packets of five to seven beats, past the parser's beat count");
+    for (int opcode = 0; opcode < 16; opcode++) begin
+      logic [31:0] beats [$];
+      beats.push_back(header(4'(opcode), (opcode == int'(OP_REG_WRITE)) ? 2 : 7));
+      for (int i = 1; i < 5 + opcode % 3; i++)
+        beats.push_back(random32());
+      post(raw_packet(beats));
+    end
+    post(reg_read(2));
+    settle();
+
+    step("a swap ignores its address field");
+    post(raw_packet('{header(OP_SWAP, 16'hFFFF)}));
+    post(reg_read(1));
+    post(raw_packet('{header(OP_SWAP, 16'h0081)}));
+    post(reg_read(1));
+    settle();
+
     step("store addresses out of range");
     post(mem_write(128, random64()));
     post(mem_write(16'hFFFF, random64()));
@@ -2108,6 +2228,17 @@ module nneq_tb;
     step("a compute reset during a load");
     post(load_packet(0));
     wait_fab(8);
+    pulse_compute_reset();
+    settle();
+    post(reg_read(1));
+    settle();
+
+    step("a compute reset while a load waits for the drain after a swap");
+    post(swap_packet());
+    p = load_packet(0);
+    post(p);
+    wait_header(p);
+    wait_clk(4);
     pulse_compute_reset();
     settle();
     post(reg_read(1));
