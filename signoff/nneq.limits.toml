@@ -60,3 +60,9 @@ min = 36.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 15.0
+
+# Outline at RTL freeze: twelve tiles at 70% (53.406 x 100.980 um each) plus the top's own logic
+# (1,671 um2 after the scan swap) and the SRAM (361 um2) at 64%: 64,715 + 3,175 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 67900.0

@@ -96,7 +96,3 @@ from = ["u_rsp_fifo.slot"]
 to = ["u_cfg_tx.count", "u_cfg_tx.data_high", "u_cfg_tx.data_low", "u_cfg_tx.status_beat"]
 reason = "response FIFO words, written before the write pointer moves and read only once the synchronized write pointer shows them"
 
-# Outline fixed at RTL freeze (doc/plan.rst, "Top floorplan")
-[[goal]]
-figure = "die_area_um2"
-max = 73921.0

@@ -21,3 +21,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at RTL freeze: the tile at 70% utilization, 53.406 x 100.980 um.
+[[goal]]
+figure = "die_area_um2"
+max = 5393.0
