@@ -133,6 +133,11 @@ export REPORTS_DIR := $(REPORTS)
 export FLOW_COMMON := flow/common
 export FLOW_DIR := flow/$(LEVEL)
 
+# hard macros, none unless the level lists them
+export MACRO_LEFS ?=
+export BLOCK_LIBS_SS ?=
+export BLOCK_LIBS_FF ?=
+
 # $(call stamp,FILES,SETTINGS): each stage depends on a stamp that holds the checksum of its
 # scripts, settings, constraints and the previous stage's result, and is rewritten only when that
 # checksum changes, so that a stage runs again on new content and never on a new date alone.
@@ -204,12 +209,15 @@ print(open(sys.argv[2]).read(), end="")
 endef
 export vt_count
 
+# what every layout stage reads through the level's setup.tcl
+setup_inputs := $(SDC_FUNC) flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl flow/common/setup.tcl \
+  tools/tools.mk $(LAYOUT_INPUTS)
+
 # floorplan, with the scan swap
 
 floorplan: $(OUT)/floorplan.odb
 
-floorplan_inputs := $(OUT)/synth.v $(SDC_FUNC) flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl \
-  flow/$(LEVEL)/floorplan.tcl flow/common/scan_swap.tcl tools/tools.mk $(LAYOUT_INPUTS)
+floorplan_inputs := $(OUT)/synth.v $(setup_inputs) flow/$(LEVEL)/floorplan.tcl flow/common/scan_swap.tcl
 
 $(OUT)/floorplan.md5: $(OUT)/synth.v FORCE
 	$(call stamp,$(floorplan_inputs),$(LIB_FILES) $(SC_LEF))
@@ -221,8 +229,8 @@ $(OUT)/floorplan.odb: $(OUT)/floorplan.md5
 
 place: $(OUT)/place.odb
 
-place_inputs := $(OUT)/floorplan.odb $(SDC_FUNC) flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl \
-  flow/$(LEVEL)/place.tcl flow/common/scan_stitch.tcl tools/tools.mk $(LAYOUT_INPUTS)
+place_inputs := $(OUT)/floorplan.odb $(setup_inputs) flow/$(LEVEL)/place.tcl flow/common/scan_stitch.tcl \
+  flow/common/reports.tcl
 
 $(OUT)/place.md5: $(OUT)/floorplan.odb FORCE
 	$(call stamp,$(place_inputs),$(LIB_FILES))
@@ -235,8 +243,7 @@ $(OUT)/place.odb $(OUT)/place.def &: $(OUT)/place.md5
 
 clock: $(OUT)/clock.odb
 
-clock_inputs := $(OUT)/place.odb $(SDC_FUNC) flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl \
-  flow/$(LEVEL)/clock.tcl tools/tools.mk $(LAYOUT_INPUTS)
+clock_inputs := $(OUT)/place.odb $(setup_inputs) flow/$(LEVEL)/clock.tcl flow/common/reports.tcl
 
 $(OUT)/clock.md5: $(OUT)/place.odb FORCE
 	$(call stamp,$(clock_inputs),$(LIBS_SS) $(LIBS_FF))
@@ -249,8 +256,7 @@ $(OUT)/clock.odb $(OUT)/clock.def &: $(OUT)/clock.md5
 
 route: $(OUT)/route.odb
 
-route_inputs := $(OUT)/clock.odb $(SDC_FUNC) flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl \
-  flow/$(LEVEL)/route.tcl flow/common/reports.tcl tools/tools.mk $(LAYOUT_INPUTS)
+route_inputs := $(OUT)/clock.odb $(setup_inputs) flow/$(LEVEL)/route.tcl flow/common/reports.tcl
 
 $(OUT)/route.md5: $(OUT)/clock.odb FORCE
 	$(call stamp,$(route_inputs),$(LIBS_SS) $(LIBS_FF))
@@ -264,8 +270,7 @@ $(OUT)/route.odb $(OUT)/route.def $(OUT)/route.spef &: $(OUT)/route.md5
 
 eco: $(OUT)/final.odb
 
-eco_inputs := $(OUT)/route.odb $(SDC_FUNC) flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl \
-  flow/$(LEVEL)/eco.tcl flow/common/reports.tcl tools/tools.mk $(LAYOUT_INPUTS)
+eco_inputs := $(OUT)/route.odb $(setup_inputs) flow/$(LEVEL)/eco.tcl flow/common/reports.tcl
 
 $(OUT)/eco.md5: $(OUT)/route.odb FORCE
 	$(call stamp,$(eco_inputs),$(LIBS_SS) $(LIBS_FF))
@@ -299,9 +304,8 @@ VIEW_SOURCE ?= place
 VIEW_SPEF ?=
 view_clock := $(if $(filter-out floorplan place,$(VIEW_SOURCE)),CLOCK_TREE_BUILT=1)
 view_spef := $(if $(VIEW_SPEF),VIEW_SPEF=$(OUT)/$(VIEW_SPEF))
-views_inputs := $(OUT)/$(VIEW_SOURCE).odb $(addprefix $(OUT)/,$(VIEW_SPEF)) $(SDC_FUNC) \
-  flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl flow/common/views.tcl flow/common/abstract.tcl \
-  tools/tools.mk
+views_inputs := $(OUT)/$(VIEW_SOURCE).odb $(addprefix $(OUT)/,$(VIEW_SPEF)) $(setup_inputs) \
+  flow/common/views.tcl flow/common/abstract.tcl
 
 $(OUT)/views.md5: $(OUT)/$(VIEW_SOURCE).odb FORCE
 	$(call stamp,$(views_inputs),$(LIBS_SS) $(LIBS_FF) $(LIBS_TT))
