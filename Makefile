@@ -256,7 +256,8 @@ $(OUT)/clock.odb $(OUT)/clock.def &: $(OUT)/clock.md5
 
 route: $(OUT)/route.odb
 
-route_inputs := $(OUT)/clock.odb $(setup_inputs) flow/$(LEVEL)/route.tcl flow/common/reports.tcl
+route_inputs := $(OUT)/clock.odb $(setup_inputs) flow/$(LEVEL)/route.tcl flow/common/route.tcl \
+  flow/common/reports.tcl
 
 $(OUT)/route.md5: $(OUT)/clock.odb FORCE
 	$(call stamp,$(route_inputs),$(LIBS_SS) $(LIBS_FF))

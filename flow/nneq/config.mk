@@ -71,6 +71,8 @@ export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export PORT_REGISTERS = u_align.port_* u_fec_out.*
 
 # routing to M7, fill, and repair on the routed top
+# The reserved M7 tracks are routing obstructions from the floorplan on, so the router leaves
+# them empty with no setting here.
 export ROUTING_LAYER_ADJUSTMENT = 0.10
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export FILL_CELLS = $(foreach vt,$(ASAP7_VTS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
