@@ -271,7 +271,8 @@ $(OUT)/route.odb $(OUT)/route.def $(OUT)/route.spef &: $(OUT)/route.md5
 
 eco: $(OUT)/final.odb
 
-eco_inputs := $(OUT)/route.odb $(setup_inputs) flow/$(LEVEL)/eco.tcl flow/common/reports.tcl
+eco_inputs := $(OUT)/route.odb $(setup_inputs) flow/$(LEVEL)/eco.tcl flow/common/eco.tcl \
+  flow/common/reports.tcl
 
 $(OUT)/eco.md5: $(OUT)/route.odb FORCE
 	$(call stamp,$(eco_inputs),$(LIBS_SS) $(LIBS_FF))

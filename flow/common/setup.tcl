@@ -42,3 +42,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The scan enable stays free in the layout, so that it gets a port buffer and a tree and the
 # shift paths get hold repair. Each mode's constraints hold it at sign-off.
 unset_case_analysis [get_ports scan_en]
+
+# Legal rows after a repair. A level whose new cells must first join a region redefines it.
+proc legalize {} {
+  detailed_placement
+}

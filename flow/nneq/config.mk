@@ -79,6 +79,10 @@ export FILL_CELLS = $(foreach vt,$(ASAP7_VTS),$(foreach cell,DECAPx10 DECAPx6 DE
   FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 export PHYSICAL_CELLS = $(TAPCELL_MASTER) $(FILL_CELLS)
 export ECO_SETUP_MARGIN = 0
+# Slew and load repair in the ECO as well, since a routed data net reached 358 ps at SS against
+# the 320 ps limit.
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
 
 # The top has no views of its own yet, and its GDS waits for the tile's.
 LAYOUT_STAGES = place clock route eco $(if $(wildcard $(BUILD)/nneq_tile/final.gds),gds) picture

@@ -31,6 +31,12 @@ proc join_regions {} {
   }
 }
 
+# Cells that a repair adds join their region before they are legalized.
+proc legalize {} {
+  join_regions
+  detailed_placement
+}
+
 # Clock arrival at the port registers against the mean over all registers of the compute clock,
 # at the corner that is loaded first.
 proc report_port_registers {file} {
