@@ -230,7 +230,7 @@ $(OUT)/floorplan.odb: $(OUT)/floorplan.md5
 place: $(OUT)/place.odb
 
 place_inputs := $(OUT)/floorplan.odb $(setup_inputs) flow/$(LEVEL)/place.tcl flow/common/scan_stitch.tcl \
-  flow/common/reports.tcl
+  flow/common/place_repair.tcl flow/common/reports.tcl
 
 $(OUT)/place.md5: $(OUT)/floorplan.odb FORCE
 	$(call stamp,$(place_inputs),$(LIB_FILES))
@@ -243,7 +243,8 @@ $(OUT)/place.odb $(OUT)/place.def &: $(OUT)/place.md5
 
 clock: $(OUT)/clock.odb
 
-clock_inputs := $(OUT)/place.odb $(setup_inputs) flow/$(LEVEL)/clock.tcl flow/common/reports.tcl
+clock_inputs := $(OUT)/place.odb $(setup_inputs) flow/$(LEVEL)/clock.tcl flow/common/clock_repair.tcl \
+  flow/common/reports.tcl
 
 $(OUT)/clock.md5: $(OUT)/place.odb FORCE
 	$(call stamp,$(clock_inputs),$(LIBS_SS) $(LIBS_FF))

@@ -33,33 +33,10 @@ $sram_clock connect $sram_clock_net
 # over the slew limit, so a clock buffer drives it.
 insert_buffer -net [$sram_clock_net getName] -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
   -buffer_name sram_clock_buffer -net_name sram_clock
-set_propagated_clock [all_clocks]
 
-# Port budgets count from the mean arrival at the registers, which exists only now.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
+source [file join $::env(FLOW_COMMON) clock_repair.tcl]
 
-# repair against the built trees, hold at the fast corner
-estimate_parasitics -placement
-repair_clock_nets
-estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-join_regions
-detailed_placement
-check_placement -verbose
-
-estimate_parasitics -placement
-source [file join $::env(FLOW_COMMON) reports.tcl]
-write_reports clock
-report_clock_skew > [file join $::env(REPORTS_DIR) clock_skew.rpt]
+# clock latency and port register arrivals
 report_clock_latency >> [file join $::env(REPORTS_DIR) clock_skew.rpt]
 report_clock_latency -include_internal_latency >> [file join $::env(REPORTS_DIR) clock_skew.rpt]
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 \
-  > [file join $::env(REPORTS_DIR) clock_hold_paths.rpt]
 report_port_registers [file join $::env(REPORTS_DIR) clock_port_registers.rpt]
-
-write_db $::env(OUTPUT_DB)
-write_def $::env(OUTPUT_DEF)

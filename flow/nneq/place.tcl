@@ -10,8 +10,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 global_placement -density $::env(PLACE_DENSITY)
 source [file join $::env(FLOW_COMMON) scan_stitch.tcl]
 
-# Port buffers and timing-driven placement. Repairs keep the port buffers as they are, and each
-# FEC output drives a wire across the north tile row, so the outputs get a strong buffer.
+# Port buffers. Repairs keep the port buffers as they are, and each FEC output drives a wire
+# across the north tile row, so the outputs get a strong buffer.
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $::env(OUTPUT_BUFFER)
 join_regions
@@ -28,23 +28,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "$crossing pin nets across the tile rows kept as they are"
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
-# electrical and setup repair, legal rows
-estimate_parasitics -placement
-repair_design
-join_regions
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup
-join_regions
-detailed_placement
-check_placement -verbose
-
-# timing at the slow corner, ideal clock
-estimate_parasitics -placement
-source [file join $::env(FLOW_COMMON) reports.tcl]
-write_reports place
+source [file join $::env(FLOW_COMMON) place_repair.tcl]
 
 # utilization by region: the west column and the spine between the tile rows
 proc region_boxes {} {
@@ -89,10 +74,7 @@ foreach {name box} [region_boxes] {
 }
 close $report
 
-write_db $::env(OUTPUT_DB)
-write_def $::env(OUTPUT_DEF)
-
-# Congestion of a trial global route, over the whole outline and in the spine; the placement
-# is saved before it.
+# Congestion of a trial global route, over the whole outline and in the spine. The placement is
+# saved before it.
 set routable [check_routability -report_file [file join $::env(REPORTS_DIR) place_congestion.rpt]]
 puts "global route without overflow: [expr {$routable ? {yes} : {no}}]"
