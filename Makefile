@@ -118,6 +118,12 @@ export GDS_FILES := $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28
 export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export PLACE_SITE := asap7sc7p5t
 export TAPCELL_MASTER := TAPCELL_ASAP7_75t_$(firstword $(ASAP7_VTS))
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Fill comes in each threshold voltage, since a gap takes the implant of the cells beside it.
+export FILL_CELLS := $(foreach vt,$(ASAP7_VTS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
+  FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+export PHYSICAL_CELLS := $(TAPCELL_MASTER) $(FILL_CELLS)
 
 # Cells barred everywhere: the platform's small cells, flops without a scan twin (Q outputs,
 # falling edge, asynchronous set and reset), latches, scan flops and clock gates, which only
@@ -261,7 +267,7 @@ route_inputs := $(OUT)/clock.odb $(setup_inputs) flow/$(LEVEL)/route.tcl flow/co
   flow/common/reports.tcl
 
 $(OUT)/route.md5: $(OUT)/clock.odb FORCE
-	$(call stamp,$(route_inputs),$(LIBS_SS) $(LIBS_FF))
+	$(call stamp,$(route_inputs),$(LIBS_SS) $(LIBS_FF) $(RCX_RULES) $(FILL_CELLS))
 
 $(OUT)/route.odb $(OUT)/route.def $(OUT)/route.spef &: $(OUT)/route.md5
 	$(call timed,route,INPUT_DB=$(OUT)/clock.odb GLOBAL_ROUTE_DB=$(OUT)/global_route.odb \
@@ -276,7 +282,7 @@ eco_inputs := $(OUT)/route.odb $(setup_inputs) flow/$(LEVEL)/eco.tcl flow/common
   flow/common/reports.tcl
 
 $(OUT)/eco.md5: $(OUT)/route.odb FORCE
-	$(call stamp,$(eco_inputs),$(LIBS_SS) $(LIBS_FF))
+	$(call stamp,$(eco_inputs),$(LIBS_SS) $(LIBS_FF) $(RCX_RULES) $(PHYSICAL_CELLS))
 
 FINAL_FILES := $(foreach suffix,odb def v spef,$(OUT)/final.$(suffix))
 

@@ -74,10 +74,6 @@ export PORT_REGISTERS = u_align.port_* u_fec_out.*
 # The reserved M7 tracks are routing obstructions from the floorplan on, so the router leaves
 # them empty with no setting here.
 export ROUTING_LAYER_ADJUSTMENT = 0.10
-export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-export FILL_CELLS = $(foreach vt,$(ASAP7_VTS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
-  FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
-export PHYSICAL_CELLS = $(TAPCELL_MASTER) $(FILL_CELLS)
 export ECO_SETUP_MARGIN = 0
 # Slew and load repair in the ECO as well, since a routed data net reached 358 ps at SS against
 # the 320 ps limit.

@@ -42,11 +42,6 @@ export HOLD_SLACK_MARGIN = 5
 
 # routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
-export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-# Fill comes in each threshold voltage, since a gap takes the implant of the cells beside it.
-export FILL_CELLS = $(foreach vt,$(ASAP7_VTS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
-  FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
-export PHYSICAL_CELLS = $(TAPCELL_MASTER) $(FILL_CELLS)
 
 # ECO on the routed tile
 export ECO_SETUP_MARGIN = 0
