@@ -4,106 +4,142 @@ Ludlamite-NNEQ integration notes
 ``nneq`` is the hard macro that equalizes one PAM4 receive lane, and the chip places it once for
 each lane. It takes a word of 36 samples in every cycle of ``clk`` on its south edge, returns 36 LLR
 pairs in every cycle on its north edge, and is configured over a pair of AXI4-Stream ports at
-``fab_clk`` on its west edge. Its behavior at the ports and registers is specified in Ludlamite-NNEQ
-interface, and its structure in Ludlamite-NNEQ plan.
+``fab_clk`` on its west edge. Inside, twelve hardened tiles stand in two rows of six with the
+spine between them, and a column on the west edge holds the weight store SRAM and the configuration
+logic. Its behavior at the ports and registers is specified in Ludlamite-NNEQ interface, and its
+structure in Ludlamite-NNEQ plan.
 
-Views
------
+Figures that depend on the top's floorplan (outline, pin coordinates, SRAM position, spine height,
+region utilization, clock arrival and the measured drop) are not given in the text. The floorplan
+is being reworked toward the locked area goal of 67,900 um2 (``signoff/nneq.limits.toml``), so they
+are collected in section "Floorplan figures", to be filled from the reworked layout. Everything else
+in these notes holds for any outline.
 
-The macro is handed to chip integration as these views:
+Pins
+----
 
-=========== ========================================================================================
-View        Content
-=========== ========================================================================================
-GDS         the whole macro, with the twelve tiles and the SRAM merged in
-LEF         the abstract: outline, signal pins, supply pins, and obstructions on M1 to M7 that leave
-            the reserved M7 tracks open
-Liberty     one timing model for each corner, SS (0.63 V, 100 C) for setup, FF for hold and TT for
-            power, each with the macro's clock insertion delay in its arcs
-netlist     the routed Verilog netlist of the top and of the tile, with the SRAM as a macro
-SPEF        the parasitics of the top and of the tile for each corner, for flat timing
-SDC         the constraints of the functional and scan shift modes
-=========== ========================================================================================
+Each group of pins stands on the edge that faces the logic behind it. The samples enter on the
+south edge and the LLRs leave on the north edge, each over the tile column that uses it, so that
+they cross the tile rows straight on M7 to the port registers in the spine. The configuration
+streams and the fabric clock enter on the west edge north of the spine, and the compute clock, its
+reset, the scan enable and chain 1 on the west edge level with the spine.
 
-The Liberty views are written from the constraints without driving cells, so the chip times its own
-drivers into the macro's pins. The SRAM has a typical model only, so figures of paths through it are
-estimates and carry twice the derate.
+Budgets are maximum delays, counted from the mean clock arrival (section "Port timing"). Every
+minimum delay is 0.
 
-Pins and edges
---------------
+=================== ================== ===== ===== ============= ===== ========= ==================
+Interface           Pin                Dir   Width Edge          Layer Clock     Budget
+=================== ================== ===== ===== ============= ===== ========= ==================
+samples             ``smp_data``       in    216   south         M7    clk       270 ps
+samples             ``smp_valid``      in    1     south, middle M7    clk       270 ps
+FEC                 ``fec_llr``        out   432   north         M7    clk       305 ps
+FEC                 ``fec_valid``      out   1     north, middle M7    clk       305 ps
+configuration in    ``cfg_in_tdata``   in    32    west, north   M4    fab_clk   1.0 ns
+configuration in    ``cfg_in_tvalid``  in    1     west, north   M4    fab_clk   1.0 ns
+configuration in    ``cfg_in_tlast``   in    1     west, north   M4    fab_clk   1.0 ns
+configuration in    ``cfg_in_tready``  out   1     west, north   M4    fab_clk   1.0 ns
+configuration out   ``cfg_out_tdata``  out   32    west, north   M4    fab_clk   1.0 ns
+configuration out   ``cfg_out_tvalid`` out   1     west, north   M4    fab_clk   1.0 ns
+configuration out   ``cfg_out_tlast``  out   1     west, north   M4    fab_clk   1.0 ns
+configuration out   ``cfg_out_tready`` in    1     west, north   M4    fab_clk   1.0 ns
+compute clock       ``clk``            in    1     west, spine   M4
+compute clock       ``rst_n``          in    1     west, spine   M4    async     one ``clk`` period
+fabric clock        ``fab_clk``        in    1     west, north   M4
+fabric clock        ``fab_rst_n``      in    1     west, north   M4    async     one ``fab_clk`` period
+scan                ``scan_en``        in    1     west, spine   M4    static
+scan chain 0        ``scan_in[0]``     in    1     west, north   M4    fab_clk   1.0 ns
+scan chain 0        ``scan_out[0]``    out   1     west, north   M4    fab_clk   1.0 ns
+scan chain 1        ``scan_in[1]``     in    1     west, spine   M4    clk       300 ps
+scan chain 1        ``scan_out[1]``    out   1     west, spine   M4    clk       300 ps
+scan chains 2 to 7  ``scan_in[7:2]``   in    6     south         M7    clk       300 ps
+scan chains 2 to 7  ``scan_out[7:2]``  out   6     south         M7    clk       300 ps
+supply              ``VDD``, ``VSS``   inout       top face      M9
+=================== ================== ===== ===== ============= ===== ========= ==================
 
-Each group of pins stands on the edge that faces the logic behind it:
+"west, north" is the west edge north of the spine, "west, spine" the west edge level with the
+spine, and "middle" the middle of the tile columns. In scan shift every budget is 3.0 ns and both
+clocks run at 10 ns.
 
-======== ====================================== ==================================================
-Edge     Pins                                   Behind them
-======== ====================================== ==================================================
-south    ``smp_data``, ``smp_valid``            the sample port registers in the spine, reached
-                                                across the south row of tiles on M7
-north    ``fec_llr``, ``fec_valid``             the FEC port registers in the spine, reached across
-                                                the north row of tiles on M7
-west     ``cfg_in_*``, ``cfg_out_*``            the configuration logic and the SRAM in the west
-                                                column
-======== ====================================== ==================================================
+Sample i (bits 6i+5..6i of ``smp_data``) stands over tile column c = i / 6 (rounded down), the
+column of tiles 2c and 2c + 1, and symbol i (bits 12i+11..12i of ``fec_llr``) over the same column,
+in order from west to east. ``scan_in[2 + c]`` stands at
+the west end of tile column c and ``scan_out[2 + c]`` at its east end. The signal pins are 0.384 um
+deep and one wire wide (0.032 um on M7, 0.024 um on M4), on free tracks at least two tracks apart.
+The M7 pins never sit on a reserved track. Their coordinates are given in the LEF abstract and
+listed in section "Floorplan figures".
 
-The samples and LLRs are spread along their edges over the tile columns that use them. The places
-of the clock, reset and scan pins are set by the top floorplan and given in the LEF.
+The budgets assume that a ``BUFx4_ASAP7_75t_L`` drives each data input and a ``BUFx8_ASAP7_75t_L``
+each clock, and that each output sees at most 5 fF (about 20 um of wire and a repeater). A longer
+connection needs a repeater near the pin.
 
-A word is processed only when the next valid word arrives, because its last symbols need the first
-samples of that word. At the end of a burst, the last word therefore waits in the macro until the
-stream resumes (Ludlamite-NNEQ interface, section "Sample and FEC ports").
+Port timing
+-----------
 
-Routing and power
------------------
+Each budget counts from the mean arrival of the port's clock at the macro's own registers, not from
+the clock pin. The registers inside the tiles are not counted. The constraints take as reference the
+register whose clock arrives nearest that mean at every corner (``at_mean_arrival`` in
+``sdc/nneq_func.sdc``), and the port registers stand within 5% of the period of it (33.9 ps for
+``clk``). An input budget of 270 ps, for example, means that the data may arrive up to 270 ps after
+the clock reaches those registers. The Liberty views give the same paths from the clock pin, with
+the macro's insertion delay included, and the chip's timing should use them. The insertion delays
+themselves depend on the clock tree and are listed in section "Floorplan figures".
 
-The macro routes signals on M1 to M7. The tiles inside it route on M1 to M6, and the top routes over
-them on M7. The chip reserves every third M7 track over the outline for its lane-to-lane buses, and
-the top leaves those tracks empty over the whole macro (M7 runs north to south at a pitch of 0.064
-um). Over the macro, the chip's signals may use the reserved M7 tracks and nothing else, since M8 and
-M9 carry the macro's power grid.
+A minimum delay of 0 means that the macro's hold at its ports assumes that external data changes no
+earlier than the clock reaches its port registers. The two resets are asynchronous. Each enters a
+two-flop synchronizer of its own clock, its wire is held within one period of that clock without
+clock latency, and its hold is not timed. ``scan_en`` is a constant in each mode (low in functional
+mode, high in scan shift) and is not timed as data.
 
-The supply pins of that grid (``VDD``, ``VSS``) are on M9, where the chip's grid connects. Inside,
-the grid reaches the M6 supply pins of every tile through M7, clear of the reserved tracks. The
-specification's 3% static IR drop per rail is shared between the levels:
+The budgets were met in run top-signoff-2 (commit f884419) at SS, TT and FF, with 20 ps of setup
+uncertainty on ``clk``, 50 ps on ``fab_clk``, 8 ps of hold uncertainty and 5% on-chip variation.
 
-=================== ========== ==============================================================
-Level               IR share   Counted from
-=================== ========== ==============================================================
-top grid            2.5%       the M9 supply pins to each tile's M6 straps and the top's cells
-inside a tile       0.5%       the tile's M6 supply pins to its cells
-=================== ========== ==============================================================
+Clocks
+------
 
-The SRAM is counted at 3 mW. The drop in the chip's own grid, up to the macro's supply pins, is
-outside these shares.
+=============== ============================================== ========================================
+Pin             Function                                       Period
+=============== ============================================== ========================================
+``clk``         compute clock: stream, tiles, register block,  677.6 ps, and 10 ns in scan shift
+                weight store and loader
+``fab_clk``     fabric clock: packet parser, response sender   2.0 ns, and 10 ns in scan shift
+                and their side of the crossings
+=============== ============================================== ========================================
 
-Clocks and resets
------------------
+The two clocks need no phase or frequency relation. Every signal between them passes through a
+two-flop synchronizer or a Gray-pointer FIFO inside the macro (Ludlamite-NNEQ plan, section "Clocks
+and resets"), so the chip need not align them. The ``clk`` tree runs from the pin to the spine and
+along it to the twelve tile clock pins and the top's own flops, balanced against the tiles' own
+insertion delay.
 
-=============== ============================================== =====================================
-Pin             Function                                       Timing
-=============== ============================================== =====================================
-``clk``         compute clock                                  677.6 ps, and 10 ns in scan shift
-``fab_clk``     fabric clock, asynchronous to ``clk``          2.0 ns, and 10 ns in scan shift
-``rst_n``       compute reset, asynchronous, active low        held low for at least 4 cycles of
-                                                               ``clk``
-``fab_rst_n``   fabric reset, asynchronous, active low         held low for at least 4 cycles of
-                                                               ``fab_clk``
-=============== ============================================== =====================================
+Resets
+------
 
-The two clocks need no phase or frequency relation. Both resets must be applied after power-up, and
-either one may later be applied alone. Each reset is synchronized by its own clock and acknowledged
-through the other domain, so both clocks must run during a reset and after it, until
-``cfg_in_tready`` rises. The reset lengths and what each reset does are given in Ludlamite-NNEQ
+``rst_n`` resets the compute domain and ``fab_rst_n`` the fabric domain. Both are active low and
+asynchronous, and both clocks must run during a reset and after it, because each reset is
+acknowledged through the other domain. After power-up the chip applies both:
+
+#. Start ``clk`` and ``fab_clk``.
+#. Drive ``rst_n`` and ``fab_rst_n`` low. ``rst_n`` must stay low for at least 4 cycles of ``clk``
+   (2.71 ns) and ``fab_rst_n`` for at least 4 cycles of ``fab_clk`` (8 ns), so holding both low for
+   8 ns meets both.
+#. Release them in either order. The compute domain leaves reset on the second rising edge of
+   ``clk`` after ``rst_n`` rises, and the first word that is processed is the one taken at the third
+   rising edge or later.
+#. Wait for ``cfg_in_tready`` to rise before the first packet. It rises at most 12 rising edges of
+   ``fab_clk`` after ``rst_n`` rises, and at most 200 ns after ``fab_rst_n`` rises.
+#. Configure the macro as in section "Configuration". ``fec_valid`` stays low until a weight set
+   has been loaded and swapped in.
+
+The edge counts assume that every synchronizer settles at once. A synchronizer that resolves late
+adds one edge of its own clock for each crossing on the way. Later, either reset may be applied
+alone. What each one clears, and how packets in flight are answered, is given in Ludlamite-NNEQ
 interface, section "Resets".
-
-``scan_en`` must be low in functional mode, where ``scan_in`` is ignored. In scan shift it is high
-and both clocks run at 10 ns. Chain 0 holds the fabric-domain registers, and the other seven chains
-the compute-domain registers.
 
 Configuration
 -------------
 
 The chip's host configures the macro with packets on ``cfg_in`` and receives one response for each
-packet on ``cfg_out``, in order. After the resets, no word is live and ``fec_valid`` stays low until
+packet on ``cfg_out``, in order. After the resets no word is live, and ``fec_valid`` stays low until
 a weight set has been loaded into the tiles and swapped in. A typical bring-up sends:
 
 #. ``MEM_WRITE`` of store words 0 to 15, which hold set 0
@@ -116,34 +152,188 @@ sends the next packet. The packet format, the registers, the set format and the 
 swaps are given in Ludlamite-NNEQ interface, sections "Configuration packets", "Registers", "Weight
 store and weight sets" and "Loads and swaps".
 
-Port timing
------------
+A word is processed only when the next valid word arrives, because its last symbols need the first
+samples of that word. At the end of a burst the last word therefore waits in the macro until the
+stream resumes (Ludlamite-NNEQ interface, section "Sample and FEC ports").
 
-The macro is closed to the budgets below. Each counts from the mean arrival of the port's clock at
-the macro's own port registers, not from the clock pin, and the port registers stay within 5% of the
-period of that mean. An input budget of 270 ps, for example, means that the data may arrive up to
-270 ps after the clock reaches those registers. The Liberty arcs give the same paths from the clock
-pin, with the macro's insertion delay included, and the chip's timing should use them.
+Power grid
+----------
 
-================================ ============= ========= ========= =============
-Ports                            Clock         Input     Output    Mode
-================================ ============= ========= ========= =============
-``smp_data``, ``smp_valid``      ``clk``       270 ps              functional
-``fec_llr``, ``fec_valid``       ``clk``                 305 ps    functional
-``cfg_in_*``, ``cfg_out_*``      ``fab_clk``   1.0 ns    1.0 ns    functional
-``scan_in[0]``, ``scan_out[0]``  ``fab_clk``   1.0 ns    1.0 ns    functional
-other ``scan_in``, ``scan_out``  ``clk``       300 ps    300 ps    functional
-every port                       both          3.0 ns    3.0 ns    scan shift
-================================ ============= ========= ========= =============
+The chip connects to the macro's supply pins on M9. Every M9 strap of the macro's grid is a pin
+shape of its net and runs the full height of the core, so the chip can join any of them, either with
+its own M9 straps on the same centres or from the layer above (``Pad`` in the kit's technology LEF).
+Below M9 the grid is the macro's own:
 
-Every minimum delay is 0, so the macro's hold at its ports assumes that external data changes no
-earlier than the clock reaches its port registers. The budgets assume that a ``BUFx4_ASAP7_75t_L``
-drives each data input and a ``BUFx8_ASAP7_75t_L`` each clock, and that each output sees at most 5 fF
-(about 20 um of wire and a repeater). A longer connection needs a repeater near the pin. The
-asynchronous resets are held within one period of their own clock, and their hold is not timed.
+======= ========= ============ ========= ================================ =====================
+Layer   Direction Width        Pitch     Centres, from the die's origin   Role
+======= ========= ============ ========= ================================ =====================
+M9      N-S       1.6 um       10.8 um   VSS at x = 2.54 + 10.8 k um,     supply pins
+                                         VDD at x = 7.94 + 10.8 k um
+M8      E-W       1.6 um       10.8 um   VSS at y = 2.54 + 10.8 k um,     top grid
+                                         VDD at y = 7.94 + 10.8 k um
+M7      N-S       0.032 um     5.376 um  one VSS and one VDD strap in     to the tiles' M6 pins
+                                         every 84 tracks, on free tracks
+M6, M5  E-W, N-S  0.288, 0.024 5.4 um    in the spine and the column      row straps, SRAM on M5
+M2, M1  E-W       0.018 um     0.54 um   along the rows                   cell rails
+======= ========= ============ ========= ================================ =====================
 
-Status
-------
+The widths, pitches and offsets are set in ``flow/nneq/floorplan.tcl`` and read back from the DEF of
+the last complete build. The straps of each net are 5.4 um apart (3.8 um of space), and the pattern
+starts 2.0 um inside the core, whose edge lies 0.54 um inside the die. The number of straps follows
+the outline and is listed in section "Floorplan figures". The M7 straps are one track wide because
+the reserved tracks leave no room for a wider wire. The tiles join the grid from their M6 straps
+through M7, and the SRAM from its M4 pins through M5.
 
-What is not yet signed off is listed in the README's status, which should be read before any view
-is used.
+The specification's 3% static IR drop on each rail is shared between the levels. The drop in the
+chip's own grid, up to the macro's M9 pins, is outside these shares:
+
+=========== ========== ============================================== ==============================
+Level       IR share   Counted from                                   Measured
+=========== ========== ============================================== ==============================
+top grid    2.5%       the M9 pins to each tile's M6 straps, the      see section "Floorplan
+                       SRAM and the top's cells                       figures"
+inside tile 0.5%       the tile's M6 supply pins to its cells         0.43% (VSS), run tile-signoff
+=========== ========== ============================================== ==============================
+
+The analysis is static, at 0.70 V with the TT activity of the ``workload`` run, each tile counted at
+the 18.82 mW of its own run and the SRAM at 3.18 mW (section "Weight store SRAM"). The supply was
+fed with ideal sources at all the M9 pin shapes of each net, not at the chip's bump positions,
+because the repository has no bump map. A chip that feeds the macro from fewer points sees more drop
+inside it and should repeat the analysis with its own bumps.
+
+Reserved M7 tracks
+------------------
+
+The chip reserves every third M7 track over the outline for its lane-to-lane buses. M7 runs north to
+south on the kit's track grid, 0.064 um apart from x = 0.016 um, and the reserved tracks are those of
+index 0, 3, 6 and so on: x = 0.016 + 0.192 n um from the die's west edge. Each one carries an M7
+obstruction of one wire width (0.032 um) over the full height of the die. No signal wire, pin or
+supply via of the macro lies on them, and the grid's M7 straps stand one spacing off them.
+
+Over the macro, the chip's signals may use the reserved M7 tracks and nothing else, since the macro
+routes its own signals on M1 to M7 and M8 and M9 carry its grid. The tiles route on M1 to M6, and
+the top routes over them on M7.
+
+The phase holds for the orientations N and MX, placed with the die's origin on the chip's M7 track
+grid. Mirrored about the vertical axis (MY or R180) the tracks fall at the die width less those
+positions, which in general lie off the grid.
+
+Scan
+----
+
+The kit's scan flops replace every flop after the floorplan, and the chains are stitched by
+location after a first placement. Each chain holds the flops of one clock, so shifting never passes
+data between the domains.
+
+======= ========= ===================================================== ====== ======================
+Chain   Clock     Flops                                                 Count  Ports
+======= ========= ===================================================== ====== ======================
+0       fab_clk   the top's fabric-domain registers: packet parser,     582    west, north, M4
+                  response sender, their side of the FIFOs and of the
+                  reset handshake
+1       clk       the top's compute-domain registers                    1,604  west, spine, M4
+2 + c   clk       both chains of tile 2c, then both chains of tile      7,980  south, M7, at the
+                  2c + 1 (c = 0..5), four tile chains of 1,995                 ends of tile column c
+======= ========= ===================================================== ====== ======================
+
+The counts come from the scan stitch of the layout of run top-signoff-2, and chains 0 and 1 add up
+to its 2,186 registers. ``make scan-shift`` shifts every chain through the routed netlists. No top
+chain inverts its data. Each tile chain does (1,995 flops and 128 inverters), and each top chain
+through the tiles passes four of them.
+
+``scan_en`` must be low in functional mode, where ``scan_in`` is ignored. In scan shift it is high,
+every clock gate is open, both clocks run at 10 ns, and every port has a budget of 3.0 ns. Chain 0
+shifts on ``fab_clk`` and the others on ``clk``. The macro gives ``scan_en`` a buffer tree of its
+own, so the chip drives only its pin.
+
+Weight store SRAM
+-----------------
+
+The weight store is one ``fakeram7_128x64`` of the ASAP7 platform. The kit has a typical Liberty view
+of it only, and no layout.
+
+Sign-off reads the typical view at all three corners. To cover the missing SS and FF views, the
+constraints of both modes give its cell delays twice the on-chip derate, 0.90 early and 1.10 late
+against 0.95 and 1.05 for every other cell (``sdc/nneq_func.sdc``, ``sdc/nneq_shift.sdc``). This
+matters, because in run top-signoff-2 the top's worst setup path at SS (+21.0 ps) ends at the SRAM's
+address pins, so that slack rests on the estimate.
+
+The SRAM's clock is gated and opens only for store accesses and loader reads. Its typical view gives
+0.18 mW on the ``workload`` run, 0.13 mW of it leakage. The IR analysis counts it at 3.18 mW, which
+is that figure with the 3 mW that ``signoff/nneq.limits.toml`` sets for the SRAM added on top.
+
+The GDS carries the SRAM's LEF abstract in its place, so the chip must merge the real SRAM layout
+and check the DRC at its pin edge (section "Open items").
+
+Hand-off views
+--------------
+
+``make handoff`` delivers these views. Their checks are recorded in runs/handoff.rst.
+
+=========== ========================================================================================
+View        Content
+=========== ========================================================================================
+GDS         the whole macro, with the GDS of the twelve tiles merged in and the SRAM's LEF abstract
+            standing in for its layout
+LEF         the abstract: outline, signal pins, the M9 supply pins, and obstructions that leave only
+            the reserved M7 tracks open to the chip's signals
+Liberty     one timing model for each corner: SS (0.63 V, 100 C) for setup, TT for power and FF for
+            hold, with the macro's clock insertion delay in its arcs
+netlist     the routed Verilog netlists of the top and of the tile, with the SRAM as a macro
+SPEF        the parasitics of the routed top and tile, for flat timing
+SDC         the constraints of each mode, functional (``func``) and scan shift (``shift``)
+=========== ========================================================================================
+
+The Liberty views are written from the constraints without driving cells, so the chip times its own
+drivers into the macro's pins.
+
+Floorplan figures
+-----------------
+
+**To be filled.** The values below depend on the top's outline, which is being reworked. They are
+filled from the named source of the reworked layout, with the run and commit that made them, and no
+figure of an earlier outline stands in for them.
+
+================================ ====================================================== ============
+Figure                           Source                                                 Value
+================================ ====================================================== ============
+die width x height, area         ``DIEAREA`` of ``build/nneq/final.def``, the LEF's     to be filled
+                                 ``SIZE``
+aspect ratio                     the same                                               to be filled
+``smp_data`` pins, x range       ``PINS`` of ``build/nneq/final.def`` or the LEF        to be filled
+``fec_llr`` pins, x range        the same                                               to be filled
+``smp_valid``, ``fec_valid``, x  the same                                               to be filled
+``scan_in``, ``scan_out`` [2..7] the same                                               to be filled
+west pins, y range of each group the same                                               to be filled
+SRAM origin and orientation      ``u_regs.u_store.u_ram`` in ``build/nneq/final.def``   to be filled
+spine, y range and height        ``spine:`` line of ``build/nneq/logs/floorplan.log``   to be filled
+M9 and M8 straps of each net     ``SPECIALNETS`` of ``build/nneq/final.def``            to be filled
+reserved M7 tracks               ``reserved`` line of the same log                      to be filled
+spine and column utilization     ``build/nneq/reports/place_regions.rpt``               to be filled
+``clk`` mean arrival, SS TT FF   ``clock_arrival_clk_func_*`` in                        to be filled
+                                 ``build/signoff/nneq/report.json``
+``fab_clk`` mean arrival         ``clock_arrival_fab_clk_func_*`` in the same report    to be filled
+port registers from the mean     ``port_skew_ns`` in the same report                    to be filled
+static IR drop of the top        the ``ir`` check of the same report                    to be filled
+================================ ====================================================== ============
+
+Open items
+----------
+
+The open item of signoff/pending, and the limits of the analysis, with their effect on the chip:
+
+- The top's DRC has 68 markers of M4 horizontal spacing (40 nm, rule M4.S.2), all at the SRAM's east
+  pin edge, where the router's wires meet the ``fakeram7_128x64`` pins. Their cause is not found yet
+  (``nneq:drc:rule/M4.S.2`` in signoff/pending). A chip DRC run over the merged GDS will show them
+  until they are fixed. The deck ran on 154 of the die's 770 windows, so the rest of the die is
+  unchecked for that rule. Timing and connectivity are not affected, and the LVS trace found no
+  short or open.
+- The SRAM has no layout in the kit, and its LEF abstract stands in the GDS. The chip must merge the
+  real layout and repeat the DRC at its pins.
+- The SRAM's timing and power are estimates from its typical view (section "Weight store SRAM").
+  Paths that touch it should be checked again once SS and FF views exist.
+- The IR drop was fed at all the M9 pin shapes, not at the chip's bumps (section "Power grid").
+- The floorplan figures stay open until the reworked outline has run (section "Floorplan figures").
+
+What is signed off, and the measured results, are listed in the README's status, which should be
+read before any view is used.
