@@ -2,59 +2,115 @@ Design review
 =============
 
 Before design work the plan was checked against the requirements alone, by working concrete cases
-through it. Each finding below is such a case that was shown to fail, with the fix now in the design
-and the test or run that covers it. A second round on the plan added cases C1 to C3. A test
-named here is a run of the top testbench (``+test=NAME``). A run is a flow or sign-off step whose
-record is in runs/.
+through it. Each finding below is such a case that was shown to fail, with the fix now in the design.
+A second round on the plan added cases C1 to C3. Section "Tests and runs" names the test or run that
+covers each finding now.
 
-==== ======== ============================================ ============================================ ==================================
-Id   Severity Failing case                                 Fix                                          Test or run
-==== ======== ============================================ ============================================ ==================================
-R1   serious  With bank 0 never loaded, the first word's   Each word carries a live bit from its        ``swaps`` (stream from reset,
-              map is unknown and moves ``dec_last``, so    release. ``dec_last`` moves only for live    first set swapped in mid-stream),
-              symbol 0 after the first swap uses a wrong   words and is 0 until the first, and          ``rst_compute``
+==== ======== ============================================ ============================================
+Id   Severity Failing case                                 Fix
+==== ======== ============================================ ============================================
+R1   serious  With bank 0 never loaded, the first word's   Each word carries a live bit from its
+              map is unknown and moves ``dec_last``, so    release. ``dec_last`` moves only for live
+              symbol 0 after the first swap uses a wrong   words and is 0 until the first, and
               decision.                                    ``fec_valid`` is valid and live.
-R2   serious  A word parked in the hold register during a  The bank tag and live bit are assigned at    ``swaps`` (gap, swap, reload of
-              gap keeps the old tag, so a reload of the    release into the window register, so old-tag the old bank, resume)
+R2   serious  A word parked in the hold register during a  The bank tag and live bit are assigned at
+              gap keeps the old tag, so a reload of the    release into the window register, so old-tag
               old bank either waits for ever or corrupts   words drain in a fixed 16 cycles.
               that word.
-R3   serious  A reset of one domain alone leaves the other Each reset reaches both domains. Either one  ``rst_compute``, ``rst_fabric``,
-              FIFO side's pointers, so stale commands run  empties both sides of both FIFOs with a      ``rst_both``, ``rst_sweep``
+R3   serious  A reset of one domain alone leaves the other Each reset reaches both domains. Either one
+              FIFO side's pointers, so stale commands run  empties both sides of both FIFOs with a
               again and phantom responses appear.          request and acknowledge handshake.
-R4   serious  Packets in flight at a compute reset are     ``cfg_in_tready`` is low while the compute   ``rst_compute``
+R4   serious  Packets in flight at a compute reset are     ``cfg_in_tready`` is low while the compute
               never answered, and new packets are taken    domain is in reset, and every accepted,
               while the register block is in reset.        unanswered packet gets a RESET response.
-R5   serious  The first pipeline allocation misses the     Three hidden, two logit and two hypothesis   placed timing of both levels
-              period at SS (logits about 978 ps against    stages, using 14 of 15 edges.                (runs/)
+R5   serious  The first pipeline allocation misses the     Three hidden, two logit and two hypothesis
+              period at SS (logits about 978 ps against    stages, using 14 of 15 edges.
               597 ps).
-R6   serious  At the first outline the top region is 46%   A 16-bit weight bus. Spine and column are    first placement: utilization by
-              full, and a spine thin enough for 64% cannot sized from the east-west track count and the region and spine congestion
-              carry the east-west nets.                    SRAM, the rest from measured areas.          (runs/)
-R7   minor    The rounding add overflows 12 bits (1919 +   The rounding is done on the doubled sum      ``cases`` (tests/cases, shifts 9
-              256 at shift 9 gives 0 instead of 4).        shifted right, which equals a 13-bit add     and 10)
+R6   serious  At the first outline the top region is 46%   A 16-bit weight bus. Spine and column are
+              full, and a spine thin enough for 64% cannot sized from the east-west track count and the
+              carry the east-west nets.                    SRAM, the rest from measured areas.
+R7   minor    The rounding add overflows 12 bits (1919 +   The rounding is done on the doubled sum
+              256 at shift 9 gives 0 instead of 4).        shifted right, which equals a 13-bit add
                                                            and cannot overflow.
-R8   minor    Hidden units beyond ``HIDDEN`` are silently  The set format keeps eight slots, slots from ``swaps`` and ``cases`` (a set
-              dropped, so an eight-unit model disagrees.   ``HIDDEN`` up are ignored by definition, the with weights in unused slots)
+R8   minor    Hidden units beyond ``HIDDEN`` are silently  The set format keeps eight slots, slots from
+              dropped, so an eight-unit model disagrees.   ``HIDDEN`` up are ignored by definition, the
                                                            model takes ``HIDDEN`` and STATUS reports
                                                            it.
-R9   minor    The prefix path and the word-wrap samples    Budgeted by name, with the prefix and        flat timing at SS and FF (runs/)
+R9   minor    The prefix path and the word-wrap samples    Budgeted by name, with the prefix and
               span the whole width in one cycle,           ``dec_last`` registers at mid-spine and the
               unbudgeted.                                  history beside tile 0.
-R10  minor    Synthesis merges the replicated ``dec_last`` The synthesis script keeps them by name.     the synthesized netlist holds
-              registers.                                                                                every copy
-R11  minor    An error response overtakes an earlier       Malformed packets pass through the command   ``config`` (a bad packet right
-              answer.                                      FIFO as error tokens.                        after a load)
-R12  minor    The IR split leaves the top too little.      0.5% in a tile and 2.5% at the top.          sign-off ir at both levels
-R13  minor    The ungated SRAM draws 3.97 mW, over the 3   The SRAM clock is gated, enabled only for    sign-off power report
+R10  minor    Synthesis merges the replicated ``dec_last`` The synthesis script keeps them by name.
+              registers.
+R11  minor    An error response overtakes an earlier       Malformed packets pass through the command
+              answer.                                      FIFO as error tokens.
+R12  minor    The IR split leaves the top too little.      0.5% in a tile and 2.5% at the top.
+R13  minor    The ungated SRAM draws 3.97 mW, over the 3   The SRAM clock is gated, enabled only for
               mW counted.                                  accesses and loader reads.
-C1   serious  After a fabric reset alone, the register     The register block finishes its command and  ``rst_fabric``
+C1   serious  After a fabric reset alone, the register     The register block finishes its command and
               block's finished response to a forgotten     drops the response before it acknowledges
               read is pushed after the reset and answers   the fabric reset.
               the next read.
-C2   serious  A compute reset alone withdraws a response   The response sender in the fabric domain     ``rst_compute``
+C2   serious  A compute reset alone withdraws a response   The response sender in the fabric domain
               beat on ``cfg_out`` and joins two response   holds the whole response and finishes it
               packets.                                     through its own last beat.
-C3   minor    The outcome of a packet cut by a compute     The cut packet is dropped through its last   ``rst_compute``
+C3   minor    The outcome of a packet cut by a compute     The cut packet is dropped through its last
               reset is left open, and the two sides may    beat and gets exactly one RESET response.
               answer it twice.
-==== ======== ============================================ ============================================ ==================================
+==== ======== ============================================ ============================================
+
+Tests and runs
+--------------
+
+A test here is a run of the top testbench (``+test=NAME``) from the bench's run list in
+``design.json``, which ``signoff/nneq.toml`` reads, and a step is quoted as the bench prints it. Every
+run of that list passed in the sign-off bench check on commit de93561, and the bench covered 100% of
+the lines and branches of both levels there (sign-off coverage check of each level). A run is a flow
+or sign-off step whose record is in runs/. Figures of the top's layout come from the outline of runs
+top-place to top-signoff-2, which is being reworked, so the rows that rest on them (R5, R6, R9, R12)
+must pass again on the new outline.
+
+==== ====================================================================== ============================
+Id   Test or run                                                            State
+==== ====================================================================== ============================
+R1   ``swaps``, step "R1: a stream from reset with no set, then the first   passes
+     set swapped in mid-stream". ``rst_compute``, steps "the stream
+     restarts from decision 0 once a set is loaded and swapped in again"
+     and "the word taken first after the reset is released live".
+R2   ``swaps``, steps "R2: a gap after a word, a swap, a reload of the old  passes
+     bank, then the stream resumes" and "a load right behind a swap must
+     wait for the old bank to drain". ``rst_compute``, step "a compute
+     reset while a load waits for the drain after a swap".
+R3   ``rst_compute``, ``rst_fabric``, ``rst_both`` and ``rst_sweep``, the   passes
+     last with each reset at its minimum length, started at every cycle of
+     a crossing.
+R4   ``rst_compute``, step "R4: a store write executing and a register read passes
+     queued when rst_n falls".
+R5   Setup at SS in the whole sign-off: +13.0 ps in run tile-signoff        passes, the top's to be
+     (commit fa7de01) and +21.0 ps in run top-signoff-2 (commit f884419).   repeated on the new outline
+R6   Runs top-place and top-route (runs/top_layout.rst): the track count    passes at that outline, open
+     sets the spine (36 rows), global routing has no overflow and the       for the new one until its
+     router ends with 0 violations.                                         placement has run
+R7   ``cases``, cases ``r7_shift9`` to ``r7_shift12`` of tests/cases (the   passes
+     largest hidden sum at shifts 9 to 12).
+R8   ``swaps``, step "R8: weights in the slots above HIDDEN and in unused   passes
+     fields". ``cases``, case ``r8_unused_slots``.
+R9   Flat timing at SS and FF (runs/flat_timing.txt, commit 1874ac7): every passes at that outline, to
+     section positive, worst setup +30.2 ps (``map_out`` of tile 5) and     be repeated on the new one
+     worst hold +39.7 ps (``map_out`` of tile 0).
+R10  The top's synthesized netlist of run top-signoff-2 holds the four      passes
+     copies ``u_decide.dec_last_0`` to ``dec_last_3``, two bits each, and
+     the sign-off ``rtl`` and ``equiv`` checks pass on it.
+R11  ``config``, step "R11: a malformed packet right behind a load is       passes
+     answered after it".
+R12  Sign-off ``ir``: 0.43% against the tile's 0.5% in run tile-signoff,    passes, the top's to be
+     and 1.69% against the top's 2.5% in run top-signoff-2.                 repeated on the new outline
+R13  Sign-off ``power`` in run top-signoff-2: with its clock gated, the     passes
+     SRAM draws 0.18 mW on the ``workload`` run by its typical view, within
+     the 3 mW counted.
+C1   ``rst_fabric``, step "a response held in the register block behind a   passes
+     full response FIFO".
+C2   ``rst_compute``, step "a multi-beat read response half taken when      passes
+     rst_n is pulsed".
+C3   ``rst_compute``, step "mid-traffic and mid-packet: a store write cut   passes
+     after its first data beat".
+==== ====================================================================== ============================
