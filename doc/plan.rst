@@ -511,16 +511,19 @@ Run             What it covers
                 among the bursts
 ``swaps``       a stream from reset with no set and the first set swapped in (R1), swaps back and forth,
                 a load right behind a swap, a gap, swap and reload of the old bank (R2), weights in the
-                slots above ``HIDDEN`` and in unused fields (R8), store writes around a load, and a
-                swap to an empty bank
-``config``      every register, every opcode with too few and too many beats, addresses out of range,
-                the whole store under backpressure on both streams, STATUS after loads and swaps, a
-                bad packet right behind a load (R11), and both FIFOs filled behind a stalled
+                slots above ``HIDDEN`` and in unused fields (R8), a set whose feedback chains the
+                decisions, the path sets and span pairs of the prefix network (below), a set whose
+                maps the samples tip away from a permutation, store writes around a load, and a swap
+                to an empty bank
+``config``      every register, every opcode with too few and too many beats, packets of five to seven
+                beats for every opcode, a ``SWAP`` with an address that is ignored, addresses out of
+                range, the whole store under backpressure on both streams, STATUS after loads and
+                swaps, a bad packet right behind a load (R11), and both FIFOs filled behind a stalled
                 ``cfg_out``
 ``rst_compute`` compute resets in mid-traffic: a store write cut after its first data beat (C3), an
                 executing write with a read queued (R4), a read response half taken (C2), a reset
-                during a load, zero history and decision 0 afterwards, and a word and a packet in the
-                first cycle after the reset
+                during a load, a reset while a load waits for the drain after a swap, zero history and
+                decision 0 afterwards, and a word and a packet in the first cycle after the reset
 ``rst_fabric``  fabric resets in mid-traffic and mid-packet, with a response held behind a full
                 response FIFO (C1), during a load, and a packet in the first cycle after the reset
 ``rst_both``    both resets together, and each inside the other
@@ -533,6 +536,28 @@ Run             What it covers
 ``mixed``       40 rounds of random loads, swaps, stream modes, backpressure, traffic and resets
 =============== ========================================================================================
 
+Random weight sets show the prefix network poorly. Their copy maps often send several previous
+decisions to the same decision, so a wrong entry in a prefix level or in ``dec_state`` is often
+overwritten before it reaches an LLR, and an early mutant of the prefix network survived the bench.
+The ``swaps`` run therefore adds sets aimed at it:
+
+- Two path sets make every copy map a permutation of the previous decision, in the orders
+  (1, 2, 3, 0) and (0, 2, 3, 1): while a symbol's own sample stays within -18..18, its decision is
+  order[previous]. A wrong entry state anywhere then changes the decisions of the later symbols of
+  the word, and with them the LLRs that the scoreboard compares. An own sample of 21 or more forces decision 1 and one of -21 or
+  less forces decision 0, so a word can be steered to end on a chosen decision. Under each set the
+  run starts at least four words from each of the four decisions. Two orders are needed because a
+  single one leaves each composed map right by chance for one of the four entries.
+- A permutation taken over four tiles, twelve copies, is always the identity under the first
+  order, so with that set the run also scripts span pairs. Level n of the prefix network composes,
+  for tile t, the map of tiles t - 2^n + 1 .. t with the earlier map of the tiles from
+  max(0, t - 2^(n+1) + 1). For every such pair of spans the run sends words whose forced samples
+  enter the earlier span with each decision and leave it with each decision, with no forced sample
+  after it, 416 pairs in all. Before it sends a word, the bench checks with the model that the word
+  enters and leaves the spans as intended.
+- A further set has feedback terms that favour a permutation, which the samples tip for some
+  entries, so that maps that are neither permutations nor constant also pass through the network.
+
 The directed vectors in ``tests/cases`` are written by ``tests/gen_cases.tcl`` from its own
 arithmetic, apart from the model. Its 13 cases cover the largest hidden sum at shifts 9 to 12 (R7),
 shifts 0 and 15, negative sums, tied logits, LLR saturation at both ends, feedback terms that flip the
@@ -541,7 +566,9 @@ every ``HIDDEN`` from 1 to 8, and the generator fails when one of a few of them 
 hand-worked value.
 
 CI runs the design and bench checks of the sign-off command on every change, with mutants from the
-first change at which the bench passes, and coverage of lines and branches from RTL freeze on. The
+first change at which the bench passes, and coverage of lines and branches from RTL freeze on. With
+the stimulus above, the sign-off coverage check on commit de93561 finds 100% of lines and branches
+covered at both levels (491 lines and 226 branches of the top, 180 and 57 of the tile). The
 simulator runs the ``xcheck`` run in four states, starting from unknown values, where an unknown
 control output after reset fails the run. The sign-off command also repeats every run on the
 synthesized and routed netlists from random start states.
