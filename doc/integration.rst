@@ -62,10 +62,10 @@ clocks run at 10 ns.
 
 Sample i (bits 6i+5..6i of ``smp_data``) stands over tile column c = i / 6 (rounded down), the
 column of tiles 2c and 2c + 1, and symbol i (bits 12i+11..12i of ``fec_llr``) over the same column,
-in order from west to east. ``scan_in[2 + c]`` stands at
-the west end of tile column c and ``scan_out[2 + c]`` at its east end. The signal pins are 0.384 um
-deep and one wire wide (0.032 um on M7, 0.024 um on M4), on free tracks at least two tracks apart.
-The M7 pins never sit on a reserved track. Their coordinates are given in the LEF abstract and
+in order from west to east. ``scan_in[2 + c]`` stands at the west end of tile column c and
+``scan_out[2 + c]`` at its east end. The signal pins are 0.384 um deep and one wire wide (0.032 um
+on M7, 0.024 um on M4), on free tracks at least two tracks apart. The M7 pins never sit on a
+reserved track. Their coordinates are given in the LEF abstract and
 listed in section "Floorplan figures".
 
 The budgets assume that a ``BUFx4_ASAP7_75t_L`` drives each data input and a ``BUFx8_ASAP7_75t_L``
@@ -78,8 +78,8 @@ Port timing
 Each budget counts from the mean arrival of the port's clock at the macro's own registers, not from
 the clock pin. The registers inside the tiles are not counted. The constraints take as reference the
 register whose clock arrives nearest that mean at every corner (``at_mean_arrival`` in
-``sdc/nneq_func.sdc``), and the port registers stand within 5% of the period of it (33.9 ps for
-``clk``). An input budget of 270 ps, for example, means that the data may arrive up to 270 ps after
+``sdc/nneq_func.sdc``), and the port registers stand within 5% of the period of that mean (33.9 ps
+for ``clk``). An input budget of 270 ps, for example, means that the data may arrive up to 270 ps after
 the clock reaches those registers. The Liberty views give the same paths from the clock pin, with
 the macro's insertion delay included, and the chip's timing should use them. The insertion delays
 themselves depend on the clock tree and are listed in section "Floorplan figures".
@@ -123,8 +123,8 @@ acknowledged through the other domain. After power-up the chip applies both:
    (2.71 ns) and ``fab_rst_n`` for at least 4 cycles of ``fab_clk`` (8 ns), so holding both low for
    8 ns meets both.
 #. Release them in either order. The compute domain leaves reset on the second rising edge of
-   ``clk`` after ``rst_n`` rises, and the first word that is processed is the one taken at the third
-   rising edge or later.
+   ``clk`` after ``rst_n`` rises. Words taken from the third rising edge on are processed, and
+   earlier ones are ignored.
 #. Wait for ``cfg_in_tready`` to rise before the first packet. It rises at most 12 rising edges of
    ``fab_clk`` after ``rst_n`` rises, and at most 200 ns after ``fab_rst_n`` rises.
 #. Configure the macro as in section "Configuration". ``fec_valid`` stays low until a weight set
