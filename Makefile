@@ -54,6 +54,11 @@ check-floorplan: nneq_tile-check-floorplan nneq-check-floorplan
 
 check-floorplan-selftest: nneq_tile-check-floorplan-selftest nneq-check-floorplan-break
 
+# decision-state loop report of the routed top
+.PHONY: loop-report
+
+loop-report: nneq-loop-report
+
 # four-state run: no control output unknown after reset
 .PHONY: xcheck check
 XCHECK := $(BUILD)/xcheck
@@ -338,6 +343,28 @@ flat-timing:
 	@mkdir -p $(REPORTS)
 	FLAT_BUILD=$(BUILD) FLAT_TOP=$(DESIGN_NAME) FLAT_REPORT=$(REPORTS)/flat_timing.rpt \
 	  LIB_FILES="$(LIBS_SS)" LIB_FILES_FAST="$(LIBS_FF)" $(call run_layout,scripts/flat_timing.tcl)
+
+# Decision-state loop into every tile, one corner a session, and once more with both corners in one
+# session to compare. The document is written from the reports.
+
+.PHONY: loop-report
+LOOP := $(BUILD)/loop
+LOOP_DOC ?= runs/decision_loop.rst
+
+# $(call loop_session,CORNERS,NAME)
+loop_session = echo "loop: $(1)"; LOOP_BUILD=$(BUILD) LOOP_CORNERS="$(1)" LOOP_REPORT=$(LOOP)/$(2).rpt \
+  LIB_FILES_SS="$(LIBS_SS)" LIB_FILES_FF="$(LIBS_FF)" $(call run_layout,scripts/decision_loop.tcl) \
+  > $(LOOP)/$(2).log 2>&1 || { tail -n 20 $(LOOP)/$(2).log; exit 1; }
+
+loop-report:
+	@test "$(LEVEL)" = nneq || { echo "the decision-state loop is timed at the top"; exit 1; }
+	@mkdir -p $(LOOP)
+	@$(call loop_session,ss,ss)
+	@$(call loop_session,ff,ff)
+	@$(call loop_session,ss ff,ss_ff)
+	$(PYTHON) scripts/loop_report.py --ss $(LOOP)/ss.rpt --ff $(LOOP)/ff.rpt --combined $(LOOP)/ss_ff.rpt \
+	  --def $(OUT)/final.def --tile-lef $(BUILD)/nneq_tile/views/nneq_tile.lef --target "make loop-report" \
+	  --out $(LOOP_DOC)
 
 # floorplan targets of the placed level, and the same check on a bad input, which must fail
 
