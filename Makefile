@@ -59,6 +59,15 @@ check-floorplan-selftest: nneq_tile-check-floorplan-selftest nneq-check-floorpla
 
 loop-report: nneq-loop-report
 
+# views for chip integration, and their checks
+.PHONY: handoff handoff-check handoff-check-selftest
+
+handoff: nneq-handoff
+
+handoff-check: nneq-handoff-check
+
+handoff-check-selftest: nneq-handoff-check-selftest
+
 # four-state run: no control output unknown after reset
 .PHONY: xcheck check
 XCHECK := $(BUILD)/xcheck
@@ -365,6 +374,110 @@ loop-report:
 	$(PYTHON) scripts/loop_report.py --ss $(LOOP)/ss.rpt --ff $(LOOP)/ff.rpt --combined $(LOOP)/ss_ff.rpt \
 	  --def $(OUT)/final.def --tile-lef $(BUILD)/nneq_tile/views/nneq_tile.lef --target "make loop-report" \
 	  --out $(LOOP_DOC)
+
+# Views for chip integration, from the final databases of both levels: the merged GDS, the
+# abstract, a timing model for each corner, netlists, parasitics for each corner and the constraints
+# of both modes. Like flat-timing, it takes what the flow left and never starts it.
+
+.PHONY: handoff handoff-check handoff-check-selftest
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_LIBS_ss = $(LIBS_SS)
+HANDOFF_LIBS_tt = $(LIBS_TT)
+HANDOFF_LIBS_ff = $(LIBS_FF)
+
+# $(call handoff_model,CORNER): timing model of the routed top, in a session of its own
+handoff_model = echo "handoff: timing model at $(1)"; \
+  LIB_FILES="$(HANDOFF_LIBS_$(1))" BLOCK_LIBS=$(TILE_VIEWS)/nneq_tile_$(1).lib HANDOFF_DB=$(OUT)/final.odb \
+  HANDOFF_SPEF=$(OUT)/final.spef SDC_FILE=$(HANDOFF_WORK)/$(DESIGN_NAME)_views.sdc VIEW_CORNER=$(1) \
+  VIEW_LIB=$(HANDOFF)/$(DESIGN_NAME)_$(1).lib $(call run_layout,scripts/handoff_views.tcl) \
+  > $(HANDOFF_WORK)/model_$(1).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/model_$(1).log; exit 1; }
+
+handoff:
+	@test "$(LEVEL)" = nneq || { echo "the views are handed off at the top"; exit 1; }
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK)
+	cp $(OUT)/final.gds $(HANDOFF)/$(DESIGN_NAME).gds
+	cp $(OUT)/final.v $(HANDOFF)/$(DESIGN_NAME).v
+	cp $(BUILD)/nneq_tile/final.v $(HANDOFF)/nneq_tile.v
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(OUT)/final.spef $(HANDOFF)/$(DESIGN_NAME)_$(corner).spef && \
+	  cp $(BUILD)/nneq_tile/final.spef $(HANDOFF)/nneq_tile_$(corner).spef &&) true
+	cp sdc/$(DESIGN_NAME)_func.sdc sdc/$(DESIGN_NAME)_shift.sdc $(HANDOFF)/
+	@echo "handoff: abstract"
+	@HANDOFF_DB=$(OUT)/final.odb VIEW_LEF=$(HANDOFF)/$(DESIGN_NAME).lef $(call run_layout,scripts/handoff_abstract.tcl) \
+	  > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+	grep -v set_driving_cell $(SDC_FUNC) > $(HANDOFF_WORK)/$(DESIGN_NAME)_views.sdc
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(corner));)
+	cd $(HANDOFF) && sha256sum *.* > SHA256SUMS
+
+# Each view against its source: copies by checksum, the abstract and the GDS against the final DEF,
+# and each timing model against flat timing of both levels at its corner, from the clock pin.
+
+HANDOFF_CHECK := $(HANDOFF)/check
+HANDOFF_PORTS := smp_data[0] clk smp_data[215] clk smp_valid clk fec_llr[0] clk fec_llr[431] clk \
+  fec_valid clk cfg_in_tdata[0] fab_clk cfg_out_tdata[0] fab_clk
+HANDOFF_TOLERANCE_PS ?= 2
+
+# $(call handoff_timing,SOURCE,CORNER,TABLE,MODEL)
+handoff_timing = echo "handoff: $(1) timing at $(2)"; \
+  HANDOFF_BUILD=$(BUILD) HANDOFF_SOURCE=$(1) LIB_FILES="$(HANDOFF_LIBS_$(2))" HANDOFF_LIB=$(4) \
+  HANDOFF_WRAPPER=$(HANDOFF_CHECK)/wrapper.v HANDOFF_PORTS="$(HANDOFF_PORTS)" HANDOFF_TABLE=$(3) \
+  $(call run_layout,scripts/handoff_timing.tcl) > $(3:.tsv=.log) 2>&1 || { tail -n 20 $(3:.tsv=.log); exit 1; }
+
+# $(call handoff_step,NAME,ARGUMENTS): one check into its own file, shown and kept
+handoff_step = $(PYTHON) scripts/check_handoff.py $(2) > $(HANDOFF_CHECK)/$(1).txt; \
+  status=$$?; cat $(HANDOFF_CHECK)/$(1).txt; exit $$status
+
+handoff-check:
+	@test -f $(HANDOFF)/SHA256SUMS || { echo "no views in $(HANDOFF): make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	@$(call handoff_step,copies,copies $(HANDOFF)/$(DESIGN_NAME).gds=$(OUT)/final.gds \
+	  $(HANDOFF)/$(DESIGN_NAME).v=$(OUT)/final.v $(HANDOFF)/nneq_tile.v=$(BUILD)/nneq_tile/final.v \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).spef=$(OUT)/final.spef \
+	    $(HANDOFF)/nneq_tile_$(corner).spef=$(BUILD)/nneq_tile/final.spef) \
+	  $(foreach mode,func shift,$(HANDOFF)/$(DESIGN_NAME)_$(mode).sdc=sdc/$(DESIGN_NAME)_$(mode).sdc))
+	@$(call handoff_step,lef,lef --lef $(HANDOFF)/$(DESIGN_NAME).lef --def $(OUT)/final.def --tech-lef $(TECH_LEF) \
+	  --reserved-layer $(RESERVED_TRACK_LAYER) --reserved-step $(RESERVED_TRACK_STEP) --top-layer $(PDN_PIN_LAYER))
+	@$(call handoff_step,gds,gds --gds $(HANDOFF)/$(DESIGN_NAME).gds --def $(OUT)/final.def --top $(DESIGN_NAME) \
+	  --macro nneq_tile fakeram7_128x64)
+	@$(call handoff_step,wrapper,wrapper --netlist $(HANDOFF)/$(DESIGN_NAME).v --top $(DESIGN_NAME) \
+	  --out $(HANDOFF_CHECK)/wrapper.v)
+	@$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call handoff_timing,flat,$(corner),$(HANDOFF_CHECK)/flat_$(corner).tsv,) && \
+	  $(call handoff_timing,model,$(corner),$(HANDOFF_CHECK)/model_$(corner).tsv,$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib) && \
+	  ( $(call handoff_step,lib_$(corner),timing --flat $(HANDOFF_CHECK)/flat_$(corner).tsv \
+	    --model $(HANDOFF_CHECK)/model_$(corner).tsv --corner $(corner) --tolerance $(HANDOFF_TOLERANCE_PS)) ) &&) true
+	@cat $(HANDOFF_CHECK)/*.txt | grep '^PASS\|^FAIL' > $(HANDOFF)/check.txt
+	@echo "handoff: $$(grep -c '^PASS' $(HANDOFF)/check.txt) passed, $$(grep -c '^FAIL' $(HANDOFF)/check.txt) failed"
+
+# The same checks on an abstract with a pin moved and an obstruction on a reserved track, on a
+# timing model with a sample input 50 ps late, and on a netlist against the wrong source, which must
+# all fail.
+HANDOFF_BAD := $(HANDOFF)/selftest
+
+handoff-check-selftest: handoff-check
+	@mkdir -p $(HANDOFF_BAD)
+	$(PYTHON) scripts/check_handoff.py break-lef --lef $(HANDOFF)/$(DESIGN_NAME).lef --out $(HANDOFF_BAD)/bad.lef \
+	  --pin 'smp_data[0]' --shift 0.128 --reserved-layer $(RESERVED_TRACK_LAYER) --obs '0.000 10.000 0.032 20.000'
+	@if $(PYTHON) scripts/check_handoff.py lef --lef $(HANDOFF_BAD)/bad.lef --def $(OUT)/final.def \
+	    --tech-lef $(TECH_LEF) --reserved-layer $(RESERVED_TRACK_LAYER) --reserved-step $(RESERVED_TRACK_STEP) \
+	    --top-layer $(PDN_PIN_LAYER) > $(HANDOFF_BAD)/lef.txt; then \
+	  echo "the abstract check passed a moved pin"; exit 1; fi
+	@grep '^FAIL' $(HANDOFF_BAD)/lef.txt
+	@grep -q '^FAIL lef/pins' $(HANDOFF_BAD)/lef.txt && grep -q '^FAIL lef/reserved_tracks' $(HANDOFF_BAD)/lef.txt || \
+	  { echo "the abstract check failed, but not on both faults"; exit 1; }
+	$(PYTHON) scripts/check_handoff.py break-lib --lib $(HANDOFF)/$(DESIGN_NAME)_ss.lib --out $(HANDOFF_BAD)/bad_ss.lib \
+	  --pin 'smp_data[0]' --add 50
+	@$(call handoff_timing,model,ss,$(HANDOFF_BAD)/model_ss.tsv,$(HANDOFF_BAD)/bad_ss.lib)
+	@if $(PYTHON) scripts/check_handoff.py timing --flat $(HANDOFF_CHECK)/flat_ss.tsv --model $(HANDOFF_BAD)/model_ss.tsv \
+	    --corner ss --tolerance $(HANDOFF_TOLERANCE_PS) > $(HANDOFF_BAD)/lib.txt; then \
+	  echo "the model check passed a late sample input"; exit 1; fi
+	@grep '^FAIL' $(HANDOFF_BAD)/lib.txt
+	@if $(PYTHON) scripts/check_handoff.py copies $(HANDOFF)/$(DESIGN_NAME).v=$(BUILD)/nneq_tile/final.v \
+	    > $(HANDOFF_BAD)/copies.txt; then \
+	  echo "the copy check passed the top's netlist as the tile's"; exit 1; fi
+	@grep '^FAIL' $(HANDOFF_BAD)/copies.txt
+	@echo "the view checks failed on a bad abstract, a bad model and a wrong copy, as they must"
 
 # floorplan targets of the placed level, and the same check on a bad input, which must fail
 
