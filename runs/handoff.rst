@@ -1,0 +1,138 @@
+Views for chip integration
+==========================
+
+The macro goes to chip integration as the views below. ``make handoff`` collects them into
+build/handoff/ from the final databases of both levels (build/nneq/final.* and
+build/nneq_tile/final.*) and never starts the flow. ``make handoff-check`` checks each view once
+against its source, and ``make handoff-check-selftest`` shows that the checks fail on bad views.
+The figures here come from those three targets, run on commit 96b3b30 with 3 threads (about 10 s
+for the views and 30 s for the checks).
+
+Views
+-----
+
+================================= =================================================================
+File                              Content and source
+================================= =================================================================
+``nneq.gds``                      build/nneq/final.gds, the routed top with the tile's GDS merged
+                                  in. The kit ships no layout for ``fakeram7_128x64``, so its LEF
+                                  abstract stands in: 194 pin shapes on M4 (drawn and pin
+                                  datatypes), 140 pin labels and the outline, nothing inside.
+``nneq.lef``                      abstract written from build/nneq/final.odb by
+                                  scripts/handoff_abstract.tcl
+``nneq_ss.lib``, ``_tt``, ``_ff`` timing model of each corner, written by scripts/handoff_views.tcl
+``nneq.v``, ``nneq_tile.v``       the final netlists of the top and the tile
+``nneq_{ss,tt,ff}.spef``,         parasitics of the top and of the tile (one copy per tile
+``nneq_tile_{ss,tt,ff}.spef``     instance, read with ``read_spef -path``)
+``nneq_func.sdc``,                constraints of the functional and scan shift modes, as in sdc/
+``nneq_shift.sdc``
+``SHA256SUMS``                    checksums of all of the above
+================================= =================================================================
+
+The abstract has the 743 pins of the DEF: 662 signal pins on M7 at the south and north edges, 79
+on M4 at the west edge, and ``VDD`` and ``VSS`` with 32 M9 straps each. M1 to M3, M5, M6 and M8 are
+blocked over the whole outline. M4 is blocked except for one spacing around each west pin, open to
+the edge. On M7 every third track (1,810 of 5,429, from x = 0.016 um) is left open over the full
+height, with one spacing clear on each side of a wire of the least width, and the rest of M7 is
+blocked except around the pins. M9 is blocked except for the supply pins and one spacing around
+them, and the Pad layer above is left to the chip's grid. The layers with openings carry
+``DESIGNRULEWIDTH`` of the least width, as the tile's abstract does. OpenROAD reads the file
+without warnings.
+
+Each timing model is written in a session with that corner's libraries alone, with the tile's
+Liberty view of the same corner and the SRAM's typical view, from final.odb and final.spef and from
+sdc/nneq_func.sdc without its ``set_driving_cell`` lines. As for the tile's views, ``scan_en`` is
+left free, so the model also has the arcs of the enable and of the shift paths.
+
+The kit has one set of extraction rules (``rcx_patterns.rules``, a single density model), so the
+three SPEF files of each level are copies of the one extraction and carry the same checksum.
+
+Checks
+------
+
+=========================== ============================================================ =======
+Check                       What is compared                                             Result
+=========================== ============================================================ =======
+copies                      GDS, netlists, 6 SPEF files and 2 SDC files against their    pass
+                            sources, by SHA-256
+``lef/size``, ``lef/pins``  size, and every pin's name, layer and shapes against the     pass
+                            placed pins of build/nneq/final.def
+``lef/reserved_tracks``     no obstruction within a spacing of any reserved M7 wire      pass
+``lef/blockage_M1`` .. M9   the open area of each layer lies within pin access and the   pass
+                            reserved tracks, and no obstruction covers a pin
+``gds/*``                   one top cell, outline equal to the DEF die, instance count   pass
+                            per master equal to the DEF's (39,524 of 81 masters), the
+                            tile and SRAM cells present
+``lib/ss``, ``tt``, ``ff``  slack of 8 ports, setup and hold, through the model against  pass
+                            flat timing of both levels at the same corner (below)
+equivalence                 the netlists against the RTL (not rerun, see below)          pass
+=========================== ============================================================ =======
+
+For the timing models, scripts/handoff_timing.tcl times both the flat design (both final netlists,
+the top's parasitics and the tile's under every copy, sign-off's 5% OCV) and a netlist that holds
+the model once. Both get the clocks at the pins, their uncertainty, zero port delays, ideal input
+edges and 5 fF loads, so each slack counts from the clock pin, as the chip will time the model. The
+tolerance is 2 ps. The table gives the worst slack of each port through flat timing and the model's
+difference from it (model less flat), in ps.
+
+==================== ===== ======== ======= ======== ======= ======== =======
+Port                 Check Flat SS  Diff SS Flat TT  Diff TT Flat FF  Diff FF
+==================== ===== ======== ======= ======== ======= ======== =======
+``smp_data[0]``      setup +884.00  +0.00   +825.74  +0.00   +789.62  +0.00
+``smp_data[0]``      hold  -313.56  +0.00   -234.00  +0.00   -186.35  +0.00
+``smp_data[215]``    setup +785.93  +0.00   +752.95  +0.00   +733.14  +0.00
+``smp_data[215]``    hold  -240.37  +0.00   -171.16  +0.00   -132.98  +0.00
+``smp_valid``        setup +844.04  +0.00   +797.52  +0.00   +764.77  +0.00
+``smp_valid``        hold  -277.09  +0.00   -207.39  +0.00   -166.51  +0.00
+``fec_llr[0]``       setup +138.88  -0.24   +280.91  -0.06   +362.32  +0.01
+``fec_llr[0]``       hold  +438.41  -0.23   +319.65  -0.14   +250.44  -0.09
+``fec_llr[431]``     setup +137.17  -0.17   +280.03  -0.08   +363.89  -0.04
+``fec_llr[431]``     hold  +445.33  -0.28   +322.84  -0.11   +250.56  -0.09
+``fec_valid``        setup +129.37  -0.09   +274.63  -0.06   +360.03  -0.07
+``fec_valid``        hold  +453.07  -0.16   +327.37  -0.11   +253.77  -0.04
+``cfg_in_tdata[0]``  setup +1936.07 +0.00   +1947.19 +0.00   +1950.65 +0.00
+``cfg_in_tdata[0]``  hold  -62.88   +0.00   -55.15   +0.00   -49.35   +0.00
+``cfg_out_tdata[0]`` setup +1519.28 -0.52   +1640.63 -0.22   +1707.88 -0.05
+``cfg_out_tdata[0]`` hold  +230.10  -0.24   +165.96  -0.17   +128.65  -0.10
+==================== ===== ======== ======= ======== ======= ======== =======
+
+The inputs agree to the hundredth of a ps, since an ideal input edge falls on the first index of
+the model's tables. The outputs differ by at most 0.52 ps, the interpolation at 5 fF. The 48
+comparisons are listed in build/handoff/check.txt.
+
+The model's delay arcs are nominal. Timed without the 5% derate, the model's outputs read 20 to
+25 ps more slack than flat timing at SS, and with it they agree. Its setup and hold arcs already
+hold the derated paths inside the macro. The chip should therefore derate the macro's arcs like
+those of any cell.
+
+The negative hold slacks at the inputs come from the macro's insertion delay. The port registers
+see the clock well after the pin, and the port budgets count from that arrival (Ludlamite-NNEQ
+integration notes, section "Port timing"). With the clock at the pin, the chip must hold the
+sample inputs 133 to 314 ps after the clock edge (FF to SS) and the configuration inputs 49 to
+63 ps. The model's hold arcs carry these figures.
+
+The netlists are checked against the RTL by the equivalence step of the landing checks on commit
+81e8dca (``make eqcheck``), which proved both levels equivalent (exit 0) on files equal to the two
+handed-off netlists (MD5 a0c65420 for the top, 84934e17 for the tile). It was not rerun.
+
+The abstract, model and copy checks were each seen to fail once. ``make handoff-check-selftest``
+moves ``smp_data[0]`` by two tracks in a copy of the abstract and lays an obstruction on the first
+reserved track, which fails ``lef/pins``, ``lef/reserved_tracks`` and ``lef/blockage_M7``. It adds
+50 ps to the tables of ``smp_data[0]`` in a copy of the SS model, which fails both of that port's
+comparisons by -50.00 ps, and it compares the top's netlist with the tile's, which fails ``copies``.
+
+Not checked
+-----------
+
+- DRC and LVS of the merged GDS were not run here. The top's 68 M4 spacing markers at the SRAM's
+  pins are still open (signoff/pending), and the SRAM's inside is absent from the GDS. The GDS
+  check compares the outline and the instance counts, not the geometry, and it was not run on a
+  bad GDS.
+- The models were compared on 8 ports only, with ideal input edges and 5 fF loads, and in
+  functional mode. Shift-mode arcs, power and the tables away from those points were not compared.
+- The model leaves out the constraints' exceptions with ``-to`` (the clock crossings and their
+  false hold paths), as its writer warns. They lie inside the macro and give no port arc.
+- The SRAM has a typical view only, which stands in at every corner.
+- The abstract has no antenna figures, and no chip router has yet been run over the reserved tracks.
+- The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the port
+  budgets from the mean clock arrival. Chip timing should use the Liberty arcs instead.
