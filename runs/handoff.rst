@@ -134,5 +134,5 @@ Not checked
   false hold paths), as its writer warns. They lie inside the macro and give no port arc.
 - The SRAM has a typical view only, which stands in at every corner.
 - The abstract has no antenna figures, and no chip router has yet been run over the reserved tracks.
-- The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the port
+- The SDC files source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) for the port
   budgets from the mean clock arrival. Chip timing should use the Liberty arcs instead.
