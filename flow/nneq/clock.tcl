@@ -29,6 +29,55 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr $::env(CTS_NDR)
 $sram_clock connect $sram_clock_net
 
+# The tree builder legalizes its buffers outside every region, so the leaf buffers of the west
+# column's registers landed in the spine beside it, and their leaf nets took a third of the spine's
+# tracks there. A buffer whose loads all belong to one region joins it, at their centre, leaves
+# first and then the levels above them.
+proc group_of_loads {inst} {
+  set groups {}
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach sink [[$iterm getNet] getITerms] {
+      if {![$sink isInputSignal]} continue
+      set load [$sink getInst]
+      set group [$load getGroup]
+      if {$group eq "NULL" || [[$load getMaster] isBlock]} {
+        return ""
+      }
+      dict set groups [$group getName] $group
+      lassign [$load getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[dict size $groups] != 1 || ![llength $xs]} {
+    return ""
+  }
+  set count [llength $xs]
+  list [lindex [dict values $groups] 0] [expr {[tcl::mathop::+ {*}$xs] / $count}] \
+    [expr {[tcl::mathop::+ {*}$ys] / $count}]
+}
+set joined 0
+set moved 1
+while {$moved} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![[$inst getMaster] isCoreAutoPlaceable]} continue
+    if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} continue
+    set target [group_of_loads $inst]
+    if {$target eq ""} continue
+    lassign $target group x y
+    $group addInst $inst
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    incr joined
+    set moved 1
+  }
+}
+puts "clock buffers joined to the regions of their loads: $joined"
+detailed_placement
+
 # The SRAM's clock pin takes 25 fF, which the gate's weak output would drive with a 380 ps edge,
 # over the slew limit, so a clock buffer drives it.
 insert_buffer -net [$sram_clock_net getName] -buffer_cell $::env(SRAM_CLOCK_BUFFER) \

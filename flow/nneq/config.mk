@@ -26,9 +26,10 @@ export MACRO_GDS = $(BUILD)/nneq_tile/final.gds
 
 # floorplan
 export CORE_UTILIZATION = 64
-export TILE_UTILIZATION = 70
 export TILE_CHANNEL = 0
-export SRAM_ACCESS_WIDTH = 5.4
+# The strip east of the SRAM holds only its pin access (M4 line ends and the vias up to M5 beside
+# each pin); the column's logic and the SRAM's hold buffers stand above and below it.
+export SRAM_ACCESS_WIDTH = 1.3
 export SPINE_TRACK_SHARE = 70
 export SPINE_LAYERS = M2 M4 M6
 export CORE_MARGIN = 0.54

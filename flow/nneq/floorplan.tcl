@@ -51,16 +51,10 @@ proc gate_region {inst} {
   }
   dict set ::region_memo $name west
   set region spine
-  set loads 0
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    foreach bterm [$net getBTerms] {
-      incr loads
-    }
-    foreach sink [$net getITerms] {
+    foreach sink [[$iterm getNet] getITerms] {
       if {![$sink isInputSignal]} continue
-      incr loads
       set load [$sink getInst]
       set master [$load getMaster]
       if {[$master getName] eq "nneq_tile"} {
@@ -79,12 +73,12 @@ proc gate_region {inst} {
   return $region
 }
 
-# Cells count at their placed size, each flop at the size of its scan twin.
+# Cells count at their placed size, each flop at the size of its scan twin, and the SRAM apart.
 set area [dict create spine 0.0 west 0.0]
 set cells [dict create spine 0 west 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getName] eq "nneq_tile"} continue
+  if {[$master isBlock]} continue
   if {[regsub {^DFFHQNx(\d+)_} [$master getName] {SDFHx\1_} twin]} {
     set master [$db findMaster $twin]
   }
@@ -106,8 +100,8 @@ puts [format "top logic: spine %d cells %.1f um2, west column %d cells %.1f um2 
 # the tiles spans c to c + 1, the west column lies at -0.5 and mid-spine at 3. Each driver
 # reaches, through gates, a span of such places, and is one net at every column cut that its span
 # crosses or ends on, since the mid-spine registers have a width of their own. This counts a gate
-# with its loads, which is the worse case where it gathers inputs from
-# afar. Clock nets run in the trunk and are left out.
+# with its loads, which is the worse case where it gathers inputs from afar. Clock nets run in the
+# trunk and are left out.
 proc column_of_sample {sample} {
   expr {$sample / 6 + 0.5}
 }
@@ -240,7 +234,7 @@ initialize_floorplan -site $::env(PLACE_SITE) -die_area {0 0 1080 1080} -core_ar
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set window [expr {40 * $row_height}]
 set tracks_per_um 0.0
-foreach layer_name {M2 M4 M6} {
+foreach layer_name $::env(SPINE_LAYERS) {
   set layer [$tech findLayer $layer_name]
   set count 0
   foreach y [[$block findTrackGrid $layer] getGridY] {
@@ -255,18 +249,14 @@ foreach layer_name {M2 M4 M6} {
     set m6_spacing [um [$layer getSpacing]]
     set share [expr {$share * (1.0 - 2 * ($m6_strap_width + 2 * $m6_spacing) / $core_strap_pitch)}]
   }
-  if {$layer_name in $::env(SPINE_LAYERS)} {
-    set tracks_per_um [expr {$tracks_per_um + $share}]
-    puts [format "%s: %.1f horizontal tracks per um" $layer_name $share]
-  } else {
-    puts [format "%s: %.1f horizontal tracks per um, left to the cells" $layer_name $share]
-  }
+  puts [format "%s: %.1f horizontal tracks per um" $layer_name $share]
+  set tracks_per_um [expr {$tracks_per_um + $share}]
 }
 set track_share [expr {$::env(SPINE_TRACK_SHARE) / 100.0}]
 set channel $::env(TILE_CHANNEL)
 
-# Every column starts on the M5 tracks and on the sites, and at the same phase of the tiles' own
-# M5 straps, so that the spine's straps can follow the tiles' pattern and miss every tile pin.
+# Every column starts on the M5 tracks and on the sites, so the columns stand at the least pitch
+# of that grid that holds a tile.
 proc gcd {a b} {
   while {$b} {
     lassign [list $b [expr {$a % $b}]] a b
@@ -277,11 +267,17 @@ proc lcm {a b} {
   expr {$a / [gcd $a $b] * $b}
 }
 set track_pitch [um [[$tech findLayer M5] getPitch]]
-set column_grid [lcm [lcm [dbu $track_pitch] [dbu $site_width]] [dbu $core_strap_pitch]]
-set column_pitch [expr {ceil(([dbu [expr {$tile_width + $channel}]] - 1) / double($column_grid)) * [um $column_grid]}]
 set grid [um [lcm [dbu $track_pitch] [dbu $site_width]]]
+set column_pitch [expr {ceil(($tile_width + $channel) / $grid - 1e-6) * $grid}]
+puts [format "columns at a pitch of %.3f um" $column_pitch]
 set spine_width [expr {6 * $column_pitch}]
 
+# The routed layout's own count of wires at its worst cut, where the settings give one, stands in
+# for the estimate above, which counts every net to the mid-spine registers at both of its cuts.
+if {[info exists ::env(SPINE_CUT_WIRES)]} {
+  puts "east-west wires at the worst cut of the last routed layout: $::env(SPINE_CUT_WIRES)"
+  set east_west $::env(SPINE_CUT_WIRES)
+}
 set spine_by_tracks [expr {$east_west / $track_share / $tracks_per_um}]
 set spine_by_area [expr {[dict get $area spine] * 100.0 / $::env(CORE_UTILIZATION) / $spine_width}]
 set spine_rows [expr {int(ceil(max($spine_by_tracks, $spine_by_area) / $row_height - 1e-6))}]
@@ -334,8 +330,8 @@ for {set column 0} {$column < 6} {incr column} {
 }
 
 # The SRAM stands flush with the west edge of the core, just south of the spine, mirrored so
-# that its pins face east to the column's logic. The strip east of it is kept for its pin access
-# and hold buffers.
+# that its pins face east to the column's logic. The rows of the strip east of it serve its pin
+# access and hold buffers.
 set sram [$block findInst u_regs.u_store.u_ram]
 place_macro -macro_name [$sram getName] -location [list $margin [expr {$spine_y - $sram_height}]] \
   -orientation MY -exact
@@ -384,22 +380,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The M5 straps cross the spine between the tiles' pins, so they are of the least width, at the
-# phase that keeps both straps of a pair farthest from every tile pin. Strap offsets count to the
-# strap's centre line. A wide strap there would
-# need 72 nm to a pin, which no phase gives.
+# phase that keeps both straps of a pair farthest from every tile pin. A wide strap would need
+# 72 nm to a pin, which no phase gives. Strap offsets count to the strap's centre line.
 set m5_width [um [[$tech findLayer M5] getWidth]]
 set m5_gap [expr {0.192 - $m5_width}]
 set core [$block getCoreArea]
 set core_x [um [$core xMin]]
+set tile0 [$block findInst u_tile0]
+set tile_x [um [lindex [$tile0 getLocation] 0]]
 set pin_spans {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "nneq_tile"} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
-    set box [$iterm getBBox]
-    lappend pin_spans [list [um [$box xMin]] [um [$box xMax]]]
-  }
+foreach iterm [$tile0 getITerms] {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
+  set box [$iterm getBBox]
+  lappend pin_spans [list [expr {[um [$box xMin]] - $tile_x}] [expr {[um [$box xMax]] - $tile_x}]]
 }
 set best_offset ""
 set best_clearance -1
@@ -409,7 +403,7 @@ for {set step 0} {$step < round($core_strap_pitch / $track_pitch)} {incr step} {
   foreach span $pin_spans {
     lassign $span left right
     foreach start [list $offset [expr {$offset + $m5_width + $m5_gap}]] {
-      set phase [expr {fmod($left - $core_x - $start + $m5_width / 2, $core_strap_pitch)}]
+      set phase [expr {fmod($left - $start + $m5_width / 2, $core_strap_pitch)}]
       set phase [expr {$phase < 0 ? $phase + $core_strap_pitch : $phase}]
       set width [expr {$right - $left}]
       set gap [expr {min($phase - $m5_width, $core_strap_pitch - $phase - $width)}]
@@ -421,7 +415,7 @@ for {set step 0} {$step < round($core_strap_pitch / $track_pitch)} {incr step} {
     set best_offset $offset
   }
 }
-puts [format "spine M5 straps at offset %.3f um, %.3f um from the nearest tile pin" $best_offset $best_clearance]
+puts [format "spine M5 straps at %.3f um into each column, %.3f um from the nearest tile pin" $best_offset $best_clearance]
 if {$best_clearance < 2 * [um [[$tech findLayer M5] getSpacing]]} {
   error "no phase of the M5 straps clears the tile pins"
 }
@@ -443,8 +437,16 @@ set m7_strap_pitch [expr {84 * $m7_pitch}]
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+# M5 straps: a set over the west column, and one over each tile column at the same place
+# against its tile's pins, since the column pitch is no multiple of the strap pitch.
+set pair_width [expr {2 * $m5_width + $m5_gap}]
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_gap -pitch $core_strap_pitch \
-  -offset $best_offset
+  -offset $best_offset -number_of_straps [expr {int(($column_start - $core_x - $best_offset - $pair_width) / $core_strap_pitch) + 1}]
+for {set column 0} {$column < 6} {incr column} {
+  set start [expr {$column_start + $column * $column_pitch - $core_x + $best_offset}]
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_gap -pitch $core_strap_pitch \
+    -offset $start -number_of_straps [expr {int(($tile_width - $best_offset - $pair_width) / $core_strap_pitch) + 1}]
+}
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $core_strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width [um $reserved_width] -spacing $m7_spacing -pitch $m7_strap_pitch \
   -offset $m7_offset
