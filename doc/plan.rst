@@ -436,59 +436,71 @@ Top floorplan
 The tiles stand in two rows of six, in symbol order by column, with the north row mirrored (MX) so
 that every tile's pins face the spine between the rows. The spine holds the compute-domain stream
 logic of the top, and a column on the west edge holds the SRAM and the configuration logic. The
-outline is the tiles at their measured outline (70% utilization) and the top logic with the SRAM at
-64%, with two lower bounds: the spine must be tall enough that its east-west nets take at most 70% of
-the horizontal tracks on M2, M4 and M6, and the column must be wide enough for the SRAM and its pin
-access. Channels between tiles are at most 10 um wide and the outline is near 1.6:1. The inputs
-measured so far are the tile outline (53.406 x 100.980 um in run sizing-h5), the top logic (7,788
-cells and 1,494 um2 before the scan swap in run sizing-h4) and the SRAM (16.72 x 21.6 um, 361 um2).
-The measured figures, from run top-place in runs/, are below.
+SRAM stands flush with the core's west edge, just south of the spine, mirrored so that its pins face
+east, and the column's logic sits above and below it. The outline follows from three lower bounds:
+the spine must be tall enough for its east-west nets, the column wide enough for the SRAM and its
+pin access, and the tile columns stand at the least pitch of the M5 track and site grid that holds
+a tile. Channels between tiles are at most 10 um wide and the outline is near 1.6:1. The figures
+below come from run A3 in runs/top_floorplan.rst.
 
 ========================== ============================= ==========================================
 Quantity                   Value                         Source
 ========================== ============================= ==========================================
 tile outline               53.406 x 100.980 um           tile views, run sizing-h5
-spine logic                632 um2                       top netlist after the scan swap
-column logic               1,039 um2                     top netlist after the scan swap
-east-west nets             88, 214, 248, 380, 172, 138   column cuts, west to east
-spine height               9.72 um (36 rows)             380 nets at 70% of M2, M4, M6 need 9.58 um;
-                                                         632 um2 at 64% would need 3.05 um
-column width               22.356 um                     SRAM 16.72 um plus a 5.4 um pin strip;
-                                                         the logic at 64% would need 10.3 um
-column pitch               54.0 um                       tile width plus a 0.594 um channel
-core                       346.356 x 211.680 um
-die                        347.436 x 212.760 um          73,920 um2, aspect ratio 1.63
-top-region utilization     26.9% spine, 23.9% column     after placement, against 64%
+spine logic                607 um2                       top netlist after the scan swap
+column logic               677 um2, SRAM 361 um2         top netlist after the scan swap
+east-west nets             88, 213, 247, 379, 171, 137   column cuts, west to east, estimated
+spine height               9.72 um (36 rows)             379 nets at 70% of M2, M4, M6 need 9.56 um;
+                                                         a shorter spine failed to route (A2)
+column width               18.036 um                     SRAM 16.72 um plus a 1.3 um pin strip
+column pitch               53.568 um                     tile width on the 0.432 um grid of the
+                                                         M5 tracks and the sites
+core                       339.444 x 211.680 um          0.54 um ring
+die                        340.524 x 212.760 um          72,450 um2, aspect ratio 1.60
+top-region utilization     26.7% spine, 29.6% column     after placement, against 64%
 ========================== ============================= ==========================================
-
-The top cannot reach 64% in its own regions. The SRAM sets the column's width over the full height
-of both tile rows, and the east-west track count sets the spine, while the top's logic is about
-1,700 um2, far below the 20,000 cells of the first estimate. The shortfall is kept, rather than
-padding the top with logic that serves no function.
 
 ::
 
-  height    H  = 2 H_tile + h_spine
-  width     W  = w_column + 6 W_tile + channels
+  height    H  = 2 H_tile + h_spine + 2 ring
+  width     W  = w_column + 6 p_column + 2 ring
   spine     h_spine  >= N_ew / (0.7 (t_M2 + t_M4 + t_M6))
-            h_spine  >= A_spine / (0.64 (6 W_tile + channels))
+            h_spine  >= A_spine / (0.64 * 6 p_column)
   column    w_column >= W_sram + pin access
             w_column >= (A_column + A_sram) / (0.64 H)
 
   N_ew      east-west nets at the busiest column cut (overlap and word-wrap samples, prefix
             maps, dec_state, the 24-net weight bus and controls)
   t_L       horizontal tracks per um on layer L (M2 seven per 0.27 um row, M4 one per
-            0.048 um, M6 one per 0.064 um)
+            0.048 um, M6 one per 0.064 um, less the M6 straps)
   A_spine   cell area of the spine logic, A_column that of the column logic, flops at the
             area of their scan twins
+
+The goal in the limits, 67,900 um2, is the tiles at 70% (12 x 5,392.9 = 64,715 um2) and the top's
+logic with the SRAM at 64% ((1,671 + 361) / 0.64 = 3,175 um2). It cannot be reached with two rows
+of six tiles. The tiles alone, abutting inside the 0.54 um ring, take 321.516 x 203.040 um =
+65,281 um2, which leaves 2,619 um2 for the spine and the column together. The column must hold the
+SRAM, 16.72 um wide, over the whole height, which is at least 16.72 x 203.04 = 3,395 um2 before any
+spine. The spine in turn must carry about 280 to 380 east-west nets on its horizontal layers, and
+at 9.72 um over 321 um it takes another 3,124 um2. Setting the SRAM in the spine instead would make
+the spine at least 21.6 um tall over the whole width, about 6,900 um2, more than column and spine
+together. The top's own regions therefore cannot reach 64% either: its logic is 1,671 um2, while
+the regions that the SRAM and the tracks set are about 6,900 um2.
+
+Three attempts worked the outline down from 73,920 um2 (runs/top_floorplan.rst): the column
+narrowed to the SRAM and its pin access (-919 um2), the spine sized from the router's own count of
+nets at the worst cut, which failed to route at 7.3 to 8.4 um and is kept at 9.72 um, and the
+columns set at the track and site pitch with per-column M5 straps (-551 um2). The outline kept,
+72,450 um2, misses the goal by 4,550 um2 (6.7%), and the miss is listed in signoff/pending.
 
 RTL freeze
 ----------
 
-The RTL is frozen from the commit that adds this section. The outline above, a die of 347.436 x
-212.760 um (73,920 um2) for the top and 53.406 x 100.980 um (5,393 um2) for the tile, is fixed as
-the goal on ``die_area_um2`` in the sign-off configurations. A later RTL change needs a reason from
-a report, a review finding or a failing test, and is recorded in runs/.
+The RTL is frozen from commit f884419. The outline derived from the measured sizes by the
+specification's rule, 5,393 um2 for the tile (53.406 x 100.980 um) and 67,900 um2 for the top, is the
+goal on ``die_area_um2`` in the locked limits. The tile meets it. The top's outline at freeze was
+73,920 um2, and is 72,450 um2 after the attempts in "Top floorplan". A later RTL change needs a reason
+from a report, a review finding or a failing test, and is recorded in runs/.
 
 Verification plan
 -----------------
