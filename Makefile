@@ -82,6 +82,13 @@ scan-shift: nneq_tile-scan-shift nneq-scan-shift
 
 scan-shift-selftest: nneq_tile-scan-shift-selftest nneq-scan-shift-selftest
 
+# SLVT share at both levels
+.PHONY: vt-share vt-share-selftest
+
+vt-share: nneq_tile-vt-share nneq-vt-share
+
+vt-share-selftest: nneq_tile-vt-share-selftest nneq-vt-share-selftest
+
 else
 
 # one level
@@ -468,5 +475,30 @@ scan-shift-selftest: scan-shift
 	@grep -q 'SCAN SHIFT FAIL' $(SCAN)/scan_shift_cut.log || \
 	  { echo "$(LEVEL): the scan shift did not run on the cut chain"; tail -n 20 $(SCAN)/scan_shift_cut.log; exit 1; }
 	@echo "$(LEVEL): the scan shift failed on a cut chain, as it must"
+
+# SLVT share of the final netlist, and the same check on two broken copies: one cell in three
+# renamed to SLVT (33%), and the first cell's header line removed. Each must fail on its fault.
+.PHONY: vt-share vt-share-selftest
+
+vt-share:
+	$(PYTHON) scripts/vt_share.py $(OUT)/final.v
+
+SLVT_COPY := $(BUILD)/flow/$(LEVEL)_slvt.v
+CUT_COPY := $(BUILD)/flow/$(LEVEL)_cut.v
+
+vt-share-selftest:
+	@mkdir -p $(BUILD)/flow
+	awk '/^ *[A-Za-z0-9_]+_ASAP7_75t_[LR] / && ++count % 3 == 0 { sub(/_ASAP7_75t_[LR] /, "_ASAP7_75t_SL ") } 1' \
+	  $(OUT)/final.v > $(SLVT_COPY)
+	sed '0,/^ *[A-Za-z0-9_]*_ASAP7_75t_[LR] /{//d}' $(OUT)/final.v > $(CUT_COPY)
+	@for copy in $(SLVT_COPY):slvt_share $(CUT_COPY):netlist; do \
+	  netlist=$${copy%:*}; fault=$${copy##*:}; \
+	  if $(PYTHON) scripts/vt_share.py $$netlist > $${netlist%.v}.log; then \
+	    cat $${netlist%.v}.log; echo "vt_share passed $$netlist"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $${netlist%.v}.log | head -n 3; \
+	  grep -q "^FAIL $$fault" $${netlist%.v}.log || { echo "vt_share failed on $$netlist, but not on $$fault"; exit 1; }; \
+	  echo "vt_share failed on $$netlist, as it must"; \
+	done
 
 endif
