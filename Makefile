@@ -89,6 +89,13 @@ vt-share: nneq_tile-vt-share nneq-vt-share
 
 vt-share-selftest: nneq_tile-vt-share-selftest nneq-vt-share-selftest
 
+# utilization of the top's own regions
+.PHONY: region-utilization region-utilization-selftest
+
+region-utilization: nneq-region-utilization
+
+region-utilization-selftest: nneq-region-utilization-selftest
+
 else
 
 # one level
@@ -499,6 +506,34 @@ vt-share-selftest:
 	  grep '^FAIL' $${netlist%.v}.log | head -n 3; \
 	  grep -q "^FAIL $$fault" $${netlist%.v}.log || { echo "vt_share failed on $$netlist, but not on $$fault"; exit 1; }; \
 	  echo "vt_share failed on $$netlist, as it must"; \
+	done
+
+# Utilization of the top's own regions on the final layout, with the regions taken from the
+# tiles' placement. The same check on a copy without rows and on one with the tiles unplaced
+# must fail on its input.
+.PHONY: region-utilization region-utilization-selftest
+
+HARDENED_BLOCKS := $(foreach macro,$(DESIGN_MACROS),$(if $(wildcard flow/$(macro)/config.mk),$(macro)))
+REGION_CHECK = REGION_TILES="$(HARDENED_BLOCKS)" $(call run_openroad,scripts/region_utilization.tcl)
+
+region-utilization:
+	REGION_DEF=$(OUT)/final.def $(REGION_CHECK)
+
+NO_ROWS_COPY := $(BUILD)/flow/$(LEVEL)_no_rows.def
+LOOSE_TILES_COPY := $(BUILD)/flow/$(LEVEL)_loose_tiles.def
+
+region-utilization-selftest:
+	@mkdir -p $(BUILD)/flow
+	grep -v '^ROW ' $(OUT)/final.def > $(NO_ROWS_COPY)
+	sed -E 's/^( *- [^ ]+ ($(subst $() ,|,$(strip $(HARDENED_BLOCKS))))) \+ (FIXED|PLACED) \( [0-9-]+ [0-9-]+ \) [A-Z]+ ;/\1 ;/' \
+	  $(OUT)/final.def > $(LOOSE_TILES_COPY)
+	@for def in $(NO_ROWS_COPY) $(LOOSE_TILES_COPY); do \
+	  if REGION_DEF=$$def $(REGION_CHECK) > $${def%.def}.log 2>&1; then \
+	    cat $${def%.def}.log; echo "region_utilization passed $$def"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $${def%.def}.log; \
+	  grep -q '^FAIL input' $${def%.def}.log || { echo "region_utilization failed on $$def, but not on its input"; exit 1; }; \
+	  echo "region_utilization failed on $$def, as it must"; \
 	done
 
 endif
