@@ -96,6 +96,44 @@ region-utilization: nneq-region-utilization
 
 region-utilization-selftest: nneq-region-utilization-selftest
 
+# Whole sign-off: every level to GDS, a recorded sign-off run of each, then the own checks against
+# signoff/pending (scripts/full_signoff.sh). SIGNOFF_BUILD, SIGNOFF and SIGNOFF_CHECKS can stand
+# in for its steps, as the self-test does.
+.PHONY: signoff signoff-selftest
+PENDING ?= signoff/pending
+
+signoff:
+	SIGNOFF="$(SIGNOFF)" SIGNOFF_BUILD="$(SIGNOFF_BUILD)" SIGNOFF_CHECKS="$(SIGNOFF_CHECKS)" \
+	  SIGNOFF_OUT="$(SIGNOFF_OUT)" PENDING=$(PENDING) BUILD=$(BUILD) scripts/full_signoff.sh
+
+# make signoff on the built layout, with sign-off runs that only print a verdict and the two quick
+# own checks. It must end OPEN on the pending list as it is, and fail once the utilization row is
+# taken out of the list or a level's verdict is FAIL.
+SIGNOFF_SELFTEST := $(BUILD)/signoff_selftest
+selftest_signoff = $(MAKE) --no-print-directory signoff SIGNOFF_BUILD=true SIGNOFF_CHECKS="slvt_share top_utilization" \
+  SIGNOFF=$(SIGNOFF_SELFTEST)/$(1) PENDING=$(2) SIGNOFF_OUT=$(SIGNOFF_SELFTEST)/$(3) > $(SIGNOFF_SELFTEST)/$(3).log 2>&1
+
+signoff-selftest:
+	@mkdir -p $(SIGNOFF_SELFTEST)
+	@printf '#!/bin/sh\necho "SIGNOFF PASS $$2"\n' > $(SIGNOFF_SELFTEST)/pass
+	@printf '#!/bin/sh\necho "SIGNOFF FAIL $$2"\nexit 1\n' > $(SIGNOFF_SELFTEST)/fail
+	@chmod +x $(SIGNOFF_SELFTEST)/pass $(SIGNOFF_SELFTEST)/fail
+	@grep -v '^top_utilization ' $(PENDING) > $(SIGNOFF_SELFTEST)/pending
+	@$(call selftest_signoff,pass,$(PENDING),listed) || { cat $(SIGNOFF_SELFTEST)/listed.log; exit 1; }
+	@cat $(SIGNOFF_SELFTEST)/listed/summary.txt
+	@grep -q '^OPEN  top_utilization' $(SIGNOFF_SELFTEST)/listed/summary.txt
+	@if $(call selftest_signoff,pass,$(SIGNOFF_SELFTEST)/pending,unlisted); then \
+	  echo "make signoff passed with the utilization miss left off the pending list"; exit 1; \
+	fi
+	@cat $(SIGNOFF_SELFTEST)/unlisted/summary.txt
+	@grep -q '^FAIL  top_utilization' $(SIGNOFF_SELFTEST)/unlisted/summary.txt
+	@if $(call selftest_signoff,fail,$(PENDING),failed); then \
+	  echo "make signoff passed with a failing sign-off verdict"; exit 1; \
+	fi
+	@cat $(SIGNOFF_SELFTEST)/failed/summary.txt
+	@grep -q '^FAIL  nneq_tile' $(SIGNOFF_SELFTEST)/failed/summary.txt
+	@echo "make signoff failed on an unlisted miss and on a failing verdict, as it must"
+
 else
 
 # one level

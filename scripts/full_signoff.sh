@@ -1,0 +1,106 @@
+#!/bin/bash
+# Whole sign-off: both levels rebuilt to GDS, a recorded sign-off run of each, then the own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+source scripts/pending.sh
+
+MAKE=${MAKE:-make}
+SIGNOFF=${SIGNOFF:-signoff}
+THREADS=${THREADS:-8}
+BUILD=${BUILD:-build}
+SIGNOFF_BUILD=${SIGNOFF_BUILD:-$MAKE --no-print-directory all}
+SIGNOFF_CHECKS=${SIGNOFF_CHECKS:-flat_timing scan_shift xcheck equivalence check_floorplan slvt_share top_utilization}
+OUT=${SIGNOFF_OUT:-$BUILD/signoff}
+LOGS=$OUT/logs
+LEVELS="nneq_tile nneq"
+
+mkdir -p "$LOGS"
+lines=()
+failed=0
+
+finish() {
+  local status="make signoff: PASS" line
+  for line in "${lines[@]}"; do
+    if [[ $line == OPEN* ]]; then
+      status="make signoff: OPEN, every miss is listed in $PENDING"
+    fi
+  done
+  if [ "$failed" -gt 0 ]; then
+    status="make signoff: FAIL, $failed of ${#lines[@]} failed"
+  fi
+  echo
+  printf '%s\n' "${lines[@]}" "$status" | tee "$OUT/summary.txt"
+  [ "$failed" -eq 0 ]
+  exit
+}
+
+record() {
+  lines+=("$1")
+  echo "$1"
+}
+
+# layout of every level to GDS
+
+echo "build: $SIGNOFF_BUILD"
+start=$SECONDS
+if ! $SIGNOFF_BUILD > "$LOGS/build.log" 2>&1; then
+  tail -n 20 "$LOGS/build.log"
+  failed=$((failed + 1))
+  record "FAIL  build (see $LOGS/build.log)"
+  finish
+fi
+for level in $LEVELS; do
+  if [ ! "$BUILD/$level/final.gds" -nt "$BUILD/$level/final.def" ]; then
+    failed=$((failed + 1))
+    record "FAIL  build: $BUILD/$level/final.gds is missing or older than its final.def"
+  fi
+done
+[ "$failed" -eq 0 ] || finish
+echo "build: $((SECONDS - start)) s"
+
+# sign-off of each level, tile first
+
+for level in $LEVELS; do
+  start=$SECONDS
+  $SIGNOFF run "signoff/$level.toml" --record -j "$THREADS" > "$LOGS/$level.log" 2>&1
+  status=$?
+  verdict=$(grep '^SIGNOFF ' "$LOGS/$level.log" | tail -n 1 | awk '{ print $2 }')
+  case "$verdict:$status" in
+    PASS:0)
+      record "PASS  $level  $((SECONDS - start)) s" ;;
+    OPEN:0)
+      keys=$(awk -v level="$level" 'index($1, level ":") == 1 { print $1 }' "$PENDING" | paste -sd ' ')
+      record "OPEN  $level  pending: ${keys:-none under $level}  $((SECONDS - start)) s" ;;
+    *)
+      failed=$((failed + 1))
+      record "FAIL  $level  SIGNOFF ${verdict:-without a verdict}, exit $status  $((SECONDS - start)) s" ;;
+  esac
+done
+
+# own checks, each under a key of the pending list
+
+# Flat timing only reports, so its closing count of negative slacks is judged here.
+flat_timing() {
+  "$MAKE" --no-print-directory nneq-flat-timing || return 1
+  grep -Eq '^flat timing: [1-9][0-9]* paths, 0 with negative slack$' "$LOGS/flat_timing.log"
+}
+
+for key in $SIGNOFF_CHECKS; do
+  case $key in
+    flat_timing) command=flat_timing ;;
+    scan_shift) command="$MAKE --no-print-directory scan-shift" ;;
+    xcheck) command="$MAKE --no-print-directory xcheck" ;;
+    equivalence) command="$MAKE --no-print-directory eqcheck" ;;
+    check_floorplan) command="$MAKE --no-print-directory check-floorplan" ;;
+    slvt_share) command="$MAKE --no-print-directory vt-share" ;;
+    top_utilization) command="$MAKE --no-print-directory region-utilization" ;;
+    *) failed=$((failed + 1)); record "FAIL  $key: no such check"; continue ;;
+  esac
+  start=$SECONDS
+  $command > "$LOGS/$key.log" 2>&1
+  status=$?
+  line=$(judge "$key" "$status" "$LOGS/$key.log") || failed=$((failed + 1))
+  record "$line  $((SECONDS - start)) s"
+done
+
+finish
