@@ -1,52 +1,102 @@
 #!/bin/bash
-# Landing checks, in order; prints one line per check and a closing count.
+# Landing checks, in three groups side by side; prints one line per check and a closing count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source scripts/pending.sh
 
 OUT=build/ci
+RESULTS=$OUT/results.txt
 mkdir -p "$OUT"
-passed=0
-failed=0
-names=()
+: > "$RESULTS"
+
+# Threads of each group on the 15 cores: the flow and the checks on its layout at the project's
+# 8, and the two benches with their mutants beside it.
+export THREADS=8
+TOP_BENCH_JOBS=4
+TILE_BENCH_JOBS=3
+
+# report NAME STATUS START [TEXT]: one line for a check, written at once so that the groups'
+# lines never mix, with the tail of its log after a failure
+report() {
+  local name=$1 status=$2 start=$3 text=${4:-}
+  local line
+  if [ "$status" -eq 0 ]; then
+    line="${text:-PASS  $name}  $((SECONDS - start)) s"
+    echo PASS >> "$RESULTS"
+  else
+    line="${text:-FAIL  $name}  $((SECONDS - start)) s  (see $OUT/$name.log)"$'\n'
+    line+=$(tail -n 20 "$OUT/$name.log" | sed 's/^/      /')
+    echo FAIL >> "$RESULTS"
+  fi
+  printf '%s\n' "$line"
+}
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  if "$@" > "$OUT/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name  $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    names+=("$name")
-    echo "FAIL  $name  $((SECONDS - start)) s  (see $OUT/$name.log)"
-    tail -n 20 "$OUT/$name.log" | sed 's/^/      /'
-  fi
+  "$@" > "$OUT/$name.log" 2>&1
+  report "$name" $? $start
 }
 
-# the bench and its mutants
-step function-nneq signoff run signoff/nneq.toml --only lock,design,bench,coverage,mutants --out "$OUT/function-nneq"
-step function-nneq_tile signoff run signoff/nneq_tile.toml --only lock,design,bench,coverage --out "$OUT/function-nneq_tile"
-step xcheck make xcheck
+# a check whose miss may be listed in signoff/pending, under its own key
+judged() {
+  local name=$1 key=$2
+  shift 2
+  local start=$SECONDS
+  "$@" > "$OUT/$name.log" 2>&1
+  local status=$? verdict
+  verdict=$(judge "$key" $status "$OUT/$name.log")
+  report "$name" $? $start "${verdict/$key/$name}"
+}
 
-# the flow at full size, and the checks on what it placed
-step flow make all
-step early-nneq_tile make early-tile
-step early-nneq make early-top
-step floorplan make check-floorplan
-step floorplan-selftest make check-floorplan-selftest
+# the top's bench, coverage and mutants
+top_bench() {
+  step function-nneq signoff run signoff/nneq.toml --only lock,design,bench,coverage,mutants \
+    -j $TOP_BENCH_JOBS --out "$OUT/function-nneq"
+}
 
-# routed layouts: unconstrained endpoints, unmatched constraints, illegal macros, unconnected
-# supplies, unrouted nets, router violations and negative slack, against signoff/pending
-for level in nneq_tile nneq; do
-  step "layout-$level" signoff run signoff/$level.toml --only sdc,constrained,exceptions,slack,macros,grid,routing --out "$OUT/layout-$level"
-done
+# the tile's, through the top's bench, and the four-state run
+tile_bench() {
+  step function-nneq_tile signoff run signoff/nneq_tile.toml --only lock,design,bench,coverage,mutants \
+    -j $TILE_BENCH_JOBS --out "$OUT/function-nneq_tile"
+  step xcheck make xcheck
+}
 
-# the last netlists against the RTL, and the scan chains
-step eqcheck make eqcheck
-step eqcheck-selftest make eqcheck-selftest
-step scan-shift make scan-shift
-step scan-shift-selftest make scan-shift-selftest
+# the flow at full size, and the checks on what it placed and routed
+layout() {
+  step flow make all
+  step early-nneq_tile make early-tile
+  step early-nneq make early-top
+  step floorplan make check-floorplan
+  step floorplan-selftest make check-floorplan-selftest
+  judged region-utilization top_utilization make region-utilization
+  step region-utilization-selftest make region-utilization-selftest
+  judged vt-share slvt_share make vt-share
+  step vt-share-selftest make vt-share-selftest
+  step signoff-selftest make signoff-selftest
 
+  # unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies,
+  # unrouted nets, router violations and negative slack, against signoff/pending
+  for level in nneq_tile nneq; do
+    step "layout-$level" signoff run signoff/$level.toml --only sdc,constrained,exceptions,slack,macros,grid,routing \
+      -j "$THREADS" --out "$OUT/layout-$level"
+  done
+
+  # the last netlists against the RTL, and the scan chains
+  step eqcheck make eqcheck
+  step eqcheck-selftest make eqcheck-selftest
+  step scan-shift make scan-shift
+  step scan-shift-selftest make scan-shift-selftest
+}
+
+# The benches start with the flow, before it writes a final DEF that sign-off would read.
+top_bench &
+tile_bench &
+layout &
+wait
+
+passed=$(grep -c '^PASS' "$RESULTS")
+failed=$(grep -c '^FAIL' "$RESULTS")
 echo "checks: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
