@@ -96,6 +96,58 @@ scan-shift: nneq_tile-scan-shift nneq-scan-shift
 
 scan-shift-selftest: nneq_tile-scan-shift-selftest nneq-scan-shift-selftest
 
+# SLVT share at both levels
+.PHONY: vt-share vt-share-selftest
+
+vt-share: nneq_tile-vt-share nneq-vt-share
+
+vt-share-selftest: nneq_tile-vt-share-selftest nneq-vt-share-selftest
+
+# utilization of the top's own regions
+.PHONY: region-utilization region-utilization-selftest
+
+region-utilization: nneq-region-utilization
+
+region-utilization-selftest: nneq-region-utilization-selftest
+
+# Whole sign-off: every level to GDS, a recorded sign-off run of each, then the own checks against
+# signoff/pending (scripts/full_signoff.sh). SIGNOFF_BUILD, SIGNOFF and SIGNOFF_CHECKS can stand
+# in for its steps, as the self-test does.
+.PHONY: signoff signoff-selftest
+PENDING ?= signoff/pending
+
+signoff:
+	SIGNOFF="$(SIGNOFF)" SIGNOFF_BUILD="$(SIGNOFF_BUILD)" SIGNOFF_CHECKS="$(SIGNOFF_CHECKS)" \
+	  SIGNOFF_OUT="$(SIGNOFF_OUT)" PENDING=$(PENDING) BUILD=$(BUILD) scripts/full_signoff.sh
+
+# make signoff on the built layout, with sign-off runs that only print a verdict and the two quick
+# own checks. It must end OPEN on the pending list as it is, and fail once the utilization row is
+# taken out of the list or a level's verdict is FAIL.
+SIGNOFF_SELFTEST := $(BUILD)/signoff_selftest
+selftest_signoff = $(MAKE) --no-print-directory signoff SIGNOFF_BUILD=true SIGNOFF_CHECKS="slvt_share top_utilization" \
+  SIGNOFF=$(SIGNOFF_SELFTEST)/$(1) PENDING=$(2) SIGNOFF_OUT=$(SIGNOFF_SELFTEST)/$(3) > $(SIGNOFF_SELFTEST)/$(3).log 2>&1
+
+signoff-selftest:
+	@mkdir -p $(SIGNOFF_SELFTEST)
+	@printf '#!/bin/sh\necho "SIGNOFF PASS $$2"\n' > $(SIGNOFF_SELFTEST)/pass
+	@printf '#!/bin/sh\necho "SIGNOFF FAIL $$2"\nexit 1\n' > $(SIGNOFF_SELFTEST)/fail
+	@chmod +x $(SIGNOFF_SELFTEST)/pass $(SIGNOFF_SELFTEST)/fail
+	@grep -v '^top_utilization ' $(PENDING) > $(SIGNOFF_SELFTEST)/pending
+	@$(call selftest_signoff,pass,$(PENDING),listed) || { cat $(SIGNOFF_SELFTEST)/listed.log; exit 1; }
+	@cat $(SIGNOFF_SELFTEST)/listed/summary.txt
+	@grep -q '^OPEN  top_utilization' $(SIGNOFF_SELFTEST)/listed/summary.txt
+	@if $(call selftest_signoff,pass,$(SIGNOFF_SELFTEST)/pending,unlisted); then \
+	  echo "make signoff passed with the utilization miss left off the pending list"; exit 1; \
+	fi
+	@cat $(SIGNOFF_SELFTEST)/unlisted/summary.txt
+	@grep -q '^FAIL  top_utilization' $(SIGNOFF_SELFTEST)/unlisted/summary.txt
+	@if $(call selftest_signoff,fail,$(PENDING),failed); then \
+	  echo "make signoff passed with a failing sign-off verdict"; exit 1; \
+	fi
+	@cat $(SIGNOFF_SELFTEST)/failed/summary.txt
+	@grep -q '^FAIL  nneq_tile' $(SIGNOFF_SELFTEST)/failed/summary.txt
+	@echo "make signoff failed on an unlisted miss and on a failing verdict, as it must"
+
 else
 
 # one level
@@ -621,5 +673,58 @@ scan-shift-selftest: scan-shift
 	@grep -q 'SCAN SHIFT FAIL' $(SCAN)/scan_shift_cut.log || \
 	  { echo "$(LEVEL): the scan shift did not run on the cut chain"; tail -n 20 $(SCAN)/scan_shift_cut.log; exit 1; }
 	@echo "$(LEVEL): the scan shift failed on a cut chain, as it must"
+
+# SLVT share of the final netlist, and the same check on two broken copies: one cell in three
+# renamed to SLVT (33%), and the first cell's header line removed. Each must fail on its fault.
+.PHONY: vt-share vt-share-selftest
+
+vt-share:
+	$(PYTHON) scripts/vt_share.py $(OUT)/final.v
+
+SLVT_COPY := $(BUILD)/flow/$(LEVEL)_slvt.v
+CUT_COPY := $(BUILD)/flow/$(LEVEL)_cut.v
+
+vt-share-selftest:
+	@mkdir -p $(BUILD)/flow
+	awk '/^ *[A-Za-z0-9_]+_ASAP7_75t_[LR] / && ++count % 3 == 0 { sub(/_ASAP7_75t_[LR] /, "_ASAP7_75t_SL ") } 1' \
+	  $(OUT)/final.v > $(SLVT_COPY)
+	sed '0,/^ *[A-Za-z0-9_]*_ASAP7_75t_[LR] /{//d}' $(OUT)/final.v > $(CUT_COPY)
+	@for copy in $(SLVT_COPY):slvt_share $(CUT_COPY):netlist; do \
+	  netlist=$${copy%:*}; fault=$${copy##*:}; \
+	  if $(PYTHON) scripts/vt_share.py $$netlist > $${netlist%.v}.log; then \
+	    cat $${netlist%.v}.log; echo "vt_share passed $$netlist"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $${netlist%.v}.log | head -n 3; \
+	  grep -q "^FAIL $$fault" $${netlist%.v}.log || { echo "vt_share failed on $$netlist, but not on $$fault"; exit 1; }; \
+	  echo "vt_share failed on $$netlist, as it must"; \
+	done
+
+# Utilization of the top's own regions on the final layout, with the regions taken from the
+# tiles' placement. The same check on a copy without rows and on one with the tiles unplaced
+# must fail on its input.
+.PHONY: region-utilization region-utilization-selftest
+
+HARDENED_BLOCKS := $(foreach macro,$(DESIGN_MACROS),$(if $(wildcard flow/$(macro)/config.mk),$(macro)))
+REGION_CHECK = REGION_TILES="$(HARDENED_BLOCKS)" $(call run_openroad,scripts/region_utilization.tcl)
+
+region-utilization:
+	REGION_DEF=$(OUT)/final.def $(REGION_CHECK)
+
+NO_ROWS_COPY := $(BUILD)/flow/$(LEVEL)_no_rows.def
+LOOSE_TILES_COPY := $(BUILD)/flow/$(LEVEL)_loose_tiles.def
+
+region-utilization-selftest:
+	@mkdir -p $(BUILD)/flow
+	grep -v '^ROW ' $(OUT)/final.def > $(NO_ROWS_COPY)
+	sed -E 's/^( *- [^ ]+ ($(subst $() ,|,$(strip $(HARDENED_BLOCKS))))) \+ (FIXED|PLACED) \( [0-9-]+ [0-9-]+ \) [A-Z]+ ;/\1 ;/' \
+	  $(OUT)/final.def > $(LOOSE_TILES_COPY)
+	@for def in $(NO_ROWS_COPY) $(LOOSE_TILES_COPY); do \
+	  if REGION_DEF=$$def $(REGION_CHECK) > $${def%.def}.log 2>&1; then \
+	    cat $${def%.def}.log; echo "region_utilization passed $$def"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $${def%.def}.log; \
+	  grep -q '^FAIL input' $${def%.def}.log || { echo "region_utilization failed on $$def, but not on its input"; exit 1; }; \
+	  echo "region_utilization failed on $$def, as it must"; \
+	done
 
 endif
