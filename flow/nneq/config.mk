@@ -75,7 +75,10 @@ export PORT_REGISTERS = u_align.port_* u_fec_out.*
 # The reserved M7 tracks are routing obstructions from the floorplan on, so the router leaves
 # them empty with no setting here.
 export ROUTING_LAYER_ADJUSTMENT = 0.10
-export ECO_SETUP_MARGIN = 0
+# The routed repair keeps 15 ps of setup margin: on the narrowed outline it left +0.4 ps by its own
+# count, with the pre_map registers at the edge, and +16.9 ps with the margin (run A3m in
+# runs/top_floorplan.rst).
+export ECO_SETUP_MARGIN = 15
 # Slew and load repair in the ECO as well, since a routed data net reached 358 ps at SS against
 # the 320 ps limit.
 export ECO_SLEW_MARGIN = 10
