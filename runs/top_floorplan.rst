@@ -33,6 +33,8 @@ A3s55      7b6f962   340.524 x       72,266 1.60   9.18   18.036      29.6 /    
                      212.220                                          28.3
 A3         7b6f962   340.524 x       72,450 1.60   9.72   18.036      29.6 /    0       -5.5    +14.2   +0.4   +5.9
                      212.760                                          26.7
+A3m        3d1f0d4   340.524 x       72,450 1.60   9.72   18.036      29.6 /    0       -5.5    +14.2   +16.9  +6.4
+                     212.760                                          26.7
 ========== ========= =============== ====== ====== ====== =========== ========= ======= ======= ======= ====== =======
 
 A commit marked with + had the floorplan changes of the runs in the working tree, before they were
@@ -88,10 +90,19 @@ lost 2.59 um of width (551 um2). With the full spine (A3) global route reported 
 and the final WNS was +0.4 ps. With 34 rows (A3s55, 9.18 um) the detailed route met timing at
 +20.4 ps, but the ECO's 1,150 hold buffers at the sample ports left -45 ps on ``u_tile11/win_data``.
 
+A3m: setup margin in the routed ECO
+-----------------------------------
+
+A3 met timing by the flow's own count with +0.4 ps left at the ``pre_map`` registers, and sign-off's
+timing checks (``signoff run signoff/nneq.toml --only timing``) gave +9.4 ps of setup at SS and
++5.1 ps of hold at FF. A3m is A3 with 15 ps of setup margin in the routed repair
+(``ECO_SETUP_MARGIN``): the flow's figure rose to +16.9 ps and sign-off's to +24.5 ps of setup, with
++5.2 ps of hold.
+
 Result
 ------
 
-A3 is kept: 340.524 x 212.760 um, 72,450 um2, aspect ratio 1.60, channels of 0.162 um. It misses the
+A3m is kept: 340.524 x 212.760 um, 72,450 um2, aspect ratio 1.60, channels of 0.162 um. It misses the
 goal by 4,550 um2 (6.7%). doc/plan.rst, "Top floorplan", shows why no arrangement of two rows of six
 tiles with a full-height SRAM column can reach the goal. Not tried: a ring narrower than 0.54 um, and
 spreading the prefix network's gates to free tracks at mid-spine.
