@@ -21,7 +21,8 @@ tile-signoff            fa7de01  nneq_tile  sign-off     +13.0    0        +8.4 
 top-place               7eff8fd+ nneq       place        +30.3    0        -        0        -     -
 top-route               7eff8fd+ nneq       ECO          +10.5    0        +6.2     0        0     -
 top-signoff-1           7eff8fd+ nneq       sign-off     -3.6     -32.3    +5.4     -        68    1,655
-top-signoff-2           (this)   nneq       sign-off     +21.0    0        +3.0     -        68    1,633
+top-signoff-2           f884419  nneq       sign-off     +21.0    0        +3.0     -        68    1,633
+sram-pin-drc            (this)   nneq       GDS, checks  +21.0    0        +3.0     -        0     -
 ======================= ======== ========== ============ ======== ======== ======== ======== ===== ============
 
 A commit marked with + had the top's layout scripts in the working tree, before they were
