@@ -459,6 +459,14 @@ handoff_model = echo "handoff: timing model at $(1)"; \
   VIEW_LIB=$(HANDOFF)/$(DESIGN_NAME)_$(1).lib $(call run_layout,scripts/handoff_views.tcl) \
   > $(HANDOFF_WORK)/model_$(1).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/model_$(1).log; exit 1; }
 
+# $(call handoff_sdc,MODE): the mode's constraints with the port budgets resolved at SS, which
+# need no procedure of the sign-off installation
+handoff_sdc = echo "handoff: $(1) constraints resolved at ss"; \
+  LIB_FILES="$(LIBS_SS)" BLOCK_LIBS=$(TILE_VIEWS)/nneq_tile_ss.lib HANDOFF_DB=$(OUT)/final.odb \
+  HANDOFF_SPEF=$(OUT)/final.spef SDC_FILE=sdc/$(DESIGN_NAME)_$(1).sdc \
+  OUTPUT_SDC=$(HANDOFF)/$(DESIGN_NAME)_$(1)_resolved_ss.sdc $(call run_layout,scripts/handoff_sdc.tcl) \
+  > $(HANDOFF_WORK)/sdc_$(1).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/sdc_$(1).log; exit 1; }
+
 handoff:
 	@test "$(LEVEL)" = nneq || { echo "the views are handed off at the top"; exit 1; }
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK)
@@ -473,6 +481,7 @@ handoff:
 	  > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 	grep -v set_driving_cell $(SDC_FUNC) > $(HANDOFF_WORK)/$(DESIGN_NAME)_views.sdc
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(corner));)
+	@$(foreach mode,func shift,$(call handoff_sdc,$(mode));)
 	cd $(HANDOFF) && sha256sum *.* > SHA256SUMS
 
 # Each view against its source: copies by checksum, the abstract and the GDS against the final DEF,
