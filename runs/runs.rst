@@ -22,8 +22,23 @@ top-place               7eff8fd+ nneq       place        +30.3    0        -    
 top-route               7eff8fd+ nneq       ECO          +10.5    0        +6.2     0        0     -
 top-signoff-1           7eff8fd+ nneq       sign-off     -3.6     -32.3    +5.4     -        68    1,655
 top-signoff-2           f884419  nneq       sign-off     +21.0    0        +3.0     -        68    1,633
-sram-pin-drc            (this)   nneq       GDS, checks  +21.0    0        +3.0     -        0     -
+sram-pin-drc            1306de5  nneq       GDS, checks  +21.0    0        +3.0     -        0     -
+top-fp-A1               de93561+ nneq       ECO          +22.5    0        +6.4     2        0     1,750
+top-fp-A1b              de93561+ nneq       ECO          +7.1     0        +6.2     2        0     1,718
+top-fp-A2               de93561+ nneq       ECO          -432.8   -28,725  +5.3     87       0     1,754
+top-fp-A2s65            de93561+ nneq       ECO          -159.7   -3,333   +7.0     84       0     1,736
+top-fp-A2s60            de93561+ nneq       ECO          -62.0    -1,488   +7.8     31       0     1,744
+top-fp-A3s55            7b6f962  nneq       ECO          -45.0    -63      +8.2     17       0     1,753
+top-fp-A3               7b6f962  nneq       ECO          +0.4     0        +5.9     0        0     1,709
+top-fp-A3               7b6f962  nneq       sign-off     +9.4     0        +5.1     -        -     -
+                                            timing
+top-fp-A3m              4cc3312  nneq       ECO          +16.9    0        +6.4     0        0     1,709
+top-fp-A3m              4cc3312  nneq       sign-off     +24.5    0        +5.2     -        -     -
+                                            timing
 ======================= ======== ========== ============ ======== ======== ======== ======== ===== ============
 
 A commit marked with + had the top's layout scripts in the working tree, before they were
-committed in 075a6ed. The row marked (this) comes from the commit that adds it.
+committed in 075a6ed (top-place to top-signoff-1) or 7b6f962 (top-fp-A1 to top-fp-A2s60). The
+top-fp runs are the outline attempts of runs/top_floorplan.rst. Their overflow column counts the
+gcells that global route left at or over capacity, and their area is the flow's count of the top's
+cells with the well taps. "Sign-off timing" rows come from ``signoff run --only timing``.

@@ -33,7 +33,7 @@ A3s55      7b6f962   340.524 x       72,266 1.60   9.18   18.036      29.6 /    
                      212.220                                          28.3
 A3         7b6f962   340.524 x       72,450 1.60   9.72   18.036      29.6 /    0       -5.5    +14.2   +0.4   +5.9
                      212.760                                          26.7
-A3m        3d1f0d4   340.524 x       72,450 1.60   9.72   18.036      29.6 /    0       -5.5    +14.2   +16.9  +6.4
+A3m        4cc3312   340.524 x       72,450 1.60   9.72   18.036      29.6 /    0       -5.5    +14.2   +16.9  +6.4
                      212.760                                          26.7
 ========== ========= =============== ====== ====== ====== =========== ========= ======= ======= ======= ====== =======
 
