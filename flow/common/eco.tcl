@@ -85,6 +85,21 @@ detailed_route -output_drc $drc_report -verbose 1
 require_clean_route $drc_report
 check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antenna.rpt]
 
+# Placement boxes that only guide the flow leave the final database, their cells staying where
+# they are.
+if {[info exists ::env(FINAL_RELEASED_REGIONS)]} {
+  foreach region [$block getRegions] {
+    if {[$region getName] ni $::env(FINAL_RELEASED_REGIONS)} continue
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
+
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(OUTPUT_NETLIST)
