@@ -10,10 +10,9 @@ logic. Its behavior at the ports and registers is specified in Ludlamite-NNEQ in
 structure in Ludlamite-NNEQ plan.
 
 Figures that depend on the top's floorplan (outline, pin coordinates, SRAM position, spine height,
-region utilization, clock arrival and the measured drop) are not given in the text. The floorplan
-is being reworked toward the locked area goal of 67,900 um2 (``signoff/nneq.limits.toml``), so they
-are collected in section "Floorplan figures", to be filled from the reworked layout. Everything else
-in these notes holds for any outline.
+region utilization, clock arrival and the measured drop) are collected in section "Floorplan
+figures", from the final layout of the release. Everything else in these notes holds for any
+outline.
 
 Pins
 ----
@@ -182,7 +181,8 @@ the last complete build. The straps of each net are 5.4 um apart (3.8 um of spac
 starts 2.0 um inside the core, whose edge lies 0.54 um inside the die. The number of straps follows
 the outline and is listed in section "Floorplan figures". The M7 straps are one track wide because
 the reserved tracks leave no room for a wider wire. The tiles join the grid from their M6 straps
-through M7, and the SRAM from its M4 pins through M5.
+through M7, and the SRAM from its M4 pins through M5. The spine's M5 straps start afresh in each tile column, 0.816 um
+into it, so that they clear every tile pin by 60 nm.
 
 The specification's 3% static IR drop on each rail is shared between the levels. The drop in the
 chip's own grid, up to the macro's M9 pins, is outside these shares:
@@ -290,50 +290,56 @@ drivers into the macro's pins.
 Floorplan figures
 -----------------
 
-**To be filled.** The values below depend on the top's outline, which is being reworked. They are
-filled from the named source of the reworked layout, with the run and commit that made them, and no
-figure of an earlier outline stands in for them.
+The figures below come from the final layout of the release (``build/nneq/final.def`` and the
+floorplan log of the top's flow) and, for clock arrival, port skew and IR drop, from the top's whole
+sign-off run named in the README's release section. Coordinates are in um from the die's south-west
+corner.
 
-================================ ====================================================== ============
-Figure                           Source                                                 Value
-================================ ====================================================== ============
-die width x height, area         ``DIEAREA`` of ``build/nneq/final.def``, the LEF's     to be filled
-                                 ``SIZE``
-aspect ratio                     the same                                               to be filled
-``smp_data`` pins, x range       ``PINS`` of ``build/nneq/final.def`` or the LEF        to be filled
-``fec_llr`` pins, x range        the same                                               to be filled
-``smp_valid``, ``fec_valid``, x  the same                                               to be filled
-``scan_in``, ``scan_out`` [2..7] the same                                               to be filled
-west pins, y range of each group the same                                               to be filled
-SRAM origin and orientation      ``u_regs.u_store.u_ram`` in ``build/nneq/final.def``   to be filled
-spine, y range and height        ``spine:`` line of ``build/nneq/logs/floorplan.log``   to be filled
-M9 and M8 straps of each net     ``SPECIALNETS`` of ``build/nneq/final.def``            to be filled
-reserved M7 tracks               ``reserved`` line of the same log                      to be filled
-spine and column utilization     ``build/nneq/reports/place_regions.rpt``               to be filled
-``clk`` mean arrival, SS TT FF   ``clock_arrival_clk_func_*`` in                        to be filled
-                                 ``build/signoff/nneq/report.json``
-``fab_clk`` mean arrival         ``clock_arrival_fab_clk_func_*`` in the same report    to be filled
-port registers from the mean     ``port_skew_ns`` in the same report                    to be filled
-static IR drop of the top        the ``ir`` check of the same report                    to be filled
-================================ ====================================================== ============
+================================ ==================================================================
+Figure                           Value
+================================ ==================================================================
+die width x height, area         340.524 x 212.760 um, 72,450 um2
+aspect ratio                     1.60
+``smp_data`` pins                M7, south edge, x 20.432 to 338.064
+``fec_llr`` pins                 M7, north edge, x 19.472 to 338.960
+``smp_valid``, ``fec_valid``     M7, x 179.216 on the south and north edges
+``scan_in[2..7]``                M7, south edge, x 18.896 + 53.568 (c - 2) for chain c
+``scan_out[2..7]``               M7, south edge, x 71.184 + 53.568 (c - 2) for chain c
+west pins                        M4, x 0 to 0.384: ``scan_in[1]``, ``rst_n``, ``clk``, ``scan_en``,
+                                 ``scan_out[1]`` at y 102.156 to 105.324; ``fab_clk``,
+                                 ``fab_rst_n``, ``scan_in[0]``, ``scan_out[0]`` at y 113.244 to
+                                 117.180; ``cfg_in_*`` at y 118.524 to 163.068; ``cfg_out_*`` at
+                                 y 164.364 to 208.956
+SRAM origin and orientation      (0.540, 79.920), mirrored about the y axis (FN), pins facing east
+spine                            y 101.520 to 111.240, 9.72 um (36 rows)
+tile columns                     from x 18.576 at a pitch of 53.568 um
+M9 and M8 straps                 VDD 31 on M9 and 19 on M8, VSS 32 on M9 and 20 on M8
+reserved M7 tracks               1,774 of 5,321
+top-region utilization           whole top 29.0%, spine 31.4%, west column 30.1% with the SRAM
+                                 (``make region-utilization``), against 64%
+``clk`` mean arrival, SS TT FF   364.6, 268.2, 212.7 ps
+``fab_clk`` mean arrival         104.1, 76.9, 61.3 ps (SS, TT, FF)
+port registers from the mean     16.6 ps at most (limit 33.9 ps)
+static IR drop of the top        1.58% (11.1 mV) with the tiles' 0.43% inside them, fed at the M9 pins
+================================ ==================================================================
 
 Open items
 ----------
 
-The open item of signoff/pending, and the limits of the analysis, with their effect on the chip:
+The open items of signoff/pending, and the limits of the analysis, with their effect on the chip:
 
-- The top's DRC has 68 markers of M4 horizontal spacing (40 nm, rule M4.S.2), all at the SRAM's east
-  pin edge, where the router's wires meet the ``fakeram7_128x64`` pins. Their cause is not found yet
-  (``nneq:drc:rule/M4.S.2`` in signoff/pending). A chip DRC run over the merged GDS will show them
-  until they are fixed. The deck ran on 154 of the die's 770 windows, so the rest of the die is
-  unchecked for that rule. Timing and connectivity are not affected, and the LVS trace found no
-  short or open.
-- The SRAM has no layout in the kit, and its LEF abstract stands in the GDS. The chip must merge the
-  real layout and repeat the DRC at its pins.
+- The top's outline is 72,450 um2 against the goal of 67,900 um2 (``nneq:goals:die_area_um2``),
+  and its own regions are used to 29.0% against 64% (``top_utilization``). Ludlamite-NNEQ plan,
+  "Top floorplan", shows why. The chip sees a macro 6.7% larger than the goal, with no other effect.
+- The SRAM has no layout in the kit, and its LEF abstract stands in the GDS, with its supply straps
+  cut back to 40 nm from the signal pins on M4, where the abstract leaves 24 nm (runs/sram_pin_drc.rst).
+  The chip must merge the real layout and repeat the DRC at its pins.
 - The SRAM's timing and power are estimates from its typical view (section "Weight store SRAM").
   Paths that touch it should be checked again once SS and FF views exist.
 - The IR drop was fed at all the M9 pin shapes, not at the chip's bumps (section "Power grid").
-- The floorplan figures stay open until the reworked outline has run (section "Floorplan figures").
+- The hand-off SDC files source a procedure of the sign-off installation for their port budgets.
+  Each mode is also handed off with those budgets resolved against the routed top
+  (``nneq_func_resolved_ss.sdc``, ``nneq_shift_resolved_ss.sdc``), which need nothing else.
 
 What is signed off, and the measured results, are listed in the README's status, which should be
 read before any view is used.

@@ -1,19 +1,19 @@
 name,figure,value
 nneq,bench_latency_cycles,14
 nneq,bench_symbols_per_cycle,36
-nneq,cell_area_um2,1632.68
-nneq,core_area_um2,73316.6
-nneq,die_area_um2,73920.5
+nneq,cell_area_um2,1661.3
+nneq,core_area_um2,71853.5
+nneq,die_area_um2,72449.9
 nneq,excepted_endpoints,812
 nneq,exceptions,18
-nneq,hold_slack_ns,0.00298
+nneq,hold_slack_ns,0.005172
 nneq,max_delays_ns,12.6776
 nneq,period_ns,0.6776
-nneq,power_mw,239.835
-nneq,setup_slack_ns,0.020997
+nneq,power_mw,239.738
+nneq,setup_slack_ns,0.024495
 nneq,synth_cells,7522
 nneq,timed_endpoints,12088
-nneq,wire_length_um,178391
+nneq,wire_length_um,178668
 nneq_tile,bench_latency_cycles,14
 nneq_tile,bench_symbols_per_cycle,36
 nneq_tile,cell_area_um2,3939.27
