@@ -66,12 +66,10 @@ package nneq_model_pkg;
       return (a > b) ? a : b;
     endfunction
 
-    // One symbol: window x[0..6] (x[3] is its own sample) and the previous decision
-    function void symbol(input int x [7], input int previous,
-                         output int decision, output int first_llr, output int second_llr);
+    // Hypotheses of one symbol: window x[0..6] (x[3] is its own sample) and the previous decision
+    function void hypotheses(input int x [7], input int previous, output int hypothesis [4]);
       int activation [8];
       int logit [4];
-      int hypothesis [4];
       int sum;
       int rounded;
 
@@ -98,6 +96,14 @@ package nneq_model_pkg;
           logit[k] = logit[k] + w2[k][h] * activation[h];
         hypothesis[k] = logit[k] + dfe[previous][k];
       end
+    endfunction
+
+    // One symbol, with its decision and LLRs
+    function void symbol(input int x [7], input int previous,
+                         output int decision, output int first_llr, output int second_llr);
+      int hypothesis [4];
+
+      hypotheses(x, previous, hypothesis);
 
       // ties go to the lower level
       decision = 0;
