@@ -299,17 +299,10 @@ module nneq_tb;
     return force_decision(path_word(), order, 35, target, 32);
   endfunction
 
-  // Decisions entering each tile and after the word, from the model
-  function automatic void tile_decisions(nneq_weights set, logic [215:0] earlier,
-                                         logic [215:0] current, logic [215:0] later, int start,
-                                         output int entering [13]);
+  // The 42 samples that the symbols of a word see
+  function automatic void word_stream(logic [215:0] earlier, logic [215:0] current,
+                                      logic [215:0] later, output int stream [42]);
     logic signed [5:0] sample;
-    int stream [42];
-    int window [7];
-    int previous;
-    int decided;
-    int first_llr;
-    int second_llr;
 
     for (int i = 0; i < 3; i++) begin
       sample = earlier[6*(33 + i) +: 6];
@@ -321,6 +314,20 @@ module nneq_tb;
       sample = current[6*i +: 6];
       stream[3 + i] = int'(sample);
     end
+  endfunction
+
+  // Decisions entering each tile and after the word, from the model
+  function automatic void tile_decisions(nneq_weights set, logic [215:0] earlier,
+                                         logic [215:0] current, logic [215:0] later, int start,
+                                         output int entering [13]);
+    int stream [42];
+    int window [7];
+    int previous;
+    int decided;
+    int first_llr;
+    int second_llr;
+
+    word_stream(earlier, current, later, stream);
     previous = start;
     for (int i = 0; i < 36; i++) begin
       if (i % 3 == 0)
@@ -359,6 +366,37 @@ module nneq_tb;
       for (int k = 0; k < 4; k++)
         words[9 + p/2][8*(4*(p%2) + k) +: 6] = 6'(random_range(-12, 12) + ((k == order[p]) ? 20 : 0));
     return words;
+  endfunction
+
+  // Margin sets: unit h takes twice the own sample with bias 32 - 16h at shift 0, so the units
+  // step up by 2 one after the other while the own sample goes from -16 to 24, and the sample
+  // alone sets the sum S (0 to 75) of the activations. Logit high gets 7 S, logit low -7 S and the
+  // other two -8 S, which gives a margin of 14 S between the pair with the other two at least S
+  // below both. A sample of -16 or less gives S = 0 and all logits 0, so the feedback term of 1
+  // at level p + 1 (mod 4) decides, and the decision after p is p + 1. The probes give S = 2, 4,
+  // 6, 10, 19, 38 and 74 (margins 28 to 1036), and the largest needs HIDDEN >= 5.
+  int margin_probe [$] = '{-15, -14, -13, -11, -6, 4, 23};
+
+  function automatic weight_set_t margin_set(int high, int low);
+    weight_set_t words;
+    words = '0;
+    for (int h = 0; h < 5; h++) begin
+      words[h][15:12] = 4'sd2;
+      words[h][39:32] = 8'(32 - 16*h);
+      for (int k = 0; k < 4; k++)
+        words[h][48 + 4*k +: 4] = (k == high) ? 4'sd7 : (k == low) ? -4'sd7 : -4'sd8;
+    end
+    for (int p = 0; p < 4; p++)
+      words[9 + p/2][8*(4*(p%2) + (p + 1)%4) +: 6] = 6'sd1;
+    return words;
+  endfunction
+
+  // The probe sample at every period-th symbol from phase on, and neutral samples between
+  function automatic logic [215:0] margin_word(int probe, int period, int phase);
+    logic [215:0] word;
+    for (int i = 0; i < 36; i++)
+      word[6*i +: 6] = (i % period == phase) ? 6'(probe) : 6'(random_range(-32, -16));
+    return word;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -478,6 +516,83 @@ module nneq_tb;
   int latency_min = 1 << 30;
   int latency_max = 0;
 
+  // Margin windows, as the unsaturated LLR r: 2..29 (window 0) and 2^b + 2 .. 2^b + 29 for
+  // b = 5..10 (window b - 4), and the same below zero (windows 7 to 13). A stuck or inverted bit of
+  // a margin in either saturation compare changes the LLR at some r of its window.
+  localparam int MARGIN_WINDOWS = 14;
+  int margin_sets [$];
+  bit margin_seen [];
+
+  function automatic int margin_index(int symbol, int previous, int pair, int slot);
+    return ((symbol*4 + previous)*8 + pair)*MARGIN_WINDOWS + slot;
+  endfunction
+
+  function automatic int margin_window(int value);
+    int size;
+
+    size = (value < 0) ? -value : value;
+    if (size >= 2 && size <= 29)
+      return (value < 0) ? 7 : 0;
+    for (int b = 5; b <= 10; b++)
+      if (size >= (1 << b) + 2 && size <= (1 << b) + 29)
+        return (value < 0) ? b + 3 : b - 4;
+    return -1;
+  endfunction
+
+  function automatic string margin_text(int pair, int slot);
+    string llr;
+    int sign;
+    int b;
+
+    llr = (pair < 4) ? "first" : "second";
+    sign = (slot >= 7) ? -1 : 1;
+    b = slot % 7;
+    return $sformatf("%s LLR of levels %0d and %0d at %s", llr,
+                     (pair < 4) ? pair / 2 : 3 * ((pair - 4) / 2),
+                     (pair < 4) ? 2 + pair % 2 : 1 + pair % 2,
+                     (b == 0) ? $sformatf("%0d..%0d", 2 * sign, 29 * sign)
+                              : $sformatf("%0d..%0d", sign * ((1 << (b + 4)) + 2),
+                                          sign * ((1 << (b + 4)) + 29)));
+  endfunction
+
+  // Each LLR is the larger hypothesis of one group of levels less the larger of the other group,
+  // the lower level on a tie. We note its pair and window by position and previous decision.
+  function automatic void tally_margins(nneq_weights set, stream_entry entry, int start);
+    int stream [42];
+    int window [7];
+    int hypothesis [4];
+    int previous;
+    int decided;
+    int first_llr;
+    int second_llr;
+    int upper;
+    int lower;
+    int slot;
+
+    word_stream(entry.earlier, entry.current, entry.later, stream);
+    previous = start;
+    for (int i = 0; i < 36; i++) begin
+      for (int j = 0; j < 7; j++)
+        window[j] = stream[i + j];
+      set.hypotheses(window, previous, hypothesis);
+
+      upper = (hypothesis[0] >= hypothesis[1]) ? 0 : 1;
+      lower = (hypothesis[2] >= hypothesis[3]) ? 2 : 3;
+      slot = margin_window(hypothesis[upper] - hypothesis[lower]);
+      if (slot >= 0)
+        margin_seen[margin_index(i, previous, 2*upper + lower - 2, slot)] = 1'b1;
+
+      upper = (hypothesis[0] >= hypothesis[3]) ? 0 : 3;
+      lower = (hypothesis[1] >= hypothesis[2]) ? 1 : 2;
+      slot = margin_window(hypothesis[upper] - hypothesis[lower]);
+      if (slot >= 0)
+        margin_seen[margin_index(i, previous, 4 + 2*(upper/3) + lower - 1, slot)] = 1'b1;
+
+      set.symbol(window, previous, decided, first_llr, second_llr);
+      previous = decided;
+    end
+  endfunction
+
   function automatic void enter_compute_reset(int edge_number);
     stream_entry kept [$];
 
@@ -583,6 +698,9 @@ module nneq_tb;
       for (int order = 0; order < PATH_ORDERS; order++)
         if (options[hits[0]] == path_sets[order])
           path_entries[order][decision]++;
+      foreach (margin_sets[i])
+        if (options[hits[0]] == margin_sets[i])
+          tally_margins(set_table[options[hits[0]]], entry, decision);
       decision = decisions[hits[0]];
       live_words++;
       if (entry.next_edge == entry.taken_edge + 1) begin
@@ -1849,6 +1967,62 @@ module nneq_tb;
                          path_entries[order][start], order, start));
   endtask
 
+  // Under a margin set for each ordered pair of levels, every probe sample at every position and
+  // after every previous decision. k neutral samples after a probe, which decides level high, give
+  // the next probe previous decision high + k (mod 4). Periods of 1 to 4 divide 36, so the pattern
+  // runs on across words, and each phase starts with one word more that sets up its first symbol.
+  task automatic check_margin_sets();
+    int pairs [$];
+    int high;
+    int low;
+    int missed;
+
+    for (int pair = 0; pair < 16; pair++)
+      if (pair / 4 != pair % 4)
+        pairs.push_back(pair);
+    margin_seen = new[36*4*8*MARGIN_WINDOWS];
+
+    foreach (pairs[n]) begin
+      high = pairs[n] / 4;
+      low = pairs[n] % 4;
+      stop_stream();
+      write_set(4, margin_set(high, low));
+      post(load_packet(4));
+      settle();
+      margin_sets.push_back(bank_set[1 - bank_active]);
+      post(swap_packet());
+      settle();
+      stream_mode = STREAM_SCRIPT;
+      for (int period = 1; period <= 4; period++) begin
+        for (int phase = 0; phase < period; phase++) begin
+          script_word(margin_word(margin_probe[0], period, phase));
+          foreach (margin_probe[probe])
+            script_word(margin_word(margin_probe[probe], period, phase));
+        end
+      end
+
+      // releases the last word under this set
+      script_word(margin_word(margin_probe[0], 1, 0));
+      wait_script();
+      wait_clk(LATENCY + 4);
+    end
+
+    missed = 0;
+    foreach (margin_seen[index]) begin
+      if (!margin_seen[index]) begin
+        missed++;
+        if (missed <= 5)
+          fail($sformatf("symbol %0d after decision %0d never had the %s",
+                         index / (32*MARGIN_WINDOWS), (index / (8*MARGIN_WINDOWS)) % 4,
+                         margin_text((index / MARGIN_WINDOWS) % 8, index % MARGIN_WINDOWS)));
+      end
+    end
+    note($sformatf("margin sets: %0d of %0d windows reached %s", margin_seen.size() - missed,
+                   margin_seen.size(), "by symbol, previous decision and LLR pair"));
+    if (missed > 0)
+      fail($sformatf("%0d margin windows not reached", missed));
+  endtask
+
   task automatic run_swaps();
     weight_set_t unused_slots;
 
@@ -1979,6 +2153,9 @@ module nneq_tb;
     settle();
     wait_clk(60);
     post(reg_read(1));
+
+    step("logit margins in every saturation window, at every position after every decision");
+    check_margin_sets();
     finish_checks();
   endtask
 
