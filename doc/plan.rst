@@ -525,8 +525,11 @@ Run             What it covers
                 a load right behind a swap, a gap, swap and reload of the old bank (R2), weights in the
                 slots above ``HIDDEN`` and in unused fields (R8), a set whose feedback chains the
                 decisions, the path sets and span pairs of the prefix network (below), a set whose
-                maps the samples tip away from a permutation, store writes around a load, and a swap
-                to an empty bank
+                maps the samples tip away from a permutation, store writes around a load, a swap to
+                an empty bank, and last twelve margin sets, one for each ordered pair of logits. Their
+                own-sample probes put the unsaturated LLR of every pair of hypotheses into 2..29 and
+                2^b + 2 .. 2^b + 29 for b = 5..10, of both signs, at every symbol after every previous
+                decision, and the run fails on any of these 16128 windows that it misses.
 ``config``      every register, every opcode with too few and too many beats, packets of five to seven
                 beats for every opcode, a ``SWAP`` with an address that is ignored, addresses out of
                 range, the whole store under backpressure on both streams, STATUS after loads and
