@@ -228,7 +228,7 @@ define timed
   echo "$(1) $$(( $$(date +%s) - start )) s" >> $(OUT)/times.txt
 endef
 
-.PHONY: synth floorplan place clock route eco gds views picture layout flat-timing check-floorplan \
+.PHONY: synth floorplan place clock route eco gds views picture routed-picture layout flat-timing check-floorplan \
   check-floorplan-selftest check-floorplan-break
 
 # a level with layout scripts is built through its views, the others through synthesis
@@ -409,6 +409,12 @@ $(OUT)/picture.md5: $(OUT)/place.def FORCE
 
 $(PICTURE): $(OUT)/picture.md5
 	$(call timed,picture,INPUT_DEF=$(OUT)/place.def PICTURE=$@ $(call run_openroad,flow/common/picture.tcl))
+
+# picture of the routed level, from its final DEF
+ROUTED_PICTURE := $(OUT)/$(DESIGN_NAME)_routed.png
+
+routed-picture: $(OUT)/final.def
+	$(call timed,routed_picture,INPUT_DEF=$(OUT)/final.def PICTURE=$(ROUTED_PICTURE) $(call run_openroad,flow/common/picture.tcl))
 
 # Flat timing of the level and the tiles in it, from each level's final netlist and parasitics.
 # A missing file stops it, so it runs from whatever the last flow left.

@@ -63,11 +63,10 @@ Tests and runs
 
 A test here is a run of the top testbench (``+test=NAME``) from the bench's run list in
 ``design.json``, which ``signoff/nneq.toml`` reads, and a step is quoted as the bench prints it. Every
-run of that list passed in the sign-off bench check on commit de93561, and the bench covered 100% of
-the lines and branches of both levels there (sign-off coverage check of each level). A run is a flow
-or sign-off step whose record is in runs/. Figures of the top's layout come from the outline of runs
-top-place to top-signoff-2, which is being reworked, so the rows that rest on them (R5, R6, R9, R12)
-must pass again on the new outline.
+run of that list passed in the bench check of both levels in the release run ``release-2``
+(``make signoff`` from a clean clone of commit 35218b5, runs/release.rst), and the bench covered
+100% of the lines and branches of both levels there. A run is a flow or sign-off step whose record
+is in runs/. The layout figures come from the final outline of that run.
 
 ==== ====================================================================== ============================
 Id   Test or run                                                            State
@@ -85,25 +84,26 @@ R3   ``rst_compute``, ``rst_fabric``, ``rst_both`` and ``rst_sweep``, the   pass
      a crossing.
 R4   ``rst_compute``, step "R4: a store write executing and a register read passes
      queued when rst_n falls".
-R5   Setup at SS in the whole sign-off: +13.0 ps in run tile-signoff        passes, the top's to be
-     (commit fa7de01) and +21.0 ps in run top-signoff-2 (commit f884419).   repeated on the new outline
-R6   Runs top-place and top-route (runs/top_layout.rst): the track count    passes at that outline, open
-     sets the spine (36 rows), global routing has no overflow and the       for the new one until its
-     router ends with 0 violations.                                         placement has run
+R5   Setup at SS in the whole sign-off of run release-2: +13.0 ps in the    passes
+     tile and +24.5 ps in the top.
+R6   Runs top-fp-A1 to top-fp-A3m (runs/top_floorplan.rst): the track       passes for the tracks; the
+     count sets the spine (36 rows, shorter spines failed to route), global top's 64% stays open
+     route leaves no gcell at capacity and the router ends with 0           (``top_utilization``,
+     violations. The top's regions reach 29.0% against 64%.                 29.0%)
 R7   ``cases``, cases ``r7_shift9`` to ``r7_shift12`` of tests/cases (the   passes
      largest hidden sum at shifts 9 to 12).
 R8   ``swaps``, step "R8: weights in the slots above HIDDEN and in unused   passes
      fields". ``cases``, case ``r8_unused_slots``.
-R9   Flat timing at SS and FF (runs/flat_timing.txt, commit 1874ac7): every passes at that outline, to
-     section positive, worst setup +30.2 ps (``map_out`` of tile 5) and     be repeated on the new one
-     worst hold +39.7 ps (``map_out`` of tile 0).
-R10  The top's synthesized netlist of run top-signoff-2 holds the four      passes
+R9   Flat timing at SS and FF in run release-2 (runs/flat_timing.txt): all  passes
+     76 paths positive, the decision-state loop at +116.1 ps setup and
+     +82.8 ps hold at its worst tile (runs/decision_loop.rst).
+R10  The top's synthesized netlist of run release-2 holds the four          passes
      copies ``u_decide.dec_last_0`` to ``dec_last_3``, two bits each, and
      the sign-off ``rtl`` and ``equiv`` checks pass on it.
 R11  ``config``, step "R11: a malformed packet right behind a load is       passes
      answered after it".
-R12  Sign-off ``ir``: 0.43% against the tile's 0.5% in run tile-signoff,    passes, the top's to be
-     and 1.69% against the top's 2.5% in run top-signoff-2.                 repeated on the new outline
+R12  Sign-off ``ir`` in run release-2: 0.43% against the tile's 0.5%, and   passes
+     1.58% against the top's 2.5%, fed at the M9 pins (no bump map).
 R13  Sign-off ``power`` in run top-signoff-2: with its clock gated, the     passes
      SRAM draws 0.18 mW on the ``workload`` run by its typical view, within
      the 3 mW counted.

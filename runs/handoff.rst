@@ -5,8 +5,9 @@ The macro goes to chip integration as the views below. ``make handoff`` collects
 build/handoff/ from the final databases of both levels (build/nneq/final.* and
 build/nneq_tile/final.*) and never starts the flow. ``make handoff-check`` checks each view once
 against its source, and ``make handoff-check-selftest`` shows that the checks fail on bad views.
-The figures here come from those three targets, run on commit 96b3b30 with 3 threads (about 10 s
-for the views and 30 s for the checks).
+The figures here come from ``make handoff handoff-check``, run with 3 threads on the final
+layout of the release (commit 35218b5, the same layout as run release-2), which gave 77 checks
+passed and none failed, and from ``make handoff-check-selftest`` on commit 96b3b30.
 
 Views
 -----
@@ -26,6 +27,10 @@ File                              Content and source
 ``nneq_tile_{ss,tt,ff}.spef``     instance, read with ``read_spef -path``)
 ``nneq_func.sdc``,                constraints of the functional and scan shift modes, as in sdc/
 ``nneq_shift.sdc``
+``nneq_func_resolved_ss.sdc``,    the same constraints written back by scripts/handoff_sdc.tcl from
+``nneq_shift_resolved_ss.sdc``    the routed top at SS, with the port budgets as plain figures
+                                  against a reference register, so that they need no procedure of
+                                  the sign-off installation
 ``SHA256SUMS``                    checksums of all of the above
 ================================= =================================================================
 
@@ -108,12 +113,12 @@ those of any cell.
 The negative hold slacks at the inputs come from the macro's insertion delay. The port registers
 see the clock well after the pin, and the port budgets count from that arrival (Ludlamite-NNEQ
 integration notes, section "Port timing"). With the clock at the pin, the chip must hold the
-sample inputs 133 to 314 ps after the clock edge (FF to SS) and the configuration inputs 49 to
-63 ps. The model's hold arcs carry these figures.
+sample inputs 147 to 278 ps after the clock edge (FF to SS, on the three sample ports compared)
+and the configuration inputs 44 to 60 ps. The model's hold arcs carry these figures.
 
-The netlists are checked against the RTL by the equivalence step of the landing checks on commit
-81e8dca (``make eqcheck``), which proved both levels equivalent (exit 0) on files equal to the two
-handed-off netlists (MD5 a0c65420 for the top, 84934e17 for the tile). It was not rerun.
+The netlists are checked against the RTL by the equivalence step of the release run release-2
+(``make eqcheck`` inside ``make signoff``), which proved both levels equivalent (exit 0) on the
+netlists that are handed off.
 
 The abstract, model and copy checks were each seen to fail once. ``make handoff-check-selftest``
 moves ``smp_data[0]`` by two tracks in a copy of the abstract and lays an obstruction on the first
@@ -124,15 +129,16 @@ comparisons by -50.00 ps, and it compares the top's netlist with the tile's, whi
 Not checked
 -----------
 
-- DRC and LVS of the merged GDS were not run here. The top's 68 M4 spacing markers at the SRAM's
-  pins are still open (signoff/pending), and the SRAM's inside is absent from the GDS. The GDS
-  check compares the outline and the instance counts, not the geometry, and it was not run on a
-  bad GDS.
+- DRC and LVS of the merged GDS were not run by these targets. The whole sign-off of run
+  release-2 ran both on the same file (build/nneq/final.gds) and passed, the DRC on sampled windows.
+  The SRAM's inside is absent from the GDS. The GDS check compares the outline and the instance
+  counts, not the geometry, and it was not run on a bad GDS.
 - The models were compared on 8 ports only, with ideal input edges and 5 fF loads, and in
   functional mode. Shift-mode arcs, power and the tables away from those points were not compared.
 - The model leaves out the constraints' exceptions with ``-to`` (the clock crossings and their
   false hold paths), as its writer warns. They lie inside the macro and give no port arc.
 - The SRAM has a typical view only, which stands in at every corner.
 - The abstract has no antenna figures, and no chip router has yet been run over the reserved tracks.
-- The SDC files source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) for the port
-  budgets from the mean clock arrival. Chip timing should use the Liberty arcs instead.
+- The SDC files as in sdc/ source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``)
+  for the port budgets from the mean clock arrival. The resolved files need none. They were
+  written once and read back by the same tool, and were not compared with the sign-off's timing.

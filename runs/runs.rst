@@ -35,10 +35,15 @@ top-fp-A3               7b6f962  nneq       sign-off     +9.4     0        +5.1 
 top-fp-A3m              4cc3312  nneq       ECO          +16.9    0        +6.4     0        0     1,709
 top-fp-A3m              4cc3312  nneq       sign-off     +24.5    0        +5.2     -        -     -
                                             timing
+release-1               b2a188c  nneq_tile  sign-off     +13.0    0        +8.4     -        0     3,939
+release-1               b2a188c  nneq       sign-off     +24.5    0        +5.2     -        0     1,661
+release-2               35218b5  nneq_tile  sign-off     +13.0    0        +8.4     -        0     3,939
+release-2               35218b5  nneq       sign-off     +24.5    0        +5.2     -        0     1,661
 ======================= ======== ========== ============ ======== ======== ======== ======== ===== ============
 
 A commit marked with + had the top's layout scripts in the working tree, before they were
 committed in 075a6ed (top-place to top-signoff-1) or 7b6f962 (top-fp-A1 to top-fp-A2s60). The
 top-fp runs are the outline attempts of runs/top_floorplan.rst. Their overflow column counts the
 gcells that global route left at or over capacity, and their area is the flow's count of the top's
-cells with the well taps. "Sign-off timing" rows come from ``signoff run --only timing``.
+cells with the well taps. "Sign-off timing" rows come from ``signoff run --only timing``. The
+release runs are whole sign-off runs inside ``make signoff`` (runs/release.rst).

@@ -1,0 +1,70 @@
+Release runs
+============
+
+``make signoff`` rebuilds both levels from a clean clone to GDS, ECOs included, runs the whole
+sign-off of the tile and then of the top with ``--record``, and then the project's own checks. It
+ends with one line per level and per check and a final status, and fails on any miss that
+signoff/pending does not list. Both runs below were made from a clean clone outside the project's
+folder, with an empty home folder and ``THREADS=8``. Outside the project's folder there is no locked
+copy to compare, so the sign-off's ``lock`` check had nothing to judge. ``signoff lock`` in the
+project passes.
+
+release-1
+---------
+
+Commit b2a188c, 38 minutes::
+
+  PASS  nneq_tile  719 s
+  OPEN  nneq  pending: nneq:goals:die_area_um2  1313 s
+  PASS  flat_timing  9 s
+  PASS  scan_shift  9 s
+  PASS  xcheck  0 s
+  PASS  equivalence  51 s
+  PASS  check_floorplan  6 s
+  PASS  slvt_share  2 s
+  OPEN  top_utilization  pending: top_utilization  2 s
+  make signoff: OPEN, every miss is listed in signoff/pending
+
+The tile's mutants left two survivors, 16 (the stage enable's live bit, listed in the README) and
+24 (bit 9 of the logit margin ``margin03`` of copy 2 stuck at 0 in its saturation compare). The
+bench gained the margin sets of the ``swaps`` run against survivor 24 (commit d28d06e), and the
+release was run again.
+
+release-2
+---------
+
+Commit 35218b5, 42 minutes::
+
+  PASS  nneq_tile  807 s
+  OPEN  nneq  pending: nneq:goals:die_area_um2  1396 s
+  PASS  flat_timing  11 s
+  PASS  scan_shift  9 s
+  PASS  xcheck  0 s
+  PASS  equivalence  155 s
+  PASS  check_floorplan  7 s
+  PASS  slvt_share  3 s
+  OPEN  top_utilization  pending: top_utilization  2 s
+  make signoff: OPEN, every miss is listed in signoff/pending
+
+The tile's sign-off passes all 26 checks that apply, and its mutants leave only survivor 16. The
+top's passes 27 and is open on the outline goal alone, as listed. Its main figures:
+
+=============================== ====================== ======================
+Figure                          nneq_tile              nneq
+=============================== ====================== ======================
+setup slack at SS, func         +13.0 ps               +24.5 ps
+hold slack at FF, func          +8.4 ps                +5.2 ps
+die area                        5,392.9 um2            72,450 um2
+cell area                       3,939.3 um2            1,661.3 um2
+static IR drop                  0.43%                  1.58%
+power (workload, TT)            18.8 mW                239.7 mW, 229.0 mW of it in the tiles and the SRAM
+mutants caught                  29 of 30, 20 of 20     30 of 30, 20 of 20
+=============================== ====================== ======================
+
+The layout of both levels is the same as in release-1 (equal final DEF files), so the loop report
+(runs/decision_loop.rst), flat timing (runs/flat_timing.txt) and the hand-off checks
+(runs/handoff.rst) made on that layout hold for this release.
+
+Not run: the DRC deck on the windows that it did not draw (154 of 770 at the top, 36 of 66 in the
+tile), an LVS with device extraction (the kit has no LVS deck), and a chip-level check of the
+hand-off views.
