@@ -31,11 +31,11 @@ run_reference = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(2)) $(addprefix -
   $(addprefix -I ,$(4)) $(addprefix --remove-port ,$(5)) --threads $(CHECK_THREADS) \
   --findings $(7).findings -o $(7) $(6)
 
-# job file: $(call eqcheck_job,JOB,TOP,LIBS,CLOCKS,CONSTANTS)
-eqcheck_job = $(PYTHON) tools/eqcheck_job.py $(1) --top $(2) --libs $(3) --clocks $(4) --constants $(5) \
+# job file: $(call equivalence_job,JOB,TOP,LIBS,CLOCKS,CONSTANTS)
+equivalence_job = $(PYTHON) tools/eqcheck_job.py $(1) --top $(2) --libs $(3) --clocks $(4) --constants $(5) \
   --threads $(CHECK_THREADS) --budget-s $(EQCHECK_BUDGET_S)
 
 # One job in its folder, which must be a real path with the inputs in in/. The exit status is the
 # tool's: 0 equivalent, 1 not equivalent, 2 no answer within the budget, 3 and up refused.
-run_eqcheck = (cd "$$(realpath $(1))" && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+run_equivalence = (cd "$$(realpath $(1))" && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
   grep -h 'Verdict' run.log || tail -n 5 run.log; exit $$status; })
