@@ -86,11 +86,11 @@ check:
 	scripts/ci_checks.sh
 
 # equivalence with the RTL, and scan shift through every chain, at both levels
-.PHONY: eqcheck eqcheck-selftest scan-shift scan-shift-selftest
+.PHONY: equivalence equivalence-selftest scan-shift scan-shift-selftest
 
-eqcheck: nneq_tile-eqcheck nneq-eqcheck
+equivalence: nneq_tile-equivalence nneq-equivalence
 
-eqcheck-selftest: nneq_tile-eqcheck-selftest nneq-eqcheck-selftest
+equivalence-selftest: nneq_tile-equivalence-selftest nneq-equivalence-selftest
 
 scan-shift: nneq_tile-scan-shift nneq-scan-shift
 
@@ -617,7 +617,7 @@ DESIGN_MACROS := $(call json_list,macros)
 
 # equivalence of the last netlist with the RTL, scan held off and scan outputs left out
 
-.PHONY: eqcheck eqcheck-selftest scan-shift scan-shift-selftest
+.PHONY: equivalence equivalence-selftest scan-shift scan-shift-selftest
 
 EQ := $(BUILD)/eq/$(LEVEL)
 EQ_SELFTEST := $(BUILD)/eq/$(LEVEL)_selftest
@@ -629,19 +629,19 @@ $(call last_netlist,$(1)/last.v)
 $(call run_reference,$(DESIGN_NAME),$(LIBS_SS),$(SYNTH_BLACKBOXES),$(RTL_INCLUDES),scan_out,$(RTL_FILES),$(1)/in/ref.v) \
   > $(1)/reference.log 2>&1 || { tail -n 20 $(1)/reference.log; exit 1; }
 $(PYTHON) scripts/netlist_edit.py $(1)/last.v $(1)/in/net.v --module $(DESIGN_NAME) --remove-port scan_out
-$(call eqcheck_job,$(1)/job.yaml,$(DESIGN_NAME),$(LIBS_SS),$(DESIGN_CLOCKS),scan_en=0)
+$(call equivalence_job,$(1)/job.yaml,$(DESIGN_NAME),$(LIBS_SS),$(DESIGN_CLOCKS),scan_en=0)
 endef
 
-eqcheck:
+equivalence:
 	$(call eq_inputs,$(EQ))
-	@start=$$(date +%s); $(call run_eqcheck,$(EQ)); status=$$?; \
+	@start=$$(date +%s); $(call run_equivalence,$(EQ)); status=$$?; \
 	  echo "$(LEVEL): equivalence $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 # The same check on a copy with one XOR gate made an XNOR, which must come out not equivalent.
-eqcheck-selftest:
+equivalence-selftest:
 	$(call eq_inputs,$(EQ_SELFTEST))
 	$(PYTHON) scripts/netlist_edit.py $(EQ_SELFTEST)/in/net.v $(EQ_SELFTEST)/in/net.v --swap XOR2 XNOR2
-	@$(call run_eqcheck,$(EQ_SELFTEST)); status=$$?; \
+	@$(call run_equivalence,$(EQ_SELFTEST)); status=$$?; \
 	  if [ $$status -eq 1 ]; then \
 	    echo "$(LEVEL): the equivalence check failed on a changed gate, as it must"; \
 	  else \

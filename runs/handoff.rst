@@ -117,7 +117,7 @@ sample inputs 147 to 278 ps after the clock edge (FF to SS, on the three sample 
 and the configuration inputs 44 to 60 ps. The model's hold arcs carry these figures.
 
 The netlists are checked against the RTL by the equivalence step of the release run release-2
-(``make eqcheck`` inside ``make signoff``), which proved both levels equivalent (exit 0) on the
+(``make equivalence`` inside ``make signoff``), which proved both levels equivalent (exit 0) on the
 netlists that are handed off.
 
 The abstract, model and copy checks were each seen to fail once. ``make handoff-check-selftest``

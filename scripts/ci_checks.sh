@@ -84,8 +84,8 @@ layout() {
   done
 
   # the last netlists against the RTL, and the scan chains
-  step eqcheck make eqcheck
-  step eqcheck-selftest make eqcheck-selftest
+  step equivalence make equivalence
+  step equivalence-selftest make equivalence-selftest
   step scan-shift make scan-shift
   step scan-shift-selftest make scan-shift-selftest
 }

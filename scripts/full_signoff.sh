@@ -90,7 +90,7 @@ for key in $SIGNOFF_CHECKS; do
     flat_timing) command=flat_timing ;;
     scan_shift) command="$MAKE --no-print-directory scan-shift" ;;
     xcheck) command="$MAKE --no-print-directory xcheck" ;;
-    equivalence) command="$MAKE --no-print-directory eqcheck" ;;
+    equivalence) command="$MAKE --no-print-directory equivalence" ;;
     check_floorplan) command="$MAKE --no-print-directory check-floorplan" ;;
     slvt_share) command="$MAKE --no-print-directory vt-share" ;;
     top_utilization) command="$MAKE --no-print-directory region-utilization" ;;
