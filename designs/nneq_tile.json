@@ -3,6 +3,7 @@
   "files": [
     "rtl/nneq_clock_gate.v",
     "rtl/nneq_copy.v",
+    "rtl/nneq_reduce.v",
     "rtl/nneq_tile_bank.v",
     "rtl/nneq_tile_resolve.v",
     "rtl/nneq_tile.v"

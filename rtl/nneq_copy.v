@@ -1,9 +1,11 @@
 // One network copy, which equalizes one symbol from its seven-sample window.
-// The word moves through seven gated register stages: the hidden products, the hidden sums, the
-// activations, the logit products, the logits, the logit differences and finally the four
-// hypotheses of the previous decision, which give the decision map and the LLR candidates.
-// The weights of each stage arrive from tile registers that already hold the word's bank.
+// The word moves through seven gated register stages: the two carry-save rows of each hidden sum,
+// the hidden sums, the activations, the two rows of each logit, the logits, the logit differences
+// and finally the four hypotheses of the previous decision, which give the decision map and the
+// LLR candidates. The weights of each stage arrive from tile registers that already hold the
+// word's bank.
 `include "nneq_defs.vh"
+`include "nneq_reduce.vh"
 
 module nneq_copy #(
   parameter HIDDEN = `NNEQ_HIDDEN
@@ -46,38 +48,48 @@ module nneq_copy #(
     end
   endfunction
 
-  // edge 4: hidden products
-  reg [HIDDEN*70-1:0] product_next;
-  reg [HIDDEN*70-1:0] product;
+  // edge 4: hidden products, reduced to two rows
+  // Each hidden sum keeps only the two carry-save rows of its products, which the next stage adds
+  // with the bias and the constant of the products' sign terms.
+  wire [HIDDEN*`NNEQ_HIDDEN_REDUCED-1:0] hidden_reduced_next;
+  reg  [HIDDEN*`NNEQ_HIDDEN_REDUCED-1:0] hidden_reduced;
 
-  always @* begin : hidden_products
-    integer h;
-    integer j;
-    for (h = 0; h < HIDDEN; h = h + 1) begin
-      for (j = 0; j < 7; j = j + 1) begin
-        product_next[(7*h+j)*10 +: 10] = $signed(w1[(7*h+j)*4 +: 4]) * $signed(window[6*j +: 6]);
-      end
+  genvar unit;
+  generate
+    for (unit = 0; unit < HIDDEN; unit = unit + 1) begin : g_hidden
+      nneq_hidden_reduce u_reduce (
+        .w       (w1[28*unit +: 28]),
+        .x       (window),
+        .reduced (hidden_reduced_next[`NNEQ_HIDDEN_REDUCED*unit +: `NNEQ_HIDDEN_REDUCED])
+      );
     end
-  end
+  endgenerate
 
   always @(posedge stage_clk[4]) begin
-    product <= product_next;
+    hidden_reduced <= hidden_reduced_next;
   end
 
   // edge 5: hidden sums with bias
-  reg signed [11:0] hidden_total;
-  reg [HIDDEN*12-1:0] hidden_sum_next;
-  reg [HIDDEN*12-1:0] hidden_sum;
+  wire [HIDDEN*12-1:0] hidden_first;
+  wire [HIDDEN*12-1:0] hidden_second;
+  reg  [HIDDEN*12-1:0] hidden_sum_next;
+  reg  [HIDDEN*12-1:0] hidden_sum;
+
+  generate
+    for (unit = 0; unit < HIDDEN; unit = unit + 1) begin : g_hidden_rows
+      nneq_hidden_rows u_rows (
+        .reduced (hidden_reduced[`NNEQ_HIDDEN_REDUCED*unit +: `NNEQ_HIDDEN_REDUCED]),
+        .first   (hidden_first[12*unit +: 12]),
+        .second  (hidden_second[12*unit +: 12])
+      );
+    end
+  endgenerate
 
   always @* begin : hidden_sums
     integer h;
-    integer j;
     for (h = 0; h < HIDDEN; h = h + 1) begin
-      hidden_total = {{4{b1[8*h+7]}}, b1[8*h +: 8]};
-      for (j = 0; j < 7; j = j + 1) begin
-        hidden_total = hidden_total + {{2{product[(7*h+j)*10+9]}}, product[(7*h+j)*10 +: 10]};
-      end
-      hidden_sum_next[12*h +: 12] = hidden_total;
+      hidden_sum_next[12*h +: 12] = hidden_first[12*h +: 12] + hidden_second[12*h +: 12]
+        + {{4{b1[8*h+7]}}, b1[8*h +: 8]} - `NNEQ_HIDDEN_OFFSET;
     end
   end
 
@@ -110,38 +122,58 @@ module nneq_copy #(
     activation <= activation_next;
   end
 
-  // edge 7: logit products
-  reg [HIDDEN*32-1:0] logit_product_next;
-  reg [HIDDEN*32-1:0] logit_product;
+  // edge 7: logit products, reduced to two rows
+  // A logit lies within 11 bits, so its rows and the logit itself are kept at that width.
+  reg  [HIDDEN*16-1:0] logit_weights;
+  wire [4*`NNEQ_LOGIT_REDUCED-1:0] logit_reduced_next;
+  reg  [4*`NNEQ_LOGIT_REDUCED-1:0] logit_reduced;
 
-  always @* begin : logit_products
+  always @* begin : logit_weight_order
     integer h;
     integer k;
     for (k = 0; k < 4; k = k + 1) begin
       for (h = 0; h < HIDDEN; h = h + 1) begin
-        logit_product_next[(HIDDEN*k+h)*8 +: 8] = $signed(w2[16*h+4*k +: 4]) * $signed({1'b0, activation[4*h +: 4]});
+        logit_weights[4*(HIDDEN*k+h) +: 4] = w2[16*h+4*k +: 4];
       end
     end
   end
 
+  genvar level;
+  generate
+    for (level = 0; level < 4; level = level + 1) begin : g_logit
+      nneq_logit_reduce u_reduce (
+        .w       (logit_weights[4*HIDDEN*level +: 4*HIDDEN]),
+        .a       (activation),
+        .reduced (logit_reduced_next[`NNEQ_LOGIT_REDUCED*level +: `NNEQ_LOGIT_REDUCED])
+      );
+    end
+  endgenerate
+
   always @(posedge stage_clk[7]) begin
-    logit_product <= logit_product_next;
+    logit_reduced <= logit_reduced_next;
   end
 
   // edge 8: logits with bias
-  reg signed [11:0] logit_total;
-  reg [47:0] logit_next;
-  reg [47:0] logit;
+  wire [43:0] logit_first;
+  wire [43:0] logit_second;
+  reg  [43:0] logit_next;
+  reg  [43:0] logit;
+
+  generate
+    for (level = 0; level < 4; level = level + 1) begin : g_logit_rows
+      nneq_logit_rows u_rows (
+        .reduced (logit_reduced[`NNEQ_LOGIT_REDUCED*level +: `NNEQ_LOGIT_REDUCED]),
+        .first   (logit_first[11*level +: 11]),
+        .second  (logit_second[11*level +: 11])
+      );
+    end
+  endgenerate
 
   always @* begin : logits
-    integer h;
     integer k;
     for (k = 0; k < 4; k = k + 1) begin
-      logit_total = {{4{b2[8*k+7]}}, b2[8*k +: 8]};
-      for (h = 0; h < HIDDEN; h = h + 1) begin
-        logit_total = logit_total + {{4{logit_product[(HIDDEN*k+h)*8+7]}}, logit_product[(HIDDEN*k+h)*8 +: 8]};
-      end
-      logit_next[12*k +: 12] = logit_total;
+      logit_next[11*k +: 11] = logit_first[11*k +: 11] + logit_second[11*k +: 11]
+        + {{3{b2[8*k+7]}}, b2[8*k +: 8]} - `NNEQ_LOGIT_OFFSET;
     end
   end
 
@@ -152,19 +184,19 @@ module nneq_copy #(
   // edge 9: logit differences
   // The hypotheses only compare logits, so we keep y[i] - y[j] for the six pairs i < j
   // (pair order 01, 02, 03, 12, 13, 23) and add the feedback terms to these.
-  wire signed [11:0] y0 = logit[11:0];
-  wire signed [11:0] y1 = logit[23:12];
-  wire signed [11:0] y2 = logit[35:24];
-  wire signed [11:0] y3 = logit[47:36];
-  reg [77:0] difference;
+  wire signed [11:0] y0 = {logit[10], logit[10:0]};
+  wire signed [11:0] y1 = {logit[21], logit[21:11]};
+  wire signed [11:0] y2 = {logit[32], logit[32:22]};
+  wire signed [11:0] y3 = {logit[43], logit[43:33]};
+  reg [71:0] difference;
 
   always @(posedge stage_clk[9]) begin
-    difference[12:0] <= y0 - y1;
-    difference[25:13] <= y0 - y2;
-    difference[38:26] <= y0 - y3;
-    difference[51:39] <= y1 - y2;
-    difference[64:52] <= y1 - y3;
-    difference[77:65] <= y2 - y3;
+    difference[11:0] <= y0 - y1;
+    difference[23:12] <= y0 - y2;
+    difference[35:24] <= y0 - y3;
+    difference[47:36] <= y1 - y2;
+    difference[59:48] <= y1 - y3;
+    difference[71:60] <= y2 - y3;
   end
 
   // edge 10: hypotheses, decisions and LLR candidates
@@ -185,12 +217,12 @@ module nneq_copy #(
   always @* begin : hypotheses
     integer p;
     for (p = 0; p < 4; p = p + 1) begin
-      margin01 = difference[12:0] + {{6{dfe_difference[42*p+6]}}, dfe_difference[42*p +: 7]};
-      margin02 = difference[25:13] + {{6{dfe_difference[42*p+13]}}, dfe_difference[42*p+7 +: 7]};
-      margin03 = difference[38:26] + {{6{dfe_difference[42*p+20]}}, dfe_difference[42*p+14 +: 7]};
-      margin12 = difference[51:39] + {{6{dfe_difference[42*p+27]}}, dfe_difference[42*p+21 +: 7]};
-      margin13 = difference[64:52] + {{6{dfe_difference[42*p+34]}}, dfe_difference[42*p+28 +: 7]};
-      margin23 = difference[77:65] + {{6{dfe_difference[42*p+41]}}, dfe_difference[42*p+35 +: 7]};
+      margin01 = {difference[11], difference[11:0]} + {{6{dfe_difference[42*p+6]}}, dfe_difference[42*p +: 7]};
+      margin02 = {difference[23], difference[23:12]} + {{6{dfe_difference[42*p+13]}}, dfe_difference[42*p+7 +: 7]};
+      margin03 = {difference[35], difference[35:24]} + {{6{dfe_difference[42*p+20]}}, dfe_difference[42*p+14 +: 7]};
+      margin12 = {difference[47], difference[47:36]} + {{6{dfe_difference[42*p+27]}}, dfe_difference[42*p+21 +: 7]};
+      margin13 = {difference[59], difference[59:48]} + {{6{dfe_difference[42*p+34]}}, dfe_difference[42*p+28 +: 7]};
+      margin23 = {difference[71], difference[71:60]} + {{6{dfe_difference[42*p+41]}}, dfe_difference[42*p+35 +: 7]};
 
       // argmax, ties to the lower level
       if (!margin01[12] && !margin02[12] && !margin03[12])
