@@ -1,6 +1,6 @@
 // The tile's two weight banks and the weights of each pipeline stage.
 // Beats from the weight bus are registered once and then written into the bank that they name,
-// whose registers run on their own gated clock. Only the fields of the implemented hidden units
+// each field of which runs on its own gated clock. Only the fields of the implemented hidden units
 // are kept. A stage register beside the word takes the fields of the bank named by that word's
 // tag, one edge before the stage that reads them, so no bank selection lies in a datapath
 // stage. The three copies share these registers.
@@ -92,6 +92,8 @@ module nneq_tile_bank #(
   endgenerate
 
   // bank registers
+  // Every field of a bank has its own clock gate, which runs only for the beat that writes it,
+  // so the bank registers need no hold multiplexers.
   wire [2*W1_BITS-1:0] w1_banks;
   wire [2*B1_BITS-1:0] b1_banks;
   wire [7:0]           shift_banks;
@@ -103,45 +105,113 @@ module nneq_tile_bank #(
   generate
     for (bank = 0; bank < 2; bank = bank + 1) begin : g_bank
       localparam [0:0] TAG = bank;
-      wire bank_clk;
+      wire write = beat_valid && beat_bank == TAG;
       reg [W1_BITS-1:0] w1_store;
       reg [B1_BITS-1:0] b1_store;
       reg [3:0]         shift_store;
       reg [W2_BITS-1:0] w2_store;
       reg [31:0]        b2_store;
       reg [95:0]        dfe_store;
-      integer h;
-      integer m;
 
-      nneq_clock_gate u_clock_gate (
+      // fields of each hidden unit
+      for (unit = 0; unit < HIDDEN; unit = unit + 1) begin : g_unit
+        wire [3:0] field_clk;
+
+        nneq_clock_gate u_w1_low_gate (
+          .clk       (clk),
+          .enable    (write && load_w1_low[unit]),
+          .scan_en   (scan_en),
+          .clk_gated (field_clk[0])
+        );
+
+        nneq_clock_gate u_w1_high_gate (
+          .clk       (clk),
+          .enable    (write && load_w1_high[unit]),
+          .scan_en   (scan_en),
+          .clk_gated (field_clk[1])
+        );
+
+        nneq_clock_gate u_b1_gate (
+          .clk       (clk),
+          .enable    (write && load_b1[unit]),
+          .scan_en   (scan_en),
+          .clk_gated (field_clk[2])
+        );
+
+        nneq_clock_gate u_w2_gate (
+          .clk       (clk),
+          .enable    (write && load_w2[unit]),
+          .scan_en   (scan_en),
+          .clk_gated (field_clk[3])
+        );
+
+        always @(posedge field_clk[0]) begin
+          w1_store[28*unit +: 16] <= beat_data;
+        end
+
+        always @(posedge field_clk[1]) begin
+          w1_store[28*unit+16 +: 12] <= beat_data[11:0];
+        end
+
+        always @(posedge field_clk[2]) begin
+          b1_store[8*unit +: 8] <= beat_data[7:0];
+        end
+
+        always @(posedge field_clk[3]) begin
+          w2_store[16*unit +: 16] <= beat_data;
+        end
+      end
+
+      // output bias and shift
+      wire [2:0] output_clk;
+
+      nneq_clock_gate u_b2_low_gate (
         .clk       (clk),
-        .enable    (beat_valid && beat_bank == TAG),
+        .enable    (write && load_b2_low),
         .scan_en   (scan_en),
-        .clk_gated (bank_clk)
+        .clk_gated (output_clk[0])
       );
 
-      always @(posedge bank_clk) begin
-        for (h = 0; h < HIDDEN; h = h + 1) begin
-          if (load_w1_low[h])
-            w1_store[28*h +: 16] <= beat_data;
-          if (load_w1_high[h])
-            w1_store[28*h+16 +: 12] <= beat_data[11:0];
-          if (load_b1[h])
-            b1_store[8*h +: 8] <= beat_data[7:0];
-          if (load_w2[h])
-            w2_store[16*h +: 16] <= beat_data;
-        end
-        if (load_b2_low)
-          b2_store[15:0] <= beat_data;
-        if (load_b2_high)
-          b2_store[31:16] <= beat_data;
-        if (load_shift)
-          shift_store <= beat_data[3:0];
-        for (m = 0; m < 8; m = m + 1) begin
-          if (load_dfe[m]) begin
-            dfe_store[12*m +: 6] <= beat_data[5:0];
-            dfe_store[12*m+6 +: 6] <= beat_data[13:8];
-          end
+      nneq_clock_gate u_b2_high_gate (
+        .clk       (clk),
+        .enable    (write && load_b2_high),
+        .scan_en   (scan_en),
+        .clk_gated (output_clk[1])
+      );
+
+      nneq_clock_gate u_shift_gate (
+        .clk       (clk),
+        .enable    (write && load_shift),
+        .scan_en   (scan_en),
+        .clk_gated (output_clk[2])
+      );
+
+      always @(posedge output_clk[0]) begin
+        b2_store[15:0] <= beat_data;
+      end
+
+      always @(posedge output_clk[1]) begin
+        b2_store[31:16] <= beat_data;
+      end
+
+      always @(posedge output_clk[2]) begin
+        shift_store <= beat_data[3:0];
+      end
+
+      // feedback table, two entries a beat
+      for (dfe_beat = 0; dfe_beat < 8; dfe_beat = dfe_beat + 1) begin : g_dfe
+        wire dfe_clk;
+
+        nneq_clock_gate u_dfe_gate (
+          .clk       (clk),
+          .enable    (write && load_dfe[dfe_beat]),
+          .scan_en   (scan_en),
+          .clk_gated (dfe_clk)
+        );
+
+        always @(posedge dfe_clk) begin
+          dfe_store[12*dfe_beat +: 6] <= beat_data[5:0];
+          dfe_store[12*dfe_beat+6 +: 6] <= beat_data[13:8];
         end
       end
 
