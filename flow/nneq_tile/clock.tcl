@@ -13,4 +13,14 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable
 
+# Late branches for the late inputs
+# dec_state and pre_map arrive late, by their budget from the mean clock arrival, at the registers
+# of the last stage, whose short gated branch the tree leaves early. One buffer behind each such
+# clock gate moves them towards the mean.
+foreach gate $::env(LATE_CLOCK_GATES) {
+  set gated [[[ord::get_db_block] findInst $gate] findITerm GCLK]
+  insert_buffer -buffer_cell $::env(LATE_CLOCK_BUFFER) -net [[$gated getNet] getName] \
+    -buffer_name late_clock
+}
+
 source [file join $::env(FLOW_COMMON) clock_repair.tcl]

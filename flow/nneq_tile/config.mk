@@ -11,7 +11,7 @@ ASAP7_VTS_BARRED = R
 
 # synthesis
 SYNTH_BLACKBOXES =
-SYNTH_EFFORT = high
+SYNTH_EFFORT = max
 
 # floorplan
 export CORE_UTILIZATION = 70
@@ -39,6 +39,8 @@ export CTS_WIRE_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5
+export LATE_CLOCK_GATES = g_stage[13].u_clock_gate.u_icg
+export LATE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 
 # routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
