@@ -331,9 +331,12 @@ for {set column 0} {$column < 6} {incr column} {
 
 # The SRAM stands flush with the west edge of the core, just south of the spine, mirrored so
 # that its pins face east to the column's logic. The rows of the strip east of it serve its pin
-# access and hold buffers.
+# access and hold buffers. Its top edge goes down to a common step of the rows and the M4
+# tracks, since its M4 pins are reached only on tracks and the tile height sets the spine's edge.
+set sram_step [um [lcm [dbu $row_height] [dbu [um [[$tech findLayer M4] getPitch]]]]]
+set sram_top [expr {floor(($spine_y + 1e-6) / $sram_step) * $sram_step}]
 set sram [$block findInst u_regs.u_store.u_ram]
-place_macro -macro_name [$sram getName] -location [list $margin [expr {$spine_y - $sram_height}]] \
+place_macro -macro_name [$sram getName] -location [list $margin [expr {$sram_top - $sram_height}]] \
   -orientation MY -exact
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
