@@ -103,6 +103,13 @@ vt-share: nneq_tile-vt-share nneq-vt-share
 
 vt-share-selftest: nneq_tile-vt-share-selftest nneq-vt-share-selftest
 
+# cell area by class, unit and register bus at both levels
+.PHONY: area-report area-report-selftest
+
+area-report: nneq_tile-area-report nneq-area-report
+
+area-report-selftest: nneq_tile-area-report-selftest nneq-area-report-selftest
+
 # utilization of the top's own regions
 .PHONY: region-utilization region-utilization-selftest
 
@@ -713,6 +720,52 @@ vt-share-selftest:
 	  grep -q "^FAIL $$fault" $${netlist%.v}.log || { echo "vt_share failed on $$netlist, but not on $$fault"; exit 1; }; \
 	  echo "vt_share failed on $$netlist, as it must"; \
 	done
+
+# Cell area of the synthesized netlist and, for a routed level, the final one, by class, unit and
+# register bus. Like vt-share, it reads what the flow left and never starts it.
+.PHONY: area-report area-report-selftest
+
+AREA := $(BUILD)/area
+AREA_STAGES := synth $(if $(wildcard flow/$(LEVEL)/route.tcl),final)
+
+# Units beside the level's own cells, the rest by the first name of their path. They stand here
+# rather than in the levels' config.mk, whose checksum every layout stage takes.
+AREA_UNITS_nneq_tile := g_copy[0].u_copy g_copy[1].u_copy g_copy[2].u_copy u_bank u_resolve
+AREA_UNITS_nneq := u_tile* u_regs.u_store.u_ram
+AREA_UNITS = $(AREA_UNITS_$(LEVEL))
+area_report = $(PYTHON) scripts/area_report.py $(1) --lef $(SC_LEF) $(MACRO_LEFS) \
+  $(foreach unit,$(AREA_UNITS),--unit '$(unit)')
+
+area-report:
+	@mkdir -p $(AREA) && rm -f $(foreach stage,$(AREA_STAGES),$(AREA)/$(LEVEL)_$(stage).txt)
+	@$(foreach stage,$(AREA_STAGES),$(call area_report,$(OUT)/$(stage).v) --out $(AREA)/$(LEVEL)_$(stage).txt &&) true
+
+# The same report on three broken copies of the synthesized netlist: one cell's master renamed to
+# one that no LEF has, the netlist cut in half, and a module without cells. Each must fail on its
+# fault, and the netlist itself must pass.
+AREA_SELFTEST := $(AREA)/selftest
+NO_LEF_COPY := $(AREA_SELFTEST)/$(LEVEL)_no_lef.v
+HALF_COPY := $(AREA_SELFTEST)/$(LEVEL)_half.v
+EMPTY_COPY := $(AREA_SELFTEST)/$(LEVEL)_empty.v
+
+area-report-selftest:
+	@mkdir -p $(AREA_SELFTEST)
+	awk '!renamed && /^ *[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ / { sub(/_ASAP7_75t_[A-Z]+ /, "_ASAP7_75t_NOLEF "); renamed = 1 } 1' \
+	  $(OUT)/synth.v > $(NO_LEF_COPY)
+	head -n $$(( $$(wc -l < $(OUT)/synth.v) / 2 )) $(OUT)/synth.v > $(HALF_COPY)
+	printf 'module $(DESIGN_NAME) (clk);\n  input clk;\nendmodule\n' > $(EMPTY_COPY)
+	@for copy in $(NO_LEF_COPY):masters $(HALF_COPY):netlist $(EMPTY_COPY):netlist; do \
+	  netlist=$${copy%:*}; fault=$${copy##*:}; \
+	  if $(call area_report,$$netlist) > $${netlist%.v}.log 2>&1; then \
+	    tail -n 5 $${netlist%.v}.log; echo "area_report passed $$netlist"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $${netlist%.v}.log || tail -n 5 $${netlist%.v}.log; \
+	  grep -q "^FAIL $$fault" $${netlist%.v}.log || { echo "area_report failed on $$netlist, but not on $$fault"; exit 1; }; \
+	  echo "area_report failed on $$netlist, as it must"; \
+	done
+	@$(call area_report,$(OUT)/synth.v) > $(AREA_SELFTEST)/$(LEVEL)_synth.txt || \
+	  { cat $(AREA_SELFTEST)/$(LEVEL)_synth.txt; echo "area_report failed on $(OUT)/synth.v"; exit 1; }
+	@echo "area_report passed $(OUT)/synth.v"
 
 # Utilization of the top's own regions on the final layout, with the regions taken from the
 # tiles' placement. The same check on a copy without rows and on one with the tiles unplaced

@@ -50,10 +50,14 @@ judged() {
   report "$name" $? $start "${verdict/$key/$name}"
 }
 
-# the top's bench, coverage and mutants
+# the top's bench, coverage and mutants, then the area report's self-test
 top_bench() {
   step function-nneq signoff run signoff/nneq.toml --only lock,design,bench,coverage,mutants \
     -j $TOP_BENCH_JOBS --out "$OUT/function-nneq"
+
+  # The self-test reads both synthesized netlists and the tile's abstract. The flow writes them in
+  # its first few minutes, well before the mutants end, and a missing one fails the step.
+  step area-report-selftest make area-report-selftest
 }
 
 # the tile's, through the top's bench, and the four-state run
