@@ -110,6 +110,22 @@ area-report: nneq_tile-area-report nneq-area-report
 
 area-report-selftest: nneq_tile-area-report-selftest nneq-area-report-selftest
 
+# The carry-save trees in rtl/ against their generator, and a stale copy that must fail
+.PHONY: reduce-check reduce-check-selftest
+REDUCE_SELFTEST := $(BUILD)/reduce_selftest
+
+reduce-check:
+	$(PYTHON) scripts/reduce_gen.py --check
+
+reduce-check-selftest: reduce-check
+	@rm -rf $(REDUCE_SELFTEST) && mkdir -p $(REDUCE_SELFTEST)
+	cp rtl/nneq_defs.vh rtl/nneq_reduce.v rtl/nneq_reduce.vh $(REDUCE_SELFTEST)/
+	sed -i '0,/ ^ /s// \& /' $(REDUCE_SELFTEST)/nneq_reduce.v
+	@if $(PYTHON) scripts/reduce_gen.py --check --rtl $(REDUCE_SELFTEST); then \
+	  echo "the check passed a tree with one sum changed"; exit 1; \
+	fi
+	@echo "the check failed on a changed tree, as it must"
+
 # utilization of the top's own regions
 .PHONY: region-utilization region-utilization-selftest
 

@@ -60,11 +60,12 @@ top_bench() {
   step area-report-selftest make area-report-selftest
 }
 
-# the tile's, through the top's bench, and the four-state run
+# the tile's, through the top's bench, the four-state run and the generated trees
 tile_bench() {
   step function-nneq_tile signoff run signoff/nneq_tile.toml --only lock,design,bench,coverage,mutants \
     -j $TILE_BENCH_JOBS --out "$OUT/function-nneq_tile"
   step xcheck make xcheck
+  step reduce-check make reduce-check-selftest
 }
 
 # the flow at full size, and the checks on what it placed and routed
