@@ -15,9 +15,12 @@ set flops [lsort -integer -index 0 $flops]
 set count [llength $flops]
 set chain_orders {}
 
-# Chain k takes the k-th share of the flops from west to east. It runs north to south through
-# the west half of its share and back north through the east half, in strips that alternate
-# direction, so that both its ends lie near the pins on the north edge.
+# Chain k takes the k-th share of the flops from west to east. The flops of each clock gate in
+# that share form one run, north to south through one half of the share and back north through the
+# other, in strips that alternate direction, so that the chain's ends lie near the pins on the north
+# edge. A scan hop from one gate's flops to another's shares little more than the root of the clock
+# tree, so the on-chip variation of both branches counts against its hold, and such hops took most
+# of the tile's hold buffers while chains were stitched by location alone.
 
 # the order of a group of flops: strips counted from the north (down) or from the south (up)
 proc strip_order {group direction top strip} {
@@ -35,6 +38,21 @@ proc strip_order {group direction top strip} {
   return [lmap entry $keyed {lindex $entry 2}]
 }
 
+# the clock gate, or else the port, that drives a flop's clock pin through buffers and inverters
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set source [$driver getInst]
+    if {![regexp {^(INV|BUF)} [[$source getMaster] getName]]} {
+      return [$source getName]
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}
+
 proc output_net {inst} {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]
@@ -46,7 +64,8 @@ proc output_net {inst} {
 }
 
 # With SCAN_CHAIN_CLOCKS, chain k holds the flops clocked from the k-th clock port of that list
-# instead, in the order of a nearest-neighbour walk from its scan input pin.
+# instead, in the order of a nearest-neighbour walk from its scan input pin through the flops of
+# one clock gate after another.
 proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
@@ -117,7 +136,20 @@ if {[info exists ::env(SCAN_CHAIN_CLOCKS)]} {
       }
     }
     set pin [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
-    set order [nearest_walk $group [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set by_gate {}
+    foreach flop $group {
+      dict lappend by_gate [clock_gate [lindex $flop 2]] $flop
+    }
+    set order {}
+    foreach gate [lsort [dict keys $by_gate]] {
+      set walk [nearest_walk [dict get $by_gate $gate] $x $y]
+      lappend order {*}$walk
+      set box [[lindex $walk end] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
       if {![first_stage [lindex $order $index]]} break
     }
@@ -131,9 +163,37 @@ if {[info exists ::env(SCAN_CHAIN_CLOCKS)]} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
     set middle [expr {($first + $last + 1) / 2}]
-    lappend chain_orders [concat \
-      [strip_order [lrange $flops $first [expr {$middle - 1}]] down $top $strip] \
-      [strip_order [lrange $flops $middle $last] up $top $strip]]
+    set halves {}
+    for {set index $first} {$index <= $last} {incr index} {
+      set flop [lindex $flops $index]
+      dict lappend halves [clock_gate [lindex $flop 2]] [expr {$index < $middle ? "west" : "east"}] $flop
+    }
+    set runs {}
+    dict for {gate members} $halves {
+      set west {}
+      set east {}
+      set north 0
+      foreach {half flop} $members {
+        lappend $half $flop
+        set north [expr {max($north, [lindex $flop 1])}]
+      }
+      lappend runs [list $north $west $east]
+    }
+
+    # Runs go from the northernmost gate south and alternate their sense, so that each one starts
+    # near where the one before it ended.
+    set order {}
+    set sense 0
+    foreach run [lsort -integer -decreasing -index 0 $runs] {
+      lassign $run north west east
+      if {$sense} {
+        lappend order {*}[strip_order $east down $top $strip] {*}[strip_order $west up $top $strip]
+      } else {
+        lappend order {*}[strip_order $west down $top $strip] {*}[strip_order $east up $top $strip]
+      }
+      set sense [expr {!$sense}]
+    }
+    lappend chain_orders $order
   }
 }
 
