@@ -13,7 +13,9 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# The tools' HOLD_REPAIR_ARGS keep hold cells to the ends that miss the margin. Left to itself the
+# repair also padded ends that met it, such as FEC register inputs with over 30 ps of hold slack.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 legalize
 check_placement -verbose
 

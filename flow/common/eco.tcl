@@ -46,7 +46,9 @@ if {[info exists ::env(ECO_SLEW_MARGIN)]} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# The tools' HOLD_REPAIR_ARGS keep hold cells to the ends that miss the margin. Left to itself the
+# repair also padded ends that met it, such as FEC register inputs with over 30 ps of hold slack.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 legalize
 check_placement -verbose
 

@@ -38,7 +38,9 @@ export SCAN_STRIP = 1.08
 export CTS_WIRE_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 5
+# Sign-off reads the window register's hold from the input ports about 3 ps below the flow, so the
+# repair aims at 10 ps.
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
