@@ -66,7 +66,8 @@ export CTS_CLUSTER_SIZE = 16
 # The trees' default non-default rule (double spacing on half the levels) crowded the spine's west
 # end, where both trees and the column's logic meet: the router needed a second call and 400 s.
 export CTS_NDR = none
-export HOLD_SLACK_MARGIN = 5
+# Sign-off reads the SRAM inputs' hold about 2 ps below the flow, so the repair aims at 8 ps.
+export HOLD_SLACK_MARGIN = 8
 export SRAM_INSTANCE = u_regs.u_store.u_ram
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export PORT_REGISTERS = u_align.port_* u_fec_out.*
