@@ -179,3 +179,23 @@ sizing-h5) is out of date, and the plan's account of the stitching describes loc
 were left for the merge, since this branch changes only flow/, tools/, scripts/ and runs/. The
 tile's RTL change on main will move these counts, since its pipeline registers are the ends of most
 of them.
+
+On the recovered tile
+---------------------
+
+Merged with the smaller tile (runs/area_recovery.rst), the branch was laid out again and judged
+with ``signoff run --only slack,clocks`` at both levels. Two of its settings did not carry over:
+
+- In the tile, a 10 ps margin put a hold buffer on the gate that both the held LLR table and
+  ``dec_state`` pass into ``llr_out``, since that stage is now clocked late, and sign-off setup fell
+  to +7.7 ps. At 5 ps the tile takes 129 hold buffers, setup is +17.7 ps and the least hold
+  +4.6 ps (a scan input at FF), with the window register's inputs at +14.2 ps (SS) and +5.9 ps (TT).
+- At the top, the SRAM clocked with the registers, the 8 ps margin and the repair of missing ends
+  only left the sample port registers short at sign-off: -11.6 ps at FF over 175 ends, and still
+  -1.0 ps at a 15 ps margin (1,037 buffers) and -4.5 ps with every end padded. The top therefore
+  keeps release 1.0's clock stage and 5 ps margin and pads every end near it, with the chains
+  stitched a clock gate at a time. Its sign-off reads setup +18.9 ps and hold +6.8 ps, with 1,316
+  hold buffers.
+
+The SRAM's late clock and its input buffers (about 420) are therefore back at the top, and the
+sample port registers still take most of the rest.

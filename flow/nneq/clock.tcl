@@ -9,30 +9,25 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # The platform's clock wire estimate is far above the layer the tree is routed on.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
-# The SRAM's clock gate alone drives its clock pin, so it moves next to that pin. The pin takes
-# 25 fF, which the gate's weak output would drive with a 380 ps edge, over the slew limit, so a
-# clock buffer drives it. Legalization below finds both a site.
+# The tree builder would put the SRAM on the tiles' macro tree, clocked well before the
+# registers. Its clock pin is taken off for the build and hung on its clock gate again after, so
+# that it sits on the register tree.
 set sram_clock [[$block findInst $::env(SRAM_INSTANCE)] findITerm clk]
 set sram_clock_net [$sram_clock getNet]
+$sram_clock disconnect
+
+# The SRAM's clock gate alone drives its clock pin, so it moves next to that pin. Legalization
+# below finds it a site.
 set sram_gate [[$sram_clock_net getFirstOutput] getInst]
 set pin_box [$sram_clock getBBox]
 $sram_gate setLocation [expr {[$pin_box xMax] + 1000}] [expr {[$pin_box yMin] - 1000}]
-insert_buffer -net [$sram_clock_net getName] -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
-  -buffer_name sram_clock_buffer -net_name sram_clock
-
-# The tree builder would put the SRAM on the tiles' macro tree, clocked well before the registers. A
-# latency of 0 at its clock pin, which the build turns into tree (the tools' CTS_ARGS), has it
-# clocked with the registers, gate and buffer included. Hung on its gate after the build instead,
-# the SRAM was clocked 60 to 70 ps after the registers that drive it at FF, and its 50 ps hold time
-# then took over 400 hold buffers at its inputs.
-set_clock_latency 0 [get_pins $::env(SRAM_INSTANCE)/clk]
 
 # Both trees from their pins: clk along the spine to the tiles and the top's registers, balanced
 # against the tiles' insertion delay from their views, and fab_clk in the west column.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr $::env(CTS_NDR) \
-  {*}$::env(CTS_ARGS)
+  -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr $::env(CTS_NDR)
+$sram_clock connect $sram_clock_net
 
 # The tree builder legalizes its buffers outside every region, so the leaf buffers of the west
 # column's registers landed in the spine beside it, and their leaf nets took a third of the spine's
@@ -82,6 +77,11 @@ while {$moved} {
 }
 puts "clock buffers joined to the regions of their loads: $joined"
 detailed_placement
+
+# The SRAM's clock pin takes 25 fF, which the gate's weak output would drive with a 380 ps edge,
+# over the slew limit, so a clock buffer drives it.
+insert_buffer -net [$sram_clock_net getName] -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
+  -buffer_name sram_clock_buffer -net_name sram_clock
 
 source [file join $::env(FLOW_COMMON) clock_repair.tcl]
 

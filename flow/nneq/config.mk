@@ -66,8 +66,7 @@ export CTS_CLUSTER_SIZE = 16
 # The trees' default non-default rule (double spacing on half the levels) crowded the spine's west
 # end, where both trees and the column's logic meet: the router needed a second call and 400 s.
 export CTS_NDR = none
-# Sign-off reads the SRAM inputs' hold about 2 ps below the flow, so the repair aims at 8 ps.
-export HOLD_SLACK_MARGIN = 8
+export HOLD_SLACK_MARGIN = 5
 export SRAM_INSTANCE = u_regs.u_store.u_ram
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export PORT_REGISTERS = u_align.port_* u_fec_out.*
@@ -96,3 +95,7 @@ LAYOUT_STAGES = place clock route eco $(if $(wildcard $(BUILD)/nneq_tile/final.g
 # picture
 export PICTURE_GROUPS = u_align. u_decide. u_fec_out. u_regs. u_cmd_fifo. u_rsp_fifo.
 export PICTURE_WIDTH = 720
+
+# Hold repair pads every end near its margin here: padding only the ends that miss it left the
+# sample port registers up to 12 ps short at sign-off, which reads their input wires lower.
+export HOLD_REPAIR_ARGS =

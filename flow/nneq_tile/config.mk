@@ -38,9 +38,10 @@ export SCAN_STRIP = 1.08
 export CTS_WIRE_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# Sign-off reads the window register's hold from the input ports about 3 ps below the flow, so the
-# repair aims at 10 ps.
-export HOLD_SLACK_MARGIN = 10
+# With the last stage clocked late, a 10 ps hold margin pads the held LLR table's short path into
+# llr_out on the gate that dec_state also passes, which costs that path 9 ps of setup at sign-off.
+# At 5 ps sign-off's least hold in the tile is +4.6 ps (a scan input at FF).
+export HOLD_SLACK_MARGIN = 5
 export LATE_CLOCK_GATES = g_stage[13].u_clock_gate.u_icg
 export LATE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 
