@@ -11,11 +11,9 @@ run_synthesis = $(GATESYN) tools/synth.tcl
 # one layout stage: $(call run_layout,SCRIPT)
 run_layout = $(LAYPNR) -no_splash -threads $(THREADS) -exit $(1)
 
-# Options of the layout tool's own, which the layout scripts take from these variables: hold repair
-# adds cells only where an end misses the margin, and the tree builder builds a latency that is set
-# on a register's clock pin into the tree.
+# An option of the layout tool's own, which the layout scripts take from this variable: hold repair
+# adds cells only where an end misses the margin. A level's settings may clear it.
 export HOLD_REPAIR_ARGS = -hold_missed_only
-export CTS_ARGS = -latency_as_skew
 
 # open-tool session for pictures and checks that read a DEF: $(call run_openroad,SCRIPT)
 run_openroad = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(1)
