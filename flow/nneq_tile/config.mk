@@ -38,11 +38,13 @@ export SCAN_STRIP = 1.08
 export CTS_WIRE_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# With the last stage clocked late, a 10 ps hold margin pads the held LLR table's short path into
-# llr_out on the gate that dec_state also passes, which costs that path 9 ps of setup at sign-off.
-# At 5 ps sign-off's least hold in the tile is +4.6 ps (a scan input at FF).
+# The last two stages are clocked late, behind one buffer on their clock gates' outputs: stage 13
+# so that its outputs leave later, stage 12 so that the held LLR table (entry_llr_held) launches
+# late enough that hold repair need not pad its short path into llr_out on the mux that dec_state
+# also passes. A 10 ps hold margin would pad it anyway and cost that path 9 ps of setup; at 5 ps
+# sign-off's least hold in the tile is +4.6 ps (a scan input at FF), least setup +15.0 ps.
 export HOLD_SLACK_MARGIN = 5
-export LATE_CLOCK_GATES = g_stage[13].u_clock_gate.u_icg
+export LATE_CLOCK_GATES = g_stage[12].u_clock_gate.u_icg g_stage[13].u_clock_gate.u_icg
 export LATE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 
 # routing
