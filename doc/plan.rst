@@ -106,8 +106,11 @@ Edge   Where                   Register
 1      top, ``nneq_align``     sample port register
 2      top, ``nneq_align``     hold register; the next word is in the port register
 3      tile                    window register, with the word's bank and live bit
-4..6   tile, ``nneq_copy``     hidden layer: products, sums with bias, shift and activation
-7..8   tile, ``nneq_copy``     output logits
+4      tile, ``nneq_copy``     two carry-save rows of each hidden sum (``hidden_reduced``)
+5      tile, ``nneq_copy``     hidden sums: rows, bias and sign constant (``hidden_sum``)
+6      tile, ``nneq_copy``     activations: rounding shift and clamp (``activation``)
+7      tile, ``nneq_copy``     two carry-save rows of each logit (``logit_reduced``)
+8      tile, ``nneq_copy``     logits: rows, b2 and sign constant (``logit``)
 9      tile, ``nneq_copy``     six logit differences y[i] - y[j]
 10     tile, ``nneq_copy``     four hypotheses: decision maps and LLR candidates
 11     tile                    tile map on ``map_out`` and LLR pairs for all four entry states
@@ -129,6 +132,34 @@ while the top updates ``dec_last`` with the word map W for a live word. ``dec_st
 replicated copies of ``dec_last``, each feeding a group of tiles, and the copies are kept apart in
 synthesis.
 
+Carry-save rows
+~~~~~~~~~~~~~~~
+
+A hidden sum adds 7 products of a signed 4-bit weight and a signed 6-bit sample. Written in the
+Baugh-Wooley form, every product bit has a positive weight and the sign terms become a constant, so
+a Dadda tree can reduce the bits of all seven products to two rows within the stage of edge 4. Edge
+4 registers only the bits that the two rows hold, 24 for each hidden unit, in place of 7 x 10
+product bits. Each product adds 472 through its inverted sign terms, so the rows add up to the sum
+plus 3,304 (mod 4096). Edge 5 adds the two rows and the bias and subtracts 3,304 in one 12-bit
+add.
+
+A logit has 5 products of a signed 4-bit weight and an unsigned 4-bit activation. Edge 7 registers
+19 bits of two rows in place of 5 x 8 product bits, and edge 8 adds them with b2 and subtracts the
+constant, 600 (mod 2048). Logits are kept at 11 bits, which holds every logit for ``HIDDEN`` up to
+7, and their differences at 12 bits.
+
+The tallest column of the hidden tree holds 28 bits, which the Dadda method takes to two rows in 7
+levels of full adders (28, 19, 13, 9, 6, 4, 3, 2). The logit tree starts from 20 bits and also
+takes 7 levels. A level costs 35 to 50 ps at SS, so one AND level and the tree take 280 to 390 ps
+of the about 510 ps that a stage leaves for logic, and the weights need no Booth recoding.
+
+The bias is added after the cut, beside the carry-propagate add, and not in the tree. Its stage
+register (``u_bank.b1``) still loads at edge 4 with the tag of the word, so the first word after
+a swap reads the new set's bias with its new weights. The trees are generated for the value of
+``HIDDEN`` by ``scripts/reduce_gen.py`` (``rtl/nneq_reduce.v`` and ``rtl/nneq_reduce.vh``), which
+must be run again after a change of ``HIDDEN``. ``make reduce-check`` compares the committed files
+with its output.
+
 Hidden units
 ------------
 
@@ -142,7 +173,8 @@ STATUS reports it, so that software and the testbench know how many slots count.
 
 ``HIDDEN`` is set in ``rtl/nneq_defs.vh`` and is now 5. The first synthesis used 4 and gave a tile
 well under the estimate of 27,000 cells, so we took the value from 2 to 5 that comes nearest to it
-(runs sizing-h4 and sizing-h5 in runs/):
+(runs sizing-h4 and sizing-h5 in runs/). Release 1.1 keeps 5, and its tile is smaller because of
+the carry-save rows and the bank field gates (runs/area_recovery.rst):
 
 =========== =========== ==========================================================
 ``HIDDEN``  Tile cells  Run
@@ -151,14 +183,15 @@ well under the estimate of 27,000 cells, so we took the value from 2 to 5 that c
 3           15,762      trial synthesis in the sizing record, polarity not kept
 4           19,011      trial synthesis in the sizing record, polarity not kept
 4           20,023      sizing-h4
-5           23,569      sizing-h5, the value in use
+5           23,569      sizing-h5, release 1.0
+5           20,964      release 1.1 layout, the design in use
 =========== =========== ==========================================================
 
 The trial runs left out the synthesis setting that keeps register polarity, which costs about 5%
 (19,011 against 20,023 cells at 4). Throughput does not depend on ``HIDDEN``, because every copy
-takes one symbol per cycle and the stage depths of section "Pipeline" are the same at 4 and 5. The
-logit sum fits 12 bits for any ``HIDDEN`` up to 8, so a later change touches neither the widths nor
-the set format.
+takes one symbol per cycle and the stage depths of section "Pipeline" are the same at 4 and 5. A
+later change of ``HIDDEN`` up to 7 keeps the widths and the set format, but the carry-save trees
+must be generated again (section "Carry-save rows").
 
 Clocks and resets
 -----------------
@@ -223,7 +256,8 @@ Gate                            Open for                                        
 weight store SRAM               a store access or a loader read                  ungated, the SRAM draws 3.97 mW, over the
                                                                                  3 mW that the IR budget counts (R13 of
                                                                                  Design review)
-tile banks, two in each tile    a weight beat for that bank                      the banks change only during a load
+tile bank fields, 62 in a tile  the beat that writes that field                  the banks change only during a load, and
+                                                                                 a gated field needs no hold multiplexer
 tile stages, edges 3 to 13      a valid and live word entering the stage         the 36 copies run only for words that
                                                                                  produce output, and a gap or a word that
                                                                                  is not live leaves every stage still
@@ -239,6 +273,13 @@ tree, so its enable has less time than a register's data input. The enable of th
 ``win_valid`` and ``win_live``, is the tile's worst path after the clock tree (section "Stage
 budget").
 
+Each field of each weight bank has a gate of its own: the two halves of w1, b1 and w2 of every
+implemented hidden unit, the two halves of b2, the shift and each of the eight feedback beats, 31
+in a bank. The beat that writes a field enables its gate, and the field loads the beat register
+directly. The 784 bank registers therefore have no hold multiplexer, which saved 92.7 um2 of the
+tile's synthesized area with scan twins, gates included (runs/area_recovery.rst). With the 11 stage
+gates a tile holds 73 clock gates.
+
 Stage budget
 ------------
 
@@ -249,17 +290,17 @@ clock-to-Q and logic. The pipeline of section "Pipeline" is cut to that figure.
 Two choices keep bank selection and feedback arithmetic out of the datapath stages. First, the tile
 registers the weights of each stage one edge before the stage that reads them, from the bank named
 by the tag of the word entering that stage. For example ``u_bank.w1`` takes the first-layer weights
-of the bank named by ``win_bank`` at edge 3 for the products at edge 4, and the feedback differences
-are taken at edge 9 for the hypotheses at edge 10. Second, the hypotheses compare logits only
-through differences. Edge 9 registers the six logit differences y[i] - y[j], the bank supplies the
-matching differences dfe[p][i] - dfe[p][j], and each hypothesis adds the two. The sign of each sum
-gives the decision, and the LLRs are saturated sums, with no wide maximum in the stage.
+of the bank named by ``win_bank`` at edge 3 for the hidden rows at edge 4, and the feedback
+differences are taken at edge 9 for the hypotheses at edge 10. Second, the hypotheses compare
+logits only through differences. Edge 9 registers the six logit differences y[i] - y[j], the bank
+supplies the matching differences dfe[p][i] - dfe[p][j], and each hypothesis adds the two. The sign
+of each sum gives the decision, and the LLRs are saturated sums, with no wide maximum in the stage.
 
-The table gives the worst setup slack into each group of tile registers in run sizing-h5 in runs/
-(``HIDDEN`` = 5). It is taken at SS with 5% OCV and 20 ps uncertainty, after placement with an ideal
-clock and after the clock tree with the propagated clock (latency 188 to 206 ps, skew 17.6 ps). Ports
-are timed at their budgets (section "Port budgets, drivers and loads"), and the edge is the one at
-which the registers take their data.
+The table gives the worst setup slack into each group of tile registers of release 1.0, in run
+sizing-h5 in runs/ (``HIDDEN`` = 5), before the carry-save rows. It is taken at SS with 5% OCV and
+20 ps uncertainty, after placement with an ideal clock and after the clock tree with the propagated
+clock (latency 188 to 206 ps, skew 17.6 ps). Ports are timed at their budgets (section "Port
+budgets, drivers and loads"), and the edge is the one at which the registers take their data.
 
 ====== ================================================== ========== ==========
 Edge   Registers                                          Placed ps  Tree ps
@@ -286,12 +327,49 @@ out    ``map_out`` at its 480 ps budget                   55.3       29.6
 out    ``llr_out`` at its 300 ps budget                   230.3      194.2
 ====== ================================================== ========== ==========
 
-The worst path after placement runs from a bias register through the seven-term hidden sum. After
-the tree it is the edge 3 gate enable, followed by ``dec_state`` into ``llr_out``, which passes six
-cells from the pin, among them the gate that drives all 36 selectors. The resolve band of section
-"Tile floorplan" keeps that path short. The tile registers the LLR pairs for each of the four entry
-states at edge 11 and holds them at edge 12, so only the selection by ``pre_map`` and ``dec_state``
-is left for edge 13.
+In release 1.0 the worst path after placement ran from a bias register through the seven-term
+hidden sum. After the tree it was the edge 3 gate enable, followed by ``dec_state`` into
+``llr_out``, which passes six cells from the pin, among them the gate that drives all 36 selectors.
+The resolve band of section "Tile floorplan" keeps that path short. The tile registers the LLR
+pairs for each of the four entry states at edge 11 and holds them at edge 12, so only the selection
+by ``pre_map`` and ``dec_state`` is left for edge 13.
+
+The release 1.1 layout gives the slacks below, under the same conditions, from the flow's reports
+of the placed, clock tree and routed tile (``place_``, ``clock_`` and ``final_setup_groups.rpt``).
+The routed column is taken after the routed ECO, with extracted parasitics.
+
+====== ================================================== ========== ========== ==========
+Edge   Registers                                          Placed ps  Tree ps    Routed ps
+====== ================================================== ========== ========== ==========
+3      window register (``window``)                       164.3      127.9      129.6
+3..13  stage clock gate enables                           163.5      11.5       23.1
+3      weights of edge 4 (``u_bank.w1``)                  32.8       28.7       37.5
+4..7   weights of edges 5 to 8                            324.7      301.6      300.2
+3..12  bank tags and live bits beside the word            70.8       78.4       86.1
+4      hidden sum rows (``hidden_reduced``)               24.7       12.7       18.7
+5      hidden sums with bias (``hidden_sum``)             50.8       16.5       28.3
+6      activations (``activation``)                       63.3       55.1       52.5
+7      logit rows (``logit_reduced``)                     32.5       16.5       24.3
+8      logits (``logit``)                                 57.7       44.4       44.4
+9      logit differences (``difference``)                 34.1       16.4       23.2
+9      feedback differences (``u_bank.dfe_difference``)   81.0       84.9       80.6
+10     LLR candidates (``llr_candidates``)                26.0       14.6       12.2
+10     decision maps (``decision_map``)                   67.7       45.9       44.2
+11     tile map and LLR table (``u_resolve``)             153.1      146.5      143.2
+12     held LLR table (``entry_llr_held``)                531.9      509.4      511.8
+13     resolve register (``llr_out``)                     21.8       18.5       16.3
+any    weight bus and bank registers                      146.2      115.7      120.3
+any    bank field clock gate enables                      211.1      97.1       104.6
+out    ``map_out`` at its 480 ps budget                   37.0       33.3       36.2
+out    ``llr_out`` at its 300 ps budget                   219.2      161.2      169.3
+====== ================================================== ========== ========== ==========
+
+The hidden tree's stage keeps +18.7 ps routed, so the cut after the products closes at SS. After
+placement the worst path is ``dec_state`` into ``llr_out``, after the tree the edge 3 gate enable,
+and on the routed tile a feedback difference through a hypothesis margin into the LLR candidates.
+The later clock of the last stage (one ``BUFx4`` behind the edge 13 gate) brings ``llr_out``'s
+clock about 20 ps nearer the mean arrival from which the ``dec_state`` and ``pre_map`` budgets
+count.
 
 Three groups of top-level nets span the whole width of the tile rows in one cycle (R9 of Design
 review). They are budgeted by name, and the registers at their ends are placed to keep them short:
@@ -378,15 +456,20 @@ the aspect ratio 1.91, which keeps the shape of the plan's first estimate (55 x 
 to whole sites. The row count is rounded up to an even number, so that a tile mirrored for the north
 row shows the same rails at its edges, and the die adds a margin of 0.54 um on each side.
 
-=============================== ============================= =============================
-Figure                          run sizing-h4 (``HIDDEN`` 4)  run sizing-h5 (``HIDDEN`` 5)
-=============================== ============================= =============================
-cell area with scan flops       3,155.5 um2                   3,658.2 um2
-core                            48.600 x 92.880 um, 344 rows  52.326 x 99.900 um, 370 rows
-die                             49.680 x 93.960 um            53.406 x 100.980 um
-utilization after placement     72.3%                         72.4%
-utilization after clock tree    74%                           76%
-=============================== ============================= =============================
+=============================== ============================= ============================= =============================
+Figure                          run sizing-h4 (``HIDDEN`` 4)  run sizing-h5 (``HIDDEN`` 5)  release 1.1 layout
+=============================== ============================= ============================= =============================
+synthesized cells               20,023                        23,569                        20,964
+cell area with scan flops       3,155.5 um2                   3,658.2 um2                   3,209.4 um2
+core                            48.600 x 92.880 um, 344 rows  52.326 x 99.900 um, 370 rows  49.032 x 93.960 um, 348 rows
+die                             49.680 x 93.960 um            53.406 x 100.980 um           50.112 x 95.040 um, 4,762.6 um2
+utilization after placement     72.3%                         72.4%                         72%
+utilization after clock tree    74%                           76%                           74%
+=============================== ============================= ============================= =============================
+
+The release 1.1 figures come from the floorplan, placement and clock tree logs of the tile's flow.
+That tile meets the tile's goal of 5,393 um2, and once routed it holds 129 hold buffers, against
+1,140 in release 1.0 (runs/hold_buffers.rst).
 
 Every signal pin is on the north edge, which faces the spine both in the south row and, mirrored,
 in the north row. Pins are on M5, 0.096 um (two tracks) apart and 0.384 um deep, each on a free M5
@@ -412,23 +495,29 @@ whole die, so that the top routes over the tiles on M7 alone.
 The power grid has rails on M1 and M2 along the rows, straps on M5 (0.12 um wide) and M6 (0.288 um
 wide), both at a pitch of 5.4 um, and vias from M2 to M5 and from M5 to M6. The supply pins are the
 M6 straps, where the top's grid connects. Tap cells (``TAPCELL_ASAP7_75t_L``) stand every 25 um and
-also serve as end caps (372 taps and 740 end caps in run sizing-h5).
+also serve as end caps (175 taps and 696 end caps in the release 1.1 layout).
 
 A resolve band 6 um high runs along the north edge. It holds the ``llr_out`` registers, the held LLR
-table and all the logic that feeds ``llr_out`` (321 cells in run sizing-h5), beside the
+table and all the logic that feeds ``llr_out`` (319 cells in the release 1.1 layout), beside the
 ``dec_state`` and ``pre_map`` pins, because ``dec_state`` is the latest input and steers only that
 last selection.
 
-Every flop is swapped for its scan twin (``SDFHx``) after the floorplan, 3,990 flops in run
-sizing-h5. After a first placement they are stitched by location into two chains of 1,995. Chain k
-takes the k-th share of the flops from west to east, runs north to south through the west half of
-that share and back north through the east half, in strips 1.08 um high that alternate direction, so
-that both its ends lie near the north edge. The chains are stitched through the inverted outputs, so a
-chain inverts its data when its flops and inverters add up to an odd count. Both tile chains do
-(1,995 flops and 128 inverters each), and the eight chains of the top do not, as ``make scan-shift``
-shows. ``scan_en`` is left free in the layout so that it gets a port buffer and a buffer
-tree, and each mode's constraints fix it at sign-off. At the top, chain 2 + c runs through the chains
-of tiles 2c and 2c + 1.
+Every flop is swapped for its scan twin (``SDFHx``) after the floorplan, 3,018 flops in the release
+1.1 layout. After a first placement they are stitched into two chains of 1,509, one clock gate at a
+time. Chain k takes the k-th share of the flops from west to east. The flops of each gate in that
+share form one run, north to south through the west half of the share and back north through the
+east half, in strips 1.08 um high that alternate direction. The runs follow one another from the
+northernmost gate south, each in the opposite sense to the one before, so that both ends of the
+chain lie near the north edge. A hop between the flops of two gates shares little more than the
+root of the clock tree, and such hops took most of the tile's hold buffers while the chains were
+stitched by location alone (runs/hold_buffers.rst).
+
+The chains are stitched through the inverted outputs, so a chain inverts its data when its flops
+and inverters add up to an odd count. Both tile chains do (1,509 flops, with 218 and 118
+inverters), and the eight chains of the top do not, as ``make scan-shift`` shows. ``scan_en`` is
+left free in the layout so that it gets a port buffer and a buffer tree, and each mode's
+constraints fix it at sign-off. At the top, chain 2 + c runs through the chains of tiles 2c and
+2c + 1.
 
 Top floorplan
 -------------
@@ -441,23 +530,29 @@ east, and the column's logic sits above and below it. The outline follows from t
 the spine must be tall enough for its east-west nets, the column wide enough for the SRAM and its
 pin access, and the tile columns stand at the least pitch of the M5 track and site grid that holds
 a tile. Channels between tiles are at most 10 um wide and the outline is near 1.6:1. The figures
-below come from run A3 in runs/top_floorplan.rst.
+below come from the top's floorplan log in the release 1.1 layout.
 
 ========================== ============================= ==========================================
 Quantity                   Value                         Source
 ========================== ============================= ==========================================
-tile outline               53.406 x 100.980 um           tile views, run sizing-h5
+tile outline               50.112 x 95.040 um            tile views, release 1.1 layout
 spine logic                607 um2                       top netlist after the scan swap
 column logic               677 um2, SRAM 361 um2         top netlist after the scan swap
 east-west nets             88, 213, 247, 379, 171, 137   column cuts, west to east, estimated
 spine height               9.72 um (36 rows)             379 nets at 70% of M2, M4, M6 need 9.56 um;
                                                          a shorter spine failed to route (A2)
 column width               18.036 um                     SRAM 16.72 um plus a 1.3 um pin strip
-column pitch               53.568 um                     tile width on the 0.432 um grid of the
-                                                         M5 tracks and the sites
-core                       339.444 x 211.680 um          0.54 um ring
-die                        340.524 x 212.760 um          72,450 um2, aspect ratio 1.60
-top-region utilization     26.7% spine, 29.6% column     after placement, against 64%
+column pitch               50.112 um                     the tile width, which lies on the 0.432 um
+                                                         grid of the M5 tracks and the sites, so
+                                                         the tiles abut (0 um channels)
+tiles                      x = 18.576 + 50.112 c um      south row at y = 0.540 um, north row (MX)
+                                                         at y = 105.300 um
+SRAM                       (0.540, 73.440) to            mirrored (MY), its top edge on a 2.16 um
+                           (17.260, 95.040) um           step below the spine
+core                       318.708 x 199.800 um          0.54 um ring
+die                        319.788 x 200.880 um          64,239 um2, aspect ratio 1.59
+top-region utilization     31.7% (spine 33.4%, column    final layout, ``make region-utilization``,
+                           32.1%)                        against 64% less 5 points
 ========================== ============================= ==========================================
 
 ::
@@ -476,31 +571,41 @@ top-region utilization     26.7% spine, 29.6% column     after placement, agains
   A_spine   cell area of the spine logic, A_column that of the column logic, flops at the
             area of their scan twins
 
-The goal in the limits, 67,900 um2, is the tiles at 70% (12 x 5,392.9 = 64,715 um2) and the top's
-logic with the SRAM at 64% ((1,671 + 361) / 0.64 = 3,175 um2). It cannot be reached with two rows
-of six tiles. The tiles alone, abutting inside the 0.54 um ring, take 321.516 x 203.040 um =
-65,281 um2, which leaves 2,619 um2 for the spine and the column together. The column must hold the
-SRAM, 16.72 um wide, over the whole height, which is at least 16.72 x 203.04 = 3,395 um2 before any
-spine. The spine in turn must carry about 280 to 380 east-west nets on its horizontal layers, and
-at 9.72 um over 321 um it takes another 3,124 um2. Setting the SRAM in the spine instead would make
-the spine at least 21.6 um tall over the whole width, about 6,900 um2, more than column and spine
-together. The top's own regions therefore cannot reach 64% either: its logic is 1,671 um2, while
-the regions that the SRAM and the tracks set are about 6,900 um2.
+The SRAM's M4 pins can be reached only on M4 tracks, and the tile height sets the spine's south
+edge. The SRAM's top edge therefore goes down to the nearest common step of the rows (0.27 um) and
+the M4 tracks (0.048 um), which is 2.16 um. With the release 1.1 tile the spine starts at
+y = 95.580 um and the SRAM ends at 95.040 um.
 
-Three attempts worked the outline down from 73,920 um2 (runs/top_floorplan.rst): the column
-narrowed to the SRAM and its pin access (-919 um2), the spine sized from the router's own count of
-nets at the worst cut, which failed to route at 7.3 to 8.4 um and is kept at 9.72 um, and the
-columns set at the track and site pitch with per-column M5 straps (-551 um2). The outline kept,
-72,450 um2, misses the goal by 4,550 um2 (6.7%), and the miss is listed in signoff/pending.
+The goal in the limits, 67,900 um2, is release 1.0's tiles at 70% (12 x 5,392.9 = 64,715 um2) and
+the top's logic with the SRAM at 64% ((1,671 + 361) / 0.64 = 3,175 um2). With release 1.0's tile
+two rows of six could not reach it, because the tiles alone took 65,281 um2. The outline kept then,
+72,450 um2 after three attempts on the top's floorplan (runs/top_floorplan.rst), missed the goal by
+4,550 um2. Release 1.1 reaches the goal with a smaller tile (runs/area_recovery.rst). Its twelve
+tiles abut inside the ring and take 300.672 x 190.080 um = 57,152 um2, and the top's own regions
+take 6,526 um2, so the die is 64,239 um2, 3,661 um2 under the goal.
+
+The top's own regions still cannot reach 64%. The SRAM needs a column over the whole core height,
+16.72 x 199.8 = 3,341 um2, which alone is more than the 3,175 um2 that the rule leaves for the top.
+The spine must carry up to 379 east-west nets and takes 3,098 um2 over the width. Setting the SRAM
+in the spine instead would make the spine at least 21.6 um tall over the whole width, about
+6,900 um2. The top's cells and the SRAM fill 31.7% of its regions (spine 33.4%, west column
+32.1%), against 64% less 5 points. This is listed in signoff/pending as ``top_utilization``, so
+release 1.1 is not signed off, even though the top's sign-off command can pass now that its
+outline goal is met (finding A5 of Design review).
 
 RTL freeze
 ----------
 
 The RTL is frozen from commit f884419. The outline derived from the measured sizes by the
 specification's rule, 5,393 um2 for the tile (53.406 x 100.980 um) and 67,900 um2 for the top, is the
-goal on ``die_area_um2`` in the locked limits. The tile meets it. The top's outline at freeze was
-73,920 um2, and is 72,450 um2 after the attempts in "Top floorplan". A later RTL change needs a reason
+goal on ``die_area_um2`` in the locked limits. The top's outline at freeze was 73,920 um2, and
+72,450 um2 in release 1.0 after the attempts in "Top floorplan". A later RTL change needs a reason
 from a report, a review finding or a failing test, and is recorded in runs/.
+
+The freeze was lifted once, for the top's outline goal alone. Two tile commits made the tile small
+enough for the top to meet the goal: b99dca1 (the carry-save rows) and 2af2863 (the bank field
+clock gates). Both are recorded with their reason and figures in runs/area_recovery.rst. No other
+RTL change was made after the freeze.
 
 Verification plan
 -----------------
