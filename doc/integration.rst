@@ -89,8 +89,9 @@ two-flop synchronizer of its own clock, its wire is held within one period of th
 clock latency, and its hold is not timed. ``scan_en`` is a constant in each mode (low in functional
 mode, high in scan shift) and is not timed as data.
 
-The budgets were met in run top-signoff-2 (commit f884419) at SS, TT and FF, with 20 ps of setup
-uncertainty on ``clk``, 50 ps on ``fab_clk``, 8 ps of hold uncertainty and 5% on-chip variation.
+The budgets are met on the release 1.1 layout at SS, TT and FF by the sign-off's slack check
+(``signoff run --only slack,clocks``), with 20 ps of setup uncertainty on ``clk``, 50 ps on
+``fab_clk``, 8 ps of hold uncertainty and 5% on-chip variation.
 
 Clocks
 ------
@@ -181,8 +182,9 @@ the last complete build. The straps of each net are 5.4 um apart (3.8 um of spac
 starts 2.0 um inside the core, whose edge lies 0.54 um inside the die. The number of straps follows
 the outline and is listed in section "Floorplan figures". The M7 straps are one track wide because
 the reserved tracks leave no room for a wider wire. The tiles join the grid from their M6 straps
-through M7, and the SRAM from its M4 pins through M5. The spine's M5 straps start afresh in each tile column, 0.816 um
-into it, so that they clear every tile pin by 60 nm.
+through M7, and the SRAM from its M4 pins through M5. The spine's M5 straps start afresh in each
+tile column, 0.768 um into it, at the phase that keeps them farthest from the tile pins, 0.156 um
+from the nearest one in the release 1.1 layout.
 
 The specification's 3% static IR drop on each rail is shared between the levels. The drop in the
 chip's own grid, up to the macro's M9 pins, is outside these shares:
@@ -221,9 +223,9 @@ positions, which in general lie off the grid.
 Scan
 ----
 
-The kit's scan flops replace every flop after the floorplan, and the chains are stitched by
-location after a first placement. Each chain holds the flops of one clock, so shifting never passes
-data between the domains.
+The kit's scan flops replace every flop after the floorplan, and the chains are stitched after a
+first placement, one clock gate at a time. Each chain holds the flops of one clock, so shifting
+never passes data between the domains.
 
 ======= ========= ===================================================== ====== ======================
 Chain   Clock     Flops                                                 Count  Ports
@@ -232,13 +234,13 @@ Chain   Clock     Flops                                                 Count  P
                   response sender, their side of the FIFOs and of the
                   reset handshake
 1       clk       the top's compute-domain registers                    1,604  west, spine, M4
-2 + c   clk       both chains of tile 2c, then both chains of tile      7,980  south, M7, at the
-                  2c + 1 (c = 0..5), four tile chains of 1,995                 ends of tile column c
+2 + c   clk       both chains of tile 2c, then both chains of tile      6,036  south, M7, at the
+                  2c + 1 (c = 0..5), four tile chains of 1,509                 ends of tile column c
 ======= ========= ===================================================== ====== ======================
 
-The counts come from the scan stitch of the layout of run top-signoff-2, and chains 0 and 1 add up
-to its 2,186 registers. ``make scan-shift`` shifts every chain through the routed netlists. No top
-chain inverts its data. Each tile chain does (1,995 flops and 128 inverters), and each top chain
+The counts come from ``make scan-shift`` on the release 1.1 layout, which shifts every chain
+through the routed netlists, and chains 0 and 1 add up to the top's 2,186 registers. No top chain
+inverts its data. Both tile chains do (1,509 flops, with 218 and 118 inverters), and each top chain
 through the tiles passes four of them.
 
 ``scan_en`` must be low in functional mode, where ``scan_in`` is ignored. In scan shift it is high,
@@ -254,9 +256,10 @@ of it only, and no layout.
 
 Sign-off reads the typical view at all three corners. To cover the missing SS and FF views, the
 constraints of both modes give its cell delays twice the on-chip derate, 0.90 early and 1.10 late
-against 0.95 and 1.05 for every other cell (``sdc/nneq_func.sdc``, ``sdc/nneq_shift.sdc``). This
-matters, because in run top-signoff-2 the top's worst setup path at SS (+21.0 ps) ends at the SRAM's
-address pins, so that slack rests on the estimate.
+against 0.95 and 1.05 for every other cell (``sdc/nneq_func.sdc``, ``sdc/nneq_shift.sdc``). In
+release 1.0 the top's worst setup path at SS ended at the SRAM's address pins. On the release 1.1
+layout those pins keep +81.5 ps at SS, and the worst path (+18.9 ps) runs from ``map_out`` of tile
+10 to the word map, but every slack at the SRAM still rests on the estimate.
 
 The SRAM's clock is gated and opens only for store accesses and loader reads. Its typical view gives
 0.18 mW on the ``workload`` run, 0.13 mW of it leakage. The IR analysis counts it at 3.18 mW, which
@@ -268,7 +271,8 @@ and check the DRC at its pin edge (section "Open items").
 Hand-off views
 --------------
 
-``make handoff`` delivers these views. Their checks are recorded in runs/handoff.rst.
+``make handoff`` delivers these views. Their checks are recorded in runs/handoff.rst, and
+``make handoff-check`` passes all 77 of them on the release 1.1 layout.
 
 =========== ========================================================================================
 View        Content
@@ -290,47 +294,52 @@ drivers into the macro's pins.
 Floorplan figures
 -----------------
 
-The figures below come from the final layout of the release (``build/nneq/final.def`` and the
-floorplan log of the top's flow) and, for clock arrival, port skew and IR drop, from the top's whole
-sign-off run named in the README's release section. Coordinates are in um from the die's south-west
-corner.
+The figures below come from the final layout of release 1.1 (``build/nneq/final.def`` and the
+floorplan log of the top's flow) and, for clock arrival and port skew, from the top's sign-off
+slack and clocks checks on that layout. Coordinates are in um from the die's south-west corner.
 
 ================================ ==================================================================
 Figure                           Value
 ================================ ==================================================================
-die width x height, area         340.524 x 212.760 um, 72,450 um2
-aspect ratio                     1.60
-``smp_data`` pins                M7, south edge, x 20.432 to 338.064
-``fec_llr`` pins                 M7, north edge, x 19.472 to 338.960
-``smp_valid``, ``fec_valid``     M7, x 179.216 on the south and north edges
-``scan_in[2..7]``                M7, south edge, x 18.896 + 53.568 (c - 2) for chain c
-``scan_out[2..7]``               M7, south edge, x 71.184 + 53.568 (c - 2) for chain c
+die width x height, area         319.788 x 200.880 um, 64,239 um2
+aspect ratio                     1.59
+tiles                            columns at x 18.576 + 50.112 c (c = 0..5), abutting; tile 2c at
+                                 y 0.540 (N), tile 2c + 1 at y 105.300 (MX, FS in the DEF)
+``smp_data`` pins                M7, south edge, x 20.304 to 317.648
+``fec_llr`` pins                 M7, north edge, x 19.472 to 318.480
+``smp_valid``, ``fec_valid``     M7, x 168.912 on the south and north edges
+``scan_in[2..7]``                M7, south edge, x 18.896 + 50.112 (c - 2) for chain c
+``scan_out[2..7]``               M7, south edge, x 68.048 + 50.112 (c - 2) for chain c
 west pins                        M4, x 0 to 0.384: ``scan_in[1]``, ``rst_n``, ``clk``, ``scan_en``,
-                                 ``scan_out[1]`` at y 102.156 to 105.324; ``fab_clk``,
-                                 ``fab_rst_n``, ``scan_in[0]``, ``scan_out[0]`` at y 113.244 to
-                                 117.180; ``cfg_in_*`` at y 118.524 to 163.068; ``cfg_out_*`` at
-                                 y 164.364 to 208.956
-SRAM origin and orientation      (0.540, 79.920), mirrored about the y axis (FN), pins facing east
-spine                            y 101.520 to 111.240, 9.72 um (36 rows)
-tile columns                     from x 18.576 at a pitch of 53.568 um
-M9 and M8 straps                 VDD 31 on M9 and 19 on M8, VSS 32 on M9 and 20 on M8
-reserved M7 tracks               1,774 of 5,321
-top-region utilization           whole top 29.0%, spine 31.4%, west column 30.1% with the SRAM
+                                 ``scan_out[1]`` at y 96.204 to 99.420; ``fab_clk``,
+                                 ``fab_rst_n``, ``scan_in[0]``, ``scan_out[0]`` at y 107.340 to
+                                 111.036; ``cfg_in_*`` at y 112.236 to 154.092; ``cfg_out_*`` at
+                                 y 155.292 to 197.148
+SRAM origin and orientation      (0.540, 73.440), mirrored about the y axis (MY, FN in the DEF),
+                                 pins facing east, top edge at y 95.040
+spine                            y 95.580 to 105.300, 9.72 um (36 rows)
+M9 and M8 straps                 VDD 29 on M9 and 18 on M8, VSS 30 on M9 and 19 on M8
+reserved M7 tracks               1,666 of 4,997
+top-region utilization           whole top 31.7%, spine 33.4%, west column 32.1% with the SRAM
                                  (``make region-utilization``), against 64%
-``clk`` mean arrival, SS TT FF   364.6, 268.2, 212.7 ps
-``fab_clk`` mean arrival         104.1, 76.9, 61.3 ps (SS, TT, FF)
-port registers from the mean     16.6 ps at most (limit 33.9 ps)
-static IR drop of the top        1.58% (11.1 mV) with the tiles' 0.43% inside them, fed at the M9 pins
+``clk`` mean arrival, SS TT FF   363.6, 268.4, 213.8 ps
+``fab_clk`` mean arrival         113.5, 83.7, 66.6 ps (SS, TT, FF)
+port registers from the mean     20.4 ps at most (limit 33.9 ps)
+static IR drop of the top        not yet measured on this layout; 1.58% (11.1 mV) with the tiles'
+                                 0.43% inside them in release 1.0 (run release-2), fed at the M9
+                                 pins
 ================================ ==================================================================
+
+Pin positions are the centres of the pin shapes.
 
 Open items
 ----------
 
 The open items of signoff/pending, and the limits of the analysis, with their effect on the chip:
 
-- The top's outline is 72,450 um2 against the goal of 67,900 um2 (``nneq:goals:die_area_um2``),
-  and its own regions are used to 29.0% against 64% (``top_utilization``). Ludlamite-NNEQ plan,
-  "Top floorplan", shows why. The chip sees a macro 6.7% larger than the goal, with no other effect.
+- The top's own regions are used to 31.7% against 64% (``top_utilization``), although its
+  outline, 64,239 um2, meets the goal of 67,900 um2. Ludlamite-NNEQ plan, "Top floorplan", shows
+  why. This keeps release 1.1 from being signed off, and has no effect on the chip.
 - The SRAM has no layout in the kit, and its LEF abstract stands in the GDS, with its supply straps
   cut back to 40 nm from the signal pins on M4, where the abstract leaves 24 nm (runs/sram_pin_drc.rst).
   The chip must merge the real layout and repeat the DRC at its pins.
