@@ -3,7 +3,8 @@ Design review
 
 Before design work the plan was checked against the requirements alone, by working concrete cases
 through it. Each finding below is such a case that was shown to fail, with the fix now in the design.
-A second round on the plan added cases C1 to C3. Section "Tests and runs" names the test or run that
+A second round on the plan added cases C1 to C3, and the review of the plan to recover area for the
+top's outline, in release 1.1, added A1 to A7. Section "Tests and runs" names the test or run that
 covers each finding now.
 
 ==== ======== ============================================ ============================================
@@ -56,6 +57,26 @@ C2   serious  A compute reset alone withdraws a response   The response sender i
 C3   minor    The outcome of a packet cut by a compute     The cut packet is dropped through its last
               reset is left open, and the two sides may    beat and gets exactly one RESET response.
               answer it twice.
+A1   serious  The area target was taken from the tile's    The target is the synthesized area with scan
+              die and not from the floorplan rule, so a    twins, from which the floorplan sizes the
+              tile that meets it can still leave the top   tile: at most about 3,386 um2.
+              over its goal.
+A2   serious  Hold and repair buffers were counted toward  Only the synthesized area counts toward the
+              an outline that they cannot move, since they outline. Hold work is kept for timing and
+              come after the floorplan.                    the spine.
+A3   serious  A carry-save cut right after the products    A stage budget from the kit's delays before
+              does not close the stage before it at SS.    the RTL change, and the cut placed where it
+                                                           closes.
+A4   serious  The one source of area that was named falls  Further sources named from the area report,
+              short of the area needed.                    in three steps.
+A5   serious  With the outline met, the release still      The plan and the README say so.
+              stays open on the top's utilization.
+A6   minor    A bias added before the cut reads the old    The bias is added after the cut, and its
+              set in the first word after a swap.          stage register still loads at edge 4 with
+                                                           the word's tag.
+A7   minor    Surviving mutants cannot be listed when the  Survivors go into the README's open items,
+              mutant check passes.                         and into signoff/pending only when the check
+                                                           fails.
 ==== ======== ============================================ ============================================
 
 Tests and runs
@@ -66,7 +87,10 @@ A test here is a run of the top testbench (``+test=NAME``) from the bench's run 
 run of that list passed in the bench check of both levels in the release run ``release-2``
 (``make signoff`` from a clean clone of commit 35218b5, runs/release.rst), and the bench covered
 100% of the lines and branches of both levels there. A run is a flow or sign-off step whose record
-is in runs/. The layout figures come from the final outline of that run.
+is in runs/. The layout figures come from the final outline of that run, except where a row names
+the release 1.1 layout (commit 4b67b7d), whose sign-off slack comes from ``signoff run --only
+slack,clocks`` at both levels. All twelve bench runs passed on each of the two RTL changes of
+release 1.1 (b99dca1, 2af2863), and its whole sign-off is the release run ``release-3``.
 
 ==== ====================================================================== ============================
 Id   Test or run                                                            State
@@ -84,19 +108,21 @@ R3   ``rst_compute``, ``rst_fabric``, ``rst_both`` and ``rst_sweep``, the   pass
      a crossing.
 R4   ``rst_compute``, step "R4: a store write executing and a register read passes
      queued when rst_n falls".
-R5   Setup at SS in the whole sign-off of run release-2: +13.0 ps in the    passes
-     tile and +24.5 ps in the top.
-R6   Runs top-fp-A1 to top-fp-A3m (runs/top_floorplan.rst): the track       passes for the tracks; the
-     count sets the spine (36 rows, shorter spines failed to route), global top's 64% stays open
-     route leaves no gcell at capacity and the router ends with 0           (``top_utilization``,
-     violations. The top's regions reach 29.0% against 64%.                 29.0%)
+R5   Setup at SS in the sign-off slack check of the release 1.1 layout:     passes
+     +17.7 ps in the tile and +18.9 ps in the top (+13.0 and +24.5 ps in
+     run release-2).
+R6   Runs top-fp-A1 to top-fp-A3m (runs/top_floorplan.rst): the track count passes for the tracks; the
+     sets the spine (36 rows, shorter spines failed to route), global route top's 64% stays open
+     leaves no gcell at capacity and the router ends with 0 violations. On  (``top_utilization``, 31.7%)
+     the release 1.1 layout the top's regions reach 31.7% against 64%.
 R7   ``cases``, cases ``r7_shift9`` to ``r7_shift12`` of tests/cases (the   passes
      largest hidden sum at shifts 9 to 12).
 R8   ``swaps``, step "R8: weights in the slots above HIDDEN and in unused   passes
      fields". ``cases``, case ``r8_unused_slots``.
-R9   Flat timing at SS and FF in run release-2 (runs/flat_timing.txt): all  passes
-     76 paths positive, the decision-state loop at +116.1 ps setup and
-     +82.8 ps hold at its worst tile (runs/decision_loop.rst).
+R9   Flat timing at SS and FF on the release 1.1 layout (``make             passes
+     nneq-flat-timing``): all 76 paths positive, the least +19.8 ps (setup,
+     ``map_out`` of u_tile10). The decision-state loop at +70.8 ps setup
+     (u_tile1) and +87.6 ps hold (u_tile7, FF) (runs/decision_loop.rst).
 R10  The top's synthesized netlist of run release-2 holds the four          passes
      copies ``u_decide.dec_last_0`` to ``dec_last_3``, two bits each, and
      the sign-off ``rtl`` and ``equiv`` checks pass on it.
@@ -113,4 +139,25 @@ C2   ``rst_compute``, step "a multi-beat read response half taken when      pass
      rst_n is pulsed".
 C3   ``rst_compute``, step "mid-traffic and mid-packet: a store write cut   passes
      after its first data beat".
+A1   The tile floorplan's cell-area line of the release 1.1 layout, 3,209.4 passes
+     um2 with scan twins against at most about 3,386 um2, and the top die
+     of 64,239 um2 (runs/area_recovery.rst).
+A2   The area report before and after (runs/area_report.rst,                passes
+     runs/area_recovery.rst, runs/hold_buffers.rst): the outline follows
+     the synthesized area alone, and the hold buffers are judged by timing.
+A3   Placed and routed timing of the tile at SS: ``hidden_reduced`` at      passes
+     +24.7 ps placed and +18.7 ps routed on the release 1.1 layout, and the
+     routed slack of each step in runs/area_recovery.rst. The Dadda tree
+     takes 7 levels of 35 to 50 ps, so Booth recoding was not needed.
+A4   The area report and the outline of each step (runs/area_recovery.rst): passes
+     3,658.2, 3,288.7, 3,196.0 and 3,209.4 um2 with scan twins, against the
+     target of 3,386 um2.
+A5   ``make region-utilization`` on the release 1.1 layout: 31.7% against   open, listed in
+     64% less 5 points.                                                     signoff/pending
+                                                                            (``top_utilization``)
+A6   ``swaps``, step "two different sets, swapped back and forth in the     passes
+     stream", and every other swap of that run, each checked word by word
+     against the model.
+A7   The tile's mutants in the whole sign-off of run release-3. Their       survivors in the README
+     survivors are listed in the README's open items.
 ==== ====================================================================== ============================
