@@ -9,7 +9,9 @@ from collections import defaultdict
 from netlist_edit import cut_scan, read_netlists
 
 SCAN_FLOP = re.compile(r"SDFH")
-PASS_THROUGH = re.compile(r"(BUF|INV|HB\d)x")
+# buffers, delay cells and inverters, the clock inverters that timing repair also uses on data
+PASS_THROUGH = re.compile(r"(BUF|INV|HB\d|CKINVDC)x")
+INVERTER = re.compile(r"(INV|CKINVDC)x")
 
 
 def is_constant(bit):
@@ -94,7 +96,7 @@ class Tracer:
                 elif PASS_THROUGH.match(master) and pin == "A":
                     net_out = pins.get("Y", [None])[0]
                     if net_out:
-                        steps.append((net_out, flops, inversions + master.startswith("INV"), first, last))
+                        steps.append((net_out, flops, inversions + bool(INVERTER.match(master)), first, last))
                 for step in steps:
                     if step[0] not in seen and not is_constant(step[0]):
                         seen.add(step[0])
