@@ -88,9 +88,9 @@ run of that list passed in the bench check of both levels in the release run ``r
 (``make signoff`` from a clean clone of commit 35218b5, runs/release.rst), and the bench covered
 100% of the lines and branches of both levels there. A run is a flow or sign-off step whose record
 is in runs/. The layout figures come from the final outline of that run, except where a row names
-the release 1.1 layout (commit 4b67b7d), whose sign-off slack comes from ``signoff run --only
-slack,clocks`` at both levels. All twelve bench runs passed on each of the two RTL changes of
-release 1.1 (b99dca1, 2af2863), and its whole sign-off is the release run ``release-3``.
+the release 1.1 layout, whose figures come from its release run ``release-5`` (``make signoff``
+from a clean clone of commit d40cc6a), in which the bench runs passed again at both levels. All
+twelve bench runs also passed on each of the two RTL changes of release 1.1 (b99dca1, 2af2863).
 
 ==== ====================================================================== ============================
 Id   Test or run                                                            State
@@ -108,28 +108,31 @@ R3   ``rst_compute``, ``rst_fabric``, ``rst_both`` and ``rst_sweep``, the   pass
      a crossing.
 R4   ``rst_compute``, step "R4: a store write executing and a register read passes
      queued when rst_n falls".
-R5   Setup at SS in the sign-off slack check of the release 1.1 layout:     passes
-     +17.7 ps in the tile and +18.9 ps in the top (+13.0 and +24.5 ps in
-     run release-2).
+R5   Setup at SS in the sign-off slack check of run release-5: +15.0 ps     passes
+     in the tile and +16.6 ps in the top (+13.0 and +24.5 ps in run
+     release-2).
 R6   Runs top-fp-A1 to top-fp-A3m (runs/top_floorplan.rst): the track count passes for the tracks; the
      sets the spine (36 rows, shorter spines failed to route), global route top's 64% stays open
-     leaves no gcell at capacity and the router ends with 0 violations. On  (``top_utilization``, 31.7%)
-     the release 1.1 layout the top's regions reach 31.7% against 64%.
+     leaves no gcell at capacity and the router ends with 0 violations. On  (``top_utilization``, 31.8%)
+     the release 1.1 layout the top's regions reach 31.8% against 64%.
 R7   ``cases``, cases ``r7_shift9`` to ``r7_shift12`` of tests/cases (the   passes
      largest hidden sum at shifts 9 to 12).
 R8   ``swaps``, step "R8: weights in the slots above HIDDEN and in unused   passes
      fields". ``cases``, case ``r8_unused_slots``.
 R9   Flat timing at SS and FF on the release 1.1 layout (``make             passes
-     nneq-flat-timing``): all 76 paths positive, the least +19.8 ps (setup,
-     ``map_out`` of u_tile10). The decision-state loop at +70.8 ps setup
-     (u_tile1) and +87.6 ps hold (u_tile7, FF) (runs/decision_loop.rst).
+     nneq-flat-timing`` in run release-5): all 76 paths positive, the least
+     +14.4 ps (setup, ``map_out`` of u_tile10). The decision-state loop at
+     +99.4 ps setup (u_tile10) and +77.3 ps hold (u_tile7, FF)
+     (runs/decision_loop.rst).
 R10  The top's synthesized netlist of run release-2 holds the four          passes
      copies ``u_decide.dec_last_0`` to ``dec_last_3``, two bits each, and
      the sign-off ``rtl`` and ``equiv`` checks pass on it.
 R11  ``config``, step "R11: a malformed packet right behind a load is       passes
      answered after it".
-R12  Sign-off ``ir`` in run release-2: 0.43% against the tile's 0.5%, and   passes
-     1.58% against the top's 2.5%, fed at the M9 pins (no bump map).
+R12  Sign-off ``ir`` in run release-5: 0.27% against the tile's 0.5%, and   passes
+     1.56% against the top's 2.5%, fed at the M9 pins (no bump map). Run
+     release-3 had failed the tile's share at 0.596% before its M5 straps
+     were halved to 2.7 um.
 R13  Sign-off ``power`` in run top-signoff-2: with its clock gated, the     passes
      SRAM draws 0.18 mW on the ``workload`` run by its typical view, within
      the 3 mW counted.
@@ -146,18 +149,21 @@ A2   The area report before and after (runs/area_report.rst,                pass
      runs/area_recovery.rst, runs/hold_buffers.rst): the outline follows
      the synthesized area alone, and the hold buffers are judged by timing.
 A3   Placed and routed timing of the tile at SS: ``hidden_reduced`` at      passes
-     +24.7 ps placed and +18.7 ps routed on the release 1.1 layout, and the
+     +24.2 ps placed and +14.0 ps routed on the release 1.1 layout, and the
      routed slack of each step in runs/area_recovery.rst. The Dadda tree
      takes 7 levels of 35 to 50 ps, so Booth recoding was not needed.
 A4   The area report and the outline of each step (runs/area_recovery.rst): passes
      3,658.2, 3,288.7, 3,196.0 and 3,209.4 um2 with scan twins, against the
      target of 3,386 um2.
-A5   ``make region-utilization`` on the release 1.1 layout: 31.7% against   open, listed in
+A5   ``make region-utilization`` on the release 1.1 layout: 31.8% against   open, listed in
      64% less 5 points.                                                     signoff/pending
                                                                             (``top_utilization``)
 A6   ``swaps``, step "two different sets, swapped back and forth in the     passes
      stream", and every other swap of that run, each checked word by word
      against the model.
-A7   The tile's mutants in the whole sign-off of run release-3. Their       survivors in the README
-     survivors are listed in the README's open items.
+A7   The mutants of both levels in the whole sign-off of run release-5:     one survivor at the top,
+     tile 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20. The top's one   in the README's open items
+     survivor, an inverted clock at a bank field's clock gate, is listed
+     in the README's open items with its reason; the mutant check passes,
+     so signoff/pending does not list it.
 ==== ====================================================================== ============================

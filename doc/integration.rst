@@ -192,13 +192,13 @@ chip's own grid, up to the macro's M9 pins, is outside these shares:
 =========== ========== ============================================== ==============================
 Level       IR share   Counted from                                   Measured
 =========== ========== ============================================== ==============================
-top grid    2.5%       the M9 pins to each tile's M6 straps, the      see section "Floorplan
-                       SRAM and the top's cells                       figures"
-inside tile 0.5%       the tile's M6 supply pins to its cells         0.43% (VSS), run tile-signoff
+top grid    2.5%       the M9 pins to each tile's M6 straps, the      1.56% (VDD), run release-5
+                       SRAM and the top's cells
+inside tile 0.5%       the tile's M6 supply pins to its cells         0.27% (VDD), run release-5
 =========== ========== ============================================== ==============================
 
 The analysis is static, at 0.70 V with the TT activity of the ``workload`` run, each tile counted at
-the 18.82 mW of its own run and the SRAM at 3.18 mW (section "Weight store SRAM"). The supply was
+the 16.19 mW of its own run (release-5) and the SRAM at 3.18 mW (section "Weight store SRAM"). The supply was
 fed with ideal sources at all the M9 pin shapes of each net, not at the chip's bump positions,
 because the repository has no bump map. A chip that feeds the macro from fewer points sees more drop
 inside it and should repeat the analysis with its own bumps.
@@ -240,7 +240,7 @@ Chain   Clock     Flops                                                 Count  P
 
 The counts come from ``make scan-shift`` on the release 1.1 layout, which shifts every chain
 through the routed netlists, and chains 0 and 1 add up to the top's 2,186 registers. No top chain
-inverts its data. Both tile chains do (1,509 flops, with 218 and 118 inverters), and each top chain
+inverts its data. Both tile chains do (1,509 flops, with 172 and 86 inverters), and each top chain
 through the tiles passes four of them.
 
 ``scan_en`` must be low in functional mode, where ``scan_in`` is ignored. In scan shift it is high,
@@ -258,8 +258,9 @@ Sign-off reads the typical view at all three corners. To cover the missing SS an
 constraints of both modes give its cell delays twice the on-chip derate, 0.90 early and 1.10 late
 against 0.95 and 1.05 for every other cell (``sdc/nneq_func.sdc``, ``sdc/nneq_shift.sdc``). In
 release 1.0 the top's worst setup path at SS ended at the SRAM's address pins. On the release 1.1
-layout those pins keep +81.5 ps at SS, and the worst path (+18.9 ps) runs from ``map_out`` of tile
-10 to the word map, but every slack at the SRAM still rests on the estimate.
+layout those pins keep +60.8 ps at SS in the flow's final report, and sign-off's worst path
+(+16.6 ps, run release-5) runs from ``map_out`` of tile 10 to the word map, but every slack at the
+SRAM still rests on the estimate.
 
 The SRAM's clock is gated and opens only for store accesses and loader reads. Its typical view gives
 0.18 mW on the ``workload`` run, 0.13 mW of it leakage. The IR analysis counts it at 3.18 mW, which
@@ -295,8 +296,8 @@ Floorplan figures
 -----------------
 
 The figures below come from the final layout of release 1.1 (``build/nneq/final.def`` and the
-floorplan log of the top's flow) and, for clock arrival and port skew, from the top's sign-off
-slack and clocks checks on that layout. Coordinates are in um from the die's south-west corner.
+floorplan log of the top's flow) and, for clock arrival, port skew and IR drop, from the top's
+whole sign-off in run release-5. Coordinates are in um from the die's south-west corner.
 
 ================================ ==================================================================
 Figure                           Value
@@ -320,14 +321,13 @@ SRAM origin and orientation      (0.540, 73.440), mirrored about the y axis (MY,
 spine                            y 95.580 to 105.300, 9.72 um (36 rows)
 M9 and M8 straps                 VDD 29 on M9 and 18 on M8, VSS 30 on M9 and 19 on M8
 reserved M7 tracks               1,666 of 4,997
-top-region utilization           whole top 31.7%, spine 33.4%, west column 32.1% with the SRAM
+top-region utilization           whole top 31.8%, spine 33.7%, west column 31.9% with the SRAM
                                  (``make region-utilization``), against 64%
-``clk`` mean arrival, SS TT FF   363.6, 268.4, 213.8 ps
-``fab_clk`` mean arrival         113.5, 83.7, 66.6 ps (SS, TT, FF)
-port registers from the mean     20.4 ps at most (limit 33.9 ps)
-static IR drop of the top        not yet measured on this layout; 1.58% (11.1 mV) with the tiles'
-                                 0.43% inside them in release 1.0 (run release-2), fed at the M9
-                                 pins
+``clk`` mean arrival, SS TT FF   348.9, 257.4, 205.2 ps
+``fab_clk`` mean arrival         109.3, 81.0, 64.6 ps (SS, TT, FF)
+port registers from the mean     10.8 ps at most (limit 33.9 ps)
+static IR drop of the top        1.56% (10.9 mV, VDD) and 1.49% (VSS), at the SRAM, with the tiles'
+                                 0.27% inside them, fed at the M9 pins
 ================================ ==================================================================
 
 Pin positions are the centres of the pin shapes.
@@ -337,7 +337,7 @@ Open items
 
 The open items of signoff/pending, and the limits of the analysis, with their effect on the chip:
 
-- The top's own regions are used to 31.7% against 64% (``top_utilization``), although its
+- The top's own regions are used to 31.8% against 64% (``top_utilization``), although its
   outline, 64,239 um2, meets the goal of 67,900 um2. Ludlamite-NNEQ plan, "Top floorplan", shows
   why. This keeps release 1.1 from being signed off, and has no effect on the chip.
 - The SRAM has no layout in the kit, and its LEF abstract stands in the GDS, with its supply straps

@@ -341,35 +341,39 @@ The routed column is taken after the routed ECO, with extracted parasitics.
 ====== ================================================== ========== ========== ==========
 Edge   Registers                                          Placed ps  Tree ps    Routed ps
 ====== ================================================== ========== ========== ==========
-3      window register (``window``)                       164.3      127.9      129.6
-3..13  stage clock gate enables                           163.5      11.5       23.1
-3      weights of edge 4 (``u_bank.w1``)                  32.8       28.7       37.5
-4..7   weights of edges 5 to 8                            324.7      301.6      300.2
-3..12  bank tags and live bits beside the word            70.8       78.4       86.1
-4      hidden sum rows (``hidden_reduced``)               24.7       12.7       18.7
-5      hidden sums with bias (``hidden_sum``)             50.8       16.5       28.3
-6      activations (``activation``)                       63.3       55.1       52.5
-7      logit rows (``logit_reduced``)                     32.5       16.5       24.3
-8      logits (``logit``)                                 57.7       44.4       44.4
-9      logit differences (``difference``)                 34.1       16.4       23.2
-9      feedback differences (``u_bank.dfe_difference``)   81.0       84.9       80.6
-10     LLR candidates (``llr_candidates``)                26.0       14.6       12.2
-10     decision maps (``decision_map``)                   67.7       45.9       44.2
-11     tile map and LLR table (``u_resolve``)             153.1      146.5      143.2
-12     held LLR table (``entry_llr_held``)                531.9      509.4      511.8
-13     resolve register (``llr_out``)                     21.8       18.5       16.3
-any    weight bus and bank registers                      146.2      115.7      120.3
-any    bank field clock gate enables                      211.1      97.1       104.6
-out    ``map_out`` at its 480 ps budget                   37.0       33.3       36.2
-out    ``llr_out`` at its 300 ps budget                   219.2      161.2      169.3
+3      window register (``window``)                       149.7      125.8      126.0
+3..13  stage clock gate enables                           172.2      14.2       24.0
+3      weights of edge 4 (``u_bank.w1``)                  45.8       26.6       34.0
+4..7   weights of edges 5 to 8 (``w2``, ``b1``, ``b2``,     273.4      253.3      252.3
+       ``shift``)
+3..12  bank tags and live bits beside the word            96.9       79.3       85.0
+4      hidden sum rows (``hidden_reduced``)               24.2       11.4       14.0
+5      hidden sums with bias (``hidden_sum``)             48.3       24.7       32.7
+6      activations (``activation``)                       66.1       45.0       52.0
+7      logit rows (``logit_reduced``)                     29.2       11.8       15.2
+8      logits (``logit``)                                 57.9       32.2       32.2
+9      logit differences (``difference``)                 36.7       17.7       22.1
+9      feedback differences (``u_bank.dfe_difference``)   87.4       72.0       77.8
+10     LLR candidates (``llr_candidates``)                26.3       12.4       6.5
+10     decision maps (``decision_map``)                   70.1       47.1       46.2
+11     tile map and LLR table (``u_resolve``)             146.9      127.3      113.4
+12     held LLR table (``entry_llr_held``)                520.5      514.0      518.3
+13     resolve register (``llr_out``)                     23.5       16.3       18.5
+any    weight bus and bank registers                      140.2      94.8       103.4
+any    bank field clock gate enables                      233.3      126.1      132.4
+out    ``map_out`` at its 480 ps budget                   39.0       15.6       22.9
+out    ``llr_out`` at its 300 ps budget                   217.6      157.9      164.2
 ====== ================================================== ========== ========== ==========
 
-The hidden tree's stage keeps +18.7 ps routed, so the cut after the products closes at SS. After
-placement the worst path is ``dec_state`` into ``llr_out``, after the tree the edge 3 gate enable,
-and on the routed tile a feedback difference through a hypothesis margin into the LLR candidates.
-The later clock of the last stage (one ``BUFx4`` behind the edge 13 gate) brings ``llr_out``'s
-clock about 20 ps nearer the mean arrival from which the ``dec_state`` and ``pre_map`` budgets
-count.
+Each row is the least slack over the report's groups of those registers, in the layout of run
+release-5. The hidden tree's stage keeps +14.0 ps routed, so the cut after the products closes at
+SS. After placement the worst path is ``dec_state`` into ``llr_out``, after the tree the hidden
+sum rows, and on the routed tile a feedback difference through a hypothesis margin into the LLR
+candidates (+6.5 ps in the flow, whose parasitics differ from sign-off's; sign-off reads +15.0 ps).
+The last two stages are clocked later, behind one ``BUFx4`` on the gates of edges 12 and 13. That
+brings ``llr_out``'s clock about 20 ps nearer the mean arrival from which the ``dec_state`` and
+``pre_map`` budgets count, and lets the held LLR table launch late enough that hold repair leaves
+the path from it into ``llr_out`` alone (runs/hold_buffers.rst, "In release 1.1").
 
 Three groups of top-level nets span the whole width of the tile rows in one cycle (R9 of Design
 review). They are budgeted by name, and the registers at their ends are placed to keep them short:
@@ -468,8 +472,8 @@ utilization after clock tree    74%                           76%               
 =============================== ============================= ============================= =============================
 
 The release 1.1 figures come from the floorplan, placement and clock tree logs of the tile's flow.
-That tile meets the tile's goal of 5,393 um2, and once routed it holds 129 hold buffers, against
-1,140 in release 1.0 (runs/hold_buffers.rst).
+That tile meets the tile's goal of 5,393 um2, and once routed it holds 282 hold buffers, against
+1,140 in release 1.0 (runs/hold_buffers.rst, run release-5).
 
 Every signal pin is on the north edge, which faces the spine both in the south row and, mirrored,
 in the north row. Pins are on M5, 0.096 um (two tracks) apart and 0.384 um deep, each on a free M5
@@ -492,9 +496,11 @@ within chain k's half of the width    ``scan_in[k]`` at a quarter and ``scan_out
 The tile routes signals on M2 to M6 and its clock on M4 to M6. Its abstract blocks M1 to M6 over the
 whole die, so that the top routes over the tiles on M7 alone.
 
-The power grid has rails on M1 and M2 along the rows, straps on M5 (0.12 um wide) and M6 (0.288 um
-wide), both at a pitch of 5.4 um, and vias from M2 to M5 and from M5 to M6. The supply pins are the
-M6 straps, where the top's grid connects. Tap cells (``TAPCELL_ASAP7_75t_L``) stand every 25 um and
+The power grid has rails on M1 and M2 along the rows, straps on M5 (0.12 um wide, at a pitch of
+2.7 um) and M6 (0.288 um wide, at 5.4 um), and vias from M2 to M5 and from M5 to M6. The supply pins are the
+M6 straps, where the top's grid connects. The M5 pitch was halved in release 1.1, when the
+smaller tile's drop reached 0.596% at a pitch of 5.4 um, against 0.5% (run release-3); at 2.7 um
+it is 0.27% (run release-5). Tap cells (``TAPCELL_ASAP7_75t_L``) stand every 25 um and
 also serve as end caps (175 taps and 696 end caps in the release 1.1 layout).
 
 A resolve band 6 um high runs along the north edge. It holds the ``llr_out`` registers, the held LLR
@@ -513,8 +519,8 @@ root of the clock tree, and such hops took most of the tile's hold buffers while
 stitched by location alone (runs/hold_buffers.rst).
 
 The chains are stitched through the inverted outputs, so a chain inverts its data when its flops
-and inverters add up to an odd count. Both tile chains do (1,509 flops, with 218 and 118
-inverters), and the eight chains of the top do not, as ``make scan-shift`` shows. ``scan_en`` is
+and inverters add up to an odd count. Both tile chains do (1,509 flops, with 172 and 86
+inverters in run release-5), and the eight chains of the top do not, as ``make scan-shift`` shows. ``scan_en`` is
 left free in the layout so that it gets a port buffer and a buffer tree, and each mode's
 constraints fix it at sign-off. At the top, chain 2 + c runs through the chains of tiles 2c and
 2c + 1.
@@ -551,8 +557,8 @@ SRAM                       (0.540, 73.440) to            mirrored (MY), its top 
                            (17.260, 95.040) um           step below the spine
 core                       318.708 x 199.800 um          0.54 um ring
 die                        319.788 x 200.880 um          64,239 um2, aspect ratio 1.59
-top-region utilization     31.7% (spine 33.4%, column    final layout, ``make region-utilization``,
-                           32.1%)                        against 64% less 5 points
+top-region utilization     31.8% (spine 33.7%, column    final layout, ``make region-utilization``,
+                           31.9%)                        against 64% less 5 points
 ========================== ============================= ==========================================
 
 ::
@@ -588,10 +594,10 @@ The top's own regions still cannot reach 64%. The SRAM needs a column over the w
 16.72 x 199.8 = 3,341 um2, which alone is more than the 3,175 um2 that the rule leaves for the top.
 The spine must carry up to 379 east-west nets and takes 3,098 um2 over the width. Setting the SRAM
 in the spine instead would make the spine at least 21.6 um tall over the whole width, about
-6,900 um2. The top's cells and the SRAM fill 31.7% of its regions (spine 33.4%, west column
-32.1%), against 64% less 5 points. This is listed in signoff/pending as ``top_utilization``, so
-release 1.1 is not signed off, even though the top's sign-off command can pass now that its
-outline goal is met (finding A5 of Design review).
+6,900 um2. The top's cells and the SRAM fill 31.8% of its regions (spine 33.7%, west column
+31.9%), against 64% less 5 points. This is listed in signoff/pending as ``top_utilization``, so
+release 1.1 is not signed off, even though the sign-off command passes at both levels (run
+release-5) now that the top's outline goal is met (finding A5 of Design review).
 
 RTL freeze
 ----------

@@ -97,3 +97,13 @@ w1 and w2 feed and which have 14 and 19 ps of routed slack; b1, b2 and the shift
 (28 um2) and were left with them. The delay line holds the four entry states' pairs until
 ``pre_map`` arrives, which the top's timing fixes, and carrying the copies' pairs and the
 decisions instead takes 160 bits in place of 144.
+
+In release 1.1
+--------------
+
+The release layout keeps step 3's synthesis and outline (20,964 cells, 3,209.4 um2 with scan
+twins, a 50.112 x 95.040 um tile and a 64,239 um2 top). Hold repair that pads only the ends that
+miss its margin, the chains stitched one clock gate at a time, stage 12 clocked late and M5 straps
+at 2.7 um then give, in the release run release-5 (runs/release.rst): 282 hold buffers, a routed
+cell area of 3,393.0 um2, and sign-off setup +15.0 ps and hold +4.6 ps in the tile; setup +16.6 ps
+and hold +5.7 ps at the top.

@@ -5,9 +5,10 @@ The macro goes to chip integration as the views below. ``make handoff`` collects
 build/handoff/ from the final databases of both levels (build/nneq/final.* and
 build/nneq_tile/final.*) and never starts the flow. ``make handoff-check`` checks each view once
 against its source, and ``make handoff-check-selftest`` shows that the checks fail on bad views.
-The figures here come from ``make handoff handoff-check``, run with 3 threads on the final
-layout of the release (commit 35218b5, the same layout as run release-2), which gave 77 checks
-passed and none failed, and from ``make handoff-check-selftest`` on commit 96b3b30.
+The figures here come from ``make handoff handoff-check``, run with 8 threads on the final
+layout of release 1.1 (commit 03968bd, the same layout as run release-5), which gave 77 checks
+passed and none failed, and from ``make handoff-check-selftest`` on commit 96b3b30. On release
+1.0's layout (commit 35218b5, run release-2) the same targets had also passed all 77.
 
 Views
 -----
@@ -83,40 +84,41 @@ difference from it (model less flat), in ps.
 ==================== ===== ======== ======= ======== ======= ======== =======
 Port                 Check Flat SS  Diff SS Flat TT  Diff TT Flat FF  Diff FF
 ==================== ===== ======== ======= ======== ======= ======== =======
-``smp_data[0]``      setup +884.00  +0.00   +825.74  +0.00   +789.62  +0.00
-``smp_data[0]``      hold  -313.56  +0.00   -234.00  +0.00   -186.35  +0.00
-``smp_data[215]``    setup +785.93  +0.00   +752.95  +0.00   +733.14  +0.00
-``smp_data[215]``    hold  -240.37  +0.00   -171.16  +0.00   -132.98  +0.00
-``smp_valid``        setup +844.04  +0.00   +797.52  +0.00   +764.77  +0.00
-``smp_valid``        hold  -277.09  +0.00   -207.39  +0.00   -166.51  +0.00
-``fec_llr[0]``       setup +138.88  -0.24   +280.91  -0.06   +362.32  +0.01
-``fec_llr[0]``       hold  +438.41  -0.23   +319.65  -0.14   +250.44  -0.09
-``fec_llr[431]``     setup +137.17  -0.17   +280.03  -0.08   +363.89  -0.04
-``fec_llr[431]``     hold  +445.33  -0.28   +322.84  -0.11   +250.56  -0.09
-``fec_valid``        setup +129.37  -0.09   +274.63  -0.06   +360.03  -0.07
-``fec_valid``        hold  +453.07  -0.16   +327.37  -0.11   +253.77  -0.04
-``cfg_in_tdata[0]``  setup +1936.07 +0.00   +1947.19 +0.00   +1950.65 +0.00
-``cfg_in_tdata[0]``  hold  -62.88   +0.00   -55.15   +0.00   -49.35   +0.00
-``cfg_out_tdata[0]`` setup +1519.28 -0.52   +1640.63 -0.22   +1707.88 -0.05
-``cfg_out_tdata[0]`` hold  +230.10  -0.24   +165.96  -0.17   +128.65  -0.10
+``smp_data[0]``      setup +828.35  +0.00   +787.20  +0.00   +759.14  +0.00
+``smp_data[0]``      hold  -258.35  +0.00   -195.76  +0.00   -156.78  +0.00
+``smp_data[215]``    setup +814.39  +0.00   +779.12  +0.00   +758.21  +0.00
+``smp_data[215]``    hold  -255.37  +0.00   -191.87  +0.00   -156.33  +0.00
+``smp_valid``        setup +794.45  +0.00   +769.22  +0.00   +747.35  +0.00
+``smp_valid``        hold  -228.15  +0.00   -178.31  +0.00   -149.48  +0.00
+``fec_llr[0]``       setup +170.40  -0.32   +304.13  -0.21   +380.89  -0.08
+``fec_llr[0]``       hold  +410.64  -0.26   +298.99  -0.13   +233.47  -0.08
+``fec_llr[431]``     setup +177.62  -0.27   +303.66  -0.23   +376.22  -0.07
+``fec_llr[431]``     hold  +406.60  -0.34   +301.09  -0.16   +239.14  -0.11
+``fec_valid``        setup +155.35  -0.39   +287.89  -0.19   +365.38  -0.11
+``fec_valid``        hold  +430.80  -0.20   +316.12  -0.13   +249.48  -0.08
+``cfg_in_tdata[0]``  setup +1926.57 +0.00   +1938.30 +0.00   +1943.18 +0.00
+``cfg_in_tdata[0]``  hold  -59.18   +0.00   -49.23   +0.00   -44.42   +0.00
+``cfg_out_tdata[0]`` setup +1522.27 -0.03   +1644.32 -0.24   +1712.94 -0.07
+``cfg_out_tdata[0]`` hold  +222.20  -0.14   +159.00  -0.11   +122.17  -0.08
 ==================== ===== ======== ======= ======== ======= ======== =======
 
 The inputs agree to the hundredth of a ps, since an ideal input edge falls on the first index of
-the model's tables. The outputs differ by at most 0.52 ps, the interpolation at 5 fF. The 48
+the model's tables. The outputs differ by at most 0.39 ps, the interpolation at 5 fF. The 48
 comparisons are listed in build/handoff/check.txt.
 
 The model's delay arcs are nominal. Timed without the 5% derate, the model's outputs read 20 to
-25 ps more slack than flat timing at SS, and with it they agree. Its setup and hold arcs already
+25 ps more slack than flat timing at SS on release 1.0's layout, and with it they agree; this was
+not repeated on release 1.1's. Its setup and hold arcs already
 hold the derated paths inside the macro. The chip should therefore derate the macro's arcs like
 those of any cell.
 
 The negative hold slacks at the inputs come from the macro's insertion delay. The port registers
 see the clock well after the pin, and the port budgets count from that arrival (Ludlamite-NNEQ
 integration notes, section "Port timing"). With the clock at the pin, the chip must hold the
-sample inputs 147 to 278 ps after the clock edge (FF to SS, on the three sample ports compared)
-and the configuration inputs 44 to 60 ps. The model's hold arcs carry these figures.
+sample inputs 149 to 258 ps after the clock edge (FF to SS, on the three sample ports compared)
+and the configuration inputs 44 to 59 ps. The model's hold arcs carry these figures.
 
-The netlists are checked against the RTL by the equivalence step of the release run release-2
+The netlists are checked against the RTL by the equivalence step of the release run release-5
 (``make equivalence`` inside ``make signoff``), which proved both levels equivalent (exit 0) on the
 netlists that are handed off.
 
@@ -130,7 +132,7 @@ Not checked
 -----------
 
 - DRC and LVS of the merged GDS were not run by these targets. The whole sign-off of run
-  release-2 ran both on the same file (build/nneq/final.gds) and passed, the DRC on sampled windows.
+  release-5 ran both on the same file (build/nneq/final.gds) and passed, the DRC on sampled windows.
   The SRAM's inside is absent from the GDS. The GDS check compares the outline and the instance
   counts, not the geometry, and it was not run on a bad GDS.
 - The models were compared on 8 ports only, with ideal input edges and 5 fF loads, and in

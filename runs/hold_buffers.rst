@@ -199,3 +199,33 @@ with ``signoff run --only slack,clocks`` at both levels. Two of its settings did
 
 The SRAM's late clock and its input buffers (about 420) are therefore back at the top, and the
 sample port registers still take most of the rest.
+
+In release 1.1
+--------------
+
+The release run ``release-3`` (runs/release.rst) failed the tile's IR drop limit, and the tile's
+M5 straps went from 5.4 to 2.7 um (commit 4f598ad). In the same commit the clock gate of stage 12,
+the held LLR table ``entry_llr_held``, joins stage 13's behind the late clock buffer, so that the
+table launches late enough for repair to leave the mux into ``llr_out``, which ``dec_state`` also
+passes, without a hold buffer. The price is hold buffers on the table's own inputs, which now
+capture late. Counted by the register that each hold buffer ends on, in the tile's final netlist
+of run release-5:
+
+=================================== ======= ====================================================
+Register, pin                       Buffers Why
+=================================== ======= ====================================================
+``u_resolve.entry_llr_held``, D     138     its clock is now late (stage 12)
+``window``, D                       55      the tile's sample inputs
+``u_bank.beat_data``, D             33      the tile's configuration inputs
+``u_bank.beat_addr``, D             13      the tile's configuration inputs
+``u_bank.b1``, D                    10      inside the bank
+scan inputs (SI), all registers     23      scan hops, 8 of them into ``llr_out``
+other                               10      beat tag and valid (3), one weight bit (1), and
+                                            two input buffers' inputs (6)
+=================================== ======= ====================================================
+
+The tile takes 282 hold buffers (129 with stage 13 alone late) and its whole sign-off reads setup
++15.0 ps at SS and hold +4.6 ps at FF (a scan input). The top takes 1,432 hold buffers and reads
+setup +16.6 ps and hold +5.7 ps (run release-5, commit d40cc6a). The table was counted by a short
+script on build/nneq_tile/final.v that follows each hold buffer's output through further hold
+buffers to the first other cell; it is not in the repository.

@@ -4,7 +4,7 @@ Release runs
 ``make signoff`` rebuilds both levels from a clean clone to GDS, ECOs included, runs the whole
 sign-off of the tile and then of the top with ``--record``, and then the project's own checks. It
 ends with one line per level and per check and a final status, and fails on any miss that
-signoff/pending does not list. Both runs below were made from a clean clone outside the project's
+signoff/pending does not list. All runs below were made from a clean clone outside the project's
 folder, with an empty home folder and ``THREADS=8``. Outside the project's folder there is no locked
 copy to compare, so the sign-off's ``lock`` check had nothing to judge. ``signoff lock`` in the
 project passes.
@@ -66,5 +66,81 @@ The layout of both levels is the same as in release-1 (equal final DEF files), s
 (runs/handoff.rst) made on that layout hold for this release.
 
 Not run: the DRC deck on the windows that it did not draw (154 of 770 at the top, 36 of 66 in the
+tile), an LVS with device extraction (the kit has no LVS deck), and a chip-level check of the
+hand-off views.
+
+release-3
+---------
+
+The first release run of release 1.1, from a clean clone of main at 4b67b7d or c420e8b, which build
+the same layout; its log, which named the commit, is not kept. The tile's sign-off failed one check,
+``ir``: a static drop of 0.596% on VDD against the tile's share of 0.5%, at the held LLR table near
+(48.8, 86.1) um, where the smaller tile is densest and its M5 straps stood 5.4 um apart. Commit
+4f598ad halved the M5 pitch to 2.7 um
+(doc/plan.rst, "Tile floorplan") and clocked stage 12 late as well (runs/hold_buffers.rst, "In
+release 1.1").
+
+release-4
+---------
+
+Commit c4e0d25, 41 minutes::
+
+  PASS  nneq_tile  681 s
+  PASS  nneq  1565 s
+  PASS  flat_timing  11 s
+  FAIL  scan_shift  2 s
+  PASS  xcheck  3 s
+  PASS  equivalence  12 s
+  PASS  check_floorplan  8 s
+  PASS  slvt_share  3 s
+  OPEN  top_utilization  pending: top_utilization  2 s
+  make signoff: FAIL, 1 of 9 failed
+
+Both sign-offs passed. The project's scan shift check failed on the tile: its tracer did not take
+the ``CKINVDCx14`` that timing repair had put on a scan path for an inverter, so chain 0 "reached
+no output" after 99 flops. Commit 03968bd taught the tracer that cell; on the same layout every
+chain then shifted without a wrong bit.
+
+release-5
+---------
+
+Commit d40cc6a, 49 minutes::
+
+  PASS  nneq_tile  948 s
+  PASS  nneq  1755 s
+  PASS  flat_timing  9 s
+  PASS  scan_shift  8 s
+  PASS  xcheck  3 s
+  PASS  equivalence  13 s
+  PASS  check_floorplan  6 s
+  PASS  slvt_share  3 s
+  OPEN  top_utilization  pending: top_utilization  2 s
+  make signoff: OPEN, every miss is listed in signoff/pending
+
+This is release 1.1. The tile's sign-off passes all 26 checks that apply, and the top's all 28,
+the outline goal among them (runs/signoff/nneq_tile.txt, runs/signoff/nneq.txt). The one open item
+is the project's own check of the top's utilization, as listed, so the release is not signed off.
+The final DEF files of both levels equal those of release-4. Its main figures:
+
+=============================== ====================== ======================
+Figure                          nneq_tile              nneq
+=============================== ====================== ======================
+setup slack at SS, func         +15.0 ps               +16.6 ps
+hold slack at FF, func          +4.6 ps                +5.7 ps
+die area                        4,762.6 um2            64,239 um2
+cell area                       3,393.0 um2            1,668.3 um2
+placed cells                    22,624                 11,502
+static IR drop                  0.27%                  1.56%
+power (workload, TT)            16.2 mW                208.2 mW, 197.4 mW of it in the tiles and the SRAM
+mutants caught                  30 of 30, 20 of 20     29 of 30, 20 of 20
+=============================== ====================== ======================
+
+The top's one surviving mutant, an inverted clock at the clock gate of one field of a tile's weight
+bank, is described in the README's open items. On the same layout ``make loop-report``
+(runs/decision_loop.rst), ``make handoff-check`` (77 checks pass) and ``make region-utilization``
+(31.8%) were run from the project's folder, and runs/flat_timing.txt is the flat timing of this
+run.
+
+Not run: the DRC deck on the windows that it did not draw (537 of 672 at the top, 24 of 60 in the
 tile), an LVS with device extraction (the kit has no LVS deck), and a chip-level check of the
 hand-off views.

@@ -39,6 +39,11 @@ release-1               b2a188c  nneq_tile  sign-off     +13.0    0        +8.4 
 release-1               b2a188c  nneq       sign-off     +24.5    0        +5.2     -        0     1,661
 release-2               35218b5  nneq_tile  sign-off     +13.0    0        +8.4     -        0     3,939
 release-2               35218b5  nneq       sign-off     +24.5    0        +5.2     -        0     1,661
+release-3               c420e8b  nneq_tile  sign-off     -        -        -        -        -     -
+release-4               c4e0d25  nneq_tile  sign-off     +15.0    0        +4.6     -        0     3,393
+release-4               c4e0d25  nneq       sign-off     +16.6    0        +5.7     -        0     1,668
+release-5               d40cc6a  nneq_tile  sign-off     +15.0    0        +4.6     -        0     3,393
+release-5               d40cc6a  nneq       sign-off     +16.6    0        +5.7     -        0     1,668
 ======================= ======== ========== ============ ======== ======== ======== ======== ===== ============
 
 A commit marked with + had the top's layout scripts in the working tree, before they were
@@ -46,4 +51,6 @@ committed in 075a6ed (top-place to top-signoff-1) or 7b6f962 (top-fp-A1 to top-f
 top-fp runs are the outline attempts of runs/top_floorplan.rst. Their overflow column counts the
 gcells that global route left at or over capacity, and their area is the flow's count of the top's
 cells with the well taps. "Sign-off timing" rows come from ``signoff run --only timing``. The
-release runs are whole sign-off runs inside ``make signoff`` (runs/release.rst).
+release runs are whole sign-off runs inside ``make signoff`` (runs/release.rst). Release-3 failed
+the tile's IR drop, and its other figures are not kept; its commit may also have been 4b67b7d, which
+builds the same layout.
