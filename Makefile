@@ -155,7 +155,7 @@ signoff-selftest:
 	@printf '#!/bin/sh\necho "SIGNOFF PASS $$2"\n' > $(SIGNOFF_SELFTEST)/pass
 	@printf '#!/bin/sh\necho "SIGNOFF FAIL $$2"\nexit 1\n' > $(SIGNOFF_SELFTEST)/fail
 	@chmod +x $(SIGNOFF_SELFTEST)/pass $(SIGNOFF_SELFTEST)/fail
-	@grep -v '^top_utilization ' $(PENDING) > $(SIGNOFF_SELFTEST)/pending
+	@grep -v '^top_utilization ' $(PENDING) > $(SIGNOFF_SELFTEST)/pending; [ $$? -le 1 ]
 	@$(call selftest_signoff,pass,$(PENDING),listed) || { cat $(SIGNOFF_SELFTEST)/listed.log; exit 1; }
 	@cat $(SIGNOFF_SELFTEST)/listed/summary.txt
 	@grep -q '^OPEN  top_utilization' $(SIGNOFF_SELFTEST)/listed/summary.txt
