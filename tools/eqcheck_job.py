@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--constants", nargs="*", default=[], metavar="PORT=VALUE")
+    parser.add_argument("--mode", default="replace", help="settled matches registers by function")
+    parser.add_argument("--fine-cells", help="who may hold Yosys's gate cells, such as both")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget-s", type=int, default=1800)
     args = parser.parse_args()
@@ -26,11 +28,13 @@ def main():
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.libs)}",
-        "mode: replace",
+        f"mode: {args.mode}",
         "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(args.clocks)}",
     ]
+    if args.fine_cells:
+        lines.append(f"fine_cells: {args.fine_cells}")
 
     # The control rule needs a single clock. With several it is turned off, so glitches on clocks
     # and resets and the crossings between the clocks are not checked by this job.

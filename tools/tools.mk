@@ -39,6 +39,10 @@ run_reference = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(2)) $(addprefix -
 equivalence_job = $(PYTHON) tools/eqcheck_job.py $(1) --top $(2) --libs $(3) --clocks $(4) --constants $(5) \
   --threads $(CHECK_THREADS) --budget-s $(EQCHECK_BUDGET_S)
 
+# job of an RTL against RTL lowered to Yosys's gate cells, registers matched by function:
+# $(call rtl_equivalence_job,JOB,TOP,LIBS,CLOCKS,CONSTANTS)
+rtl_equivalence_job = $(call equivalence_job,$(1),$(2),$(3),$(4),$(5)) --mode settled --fine-cells both
+
 # One job in its folder, which must be a real path with the inputs in in/. The exit status is the
 # tool's: 0 equivalent, 1 not equivalent, 2 no answer within the budget, 3 and up refused.
 run_equivalence = (cd "$$(realpath $(1))" && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
