@@ -110,21 +110,28 @@ area-report: nneq_tile-area-report nneq-area-report
 
 area-report-selftest: nneq_tile-area-report-selftest nneq-area-report-selftest
 
-# The carry-save trees in rtl/ against their generator, and a stale copy that must fail
-.PHONY: reduce-check reduce-check-selftest
-REDUCE_SELFTEST := $(BUILD)/reduce_selftest
+# Source rules of the RTL, and a copy of rtl/ with a second module in one file that must fail
+.PHONY: rtl-source-check rtl-source-check-selftest
+RTL_SOURCE_SELFTEST := $(BUILD)/rtl_source_selftest
 
-reduce-check:
-	$(PYTHON) scripts/reduce_gen.py --check
+rtl-source-check:
+	$(PYTHON) scripts/rtl_source_check.py rtl
 
-reduce-check-selftest: reduce-check
-	@rm -rf $(REDUCE_SELFTEST) && mkdir -p $(REDUCE_SELFTEST)
-	cp rtl/nneq_defs.vh rtl/nneq_reduce.v rtl/nneq_reduce.vh $(REDUCE_SELFTEST)/
-	sed -i '0,/ ^ /s// \& /' $(REDUCE_SELFTEST)/nneq_reduce.v
-	@if $(PYTHON) scripts/reduce_gen.py --check --rtl $(REDUCE_SELFTEST); then \
-	  echo "the check passed a tree with one sum changed"; exit 1; \
+rtl-source-check-selftest: rtl-source-check
+	@rm -rf $(RTL_SOURCE_SELFTEST) && mkdir -p $(RTL_SOURCE_SELFTEST)
+	cp rtl/* $(RTL_SOURCE_SELFTEST)/
+	printf 'module nneq_copy_spare (input a, output y);\n  assign y = a;\nendmodule\n' >> $(RTL_SOURCE_SELFTEST)/nneq_copy.v
+	@if $(PYTHON) scripts/rtl_source_check.py $(RTL_SOURCE_SELFTEST); then \
+	  echo "the source check passed a file with two modules"; exit 1; \
 	fi
-	@echo "the check failed on a changed tree, as it must"
+	@echo "the source check failed on a file with two modules, as it must"
+
+# The tile's RTL against that of release 1.1
+.PHONY: rtl-equivalence rtl-equivalence-selftest
+
+rtl-equivalence: nneq_tile-rtl-equivalence
+
+rtl-equivalence-selftest: nneq_tile-rtl-equivalence-selftest
 
 # utilization of the top's own regions
 .PHONY: region-utilization region-utilization-selftest
@@ -640,7 +647,7 @@ DESIGN_MACROS := $(call json_list,macros)
 
 # equivalence of the last netlist with the RTL, scan held off and scan outputs left out
 
-.PHONY: equivalence equivalence-selftest scan-shift scan-shift-selftest
+.PHONY: equivalence equivalence-selftest rtl-equivalence rtl-equivalence-selftest scan-shift scan-shift-selftest
 
 EQ := $(BUILD)/eq/$(LEVEL)
 EQ_SELFTEST := $(BUILD)/eq/$(LEVEL)_selftest
@@ -669,6 +676,48 @@ equivalence-selftest:
 	    echo "$(LEVEL): the equivalence check failed on a changed gate, as it must"; \
 	  else \
 	    echo "$(LEVEL): the equivalence check ended with $$status on a changed gate, not 1"; exit 1; \
+	  fi
+
+# RTL against RTL: the level's RTL of release 1.1, as the reference, against the RTL of this
+# checkout lowered to gates by Yosys without optimization. Registers are matched by function, since
+# the two sources name them apart. The lowered copy takes every x of the RTL as 0, because the
+# equivalence tool reads no x in the design under test; the reference keeps its x free.
+RTL_BASE ?= d40cc6a
+RTL_EQ := $(BUILD)/eq/$(LEVEL)_rtl
+RTL_EQ_SELFTEST := $(BUILD)/eq/$(LEVEL)_rtl_selftest
+YOSYS ?= yosys
+RTL_CELL_LIBS := $(filter %.lib,$(LIBS_SS))
+
+# $(call rtl_eq_inputs,FOLDER,RTL_FOLDER)
+define rtl_eq_inputs
+@rm -rf $(1) && mkdir -p $(1)/base $(1)/in
+git archive $(RTL_BASE) rtl $(DESIGN_JSON) | tar -x -C $(1)/base
+cd $(1)/base && $(call run_reference,$(DESIGN_NAME),$(LIBS_SS),$(SYNTH_BLACKBOXES),$(RTL_INCLUDES),,\
+  $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'),$(abspath $(1))/in/ref.v) \
+  > ../reference.log 2>&1 || { tail -n 20 ../reference.log; exit 1; }
+$(YOSYS) -q -l $(1)/lower.log -p "read_liberty -lib $(RTL_CELL_LIBS); \
+  read_slang -I $(2) $(patsubst rtl/%,$(2)/%,$(RTL_FILES)) --top $(DESIGN_NAME); hierarchy -top $(DESIGN_NAME); \
+  proc; flatten; techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr $(1)/in/net.v"
+$(call rtl_equivalence_job,$(1)/job.yaml,$(DESIGN_NAME),$(LIBS_SS),$(DESIGN_CLOCKS),scan_en=0)
+endef
+
+rtl-equivalence:
+	$(call rtl_eq_inputs,$(RTL_EQ),rtl)
+	@start=$$(date +%s); $(call run_equivalence,$(RTL_EQ)); status=$$?; \
+	  echo "$(LEVEL): RTL against release $(RTL_BASE) $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+# The same check on a copy of rtl/ with one sum of the carry-save tree inverted, which must come out
+# not equivalent.
+rtl-equivalence-selftest:
+	@rm -rf $(RTL_EQ_SELFTEST)_rtl && mkdir -p $(RTL_EQ_SELFTEST)_rtl && cp rtl/* $(RTL_EQ_SELFTEST)_rtl/
+	sed -i '0,/= a ^ b ^ c;/s//= a ^ b ^ ~c;/' $(RTL_EQ_SELFTEST)_rtl/nneq_dadda_tree.v
+	@! cmp -s rtl/nneq_dadda_tree.v $(RTL_EQ_SELFTEST)_rtl/nneq_dadda_tree.v || { echo "no sum was changed"; exit 1; }
+	$(call rtl_eq_inputs,$(RTL_EQ_SELFTEST),$(RTL_EQ_SELFTEST)_rtl)
+	@$(call run_equivalence,$(RTL_EQ_SELFTEST)); status=$$?; \
+	  if [ $$status -eq 1 ]; then \
+	    echo "$(LEVEL): the RTL check failed on a changed sum, as it must"; \
+	  else \
+	    echo "$(LEVEL): the RTL check ended with $$status on a changed sum, not 1"; exit 1; \
 	  fi
 
 # scan shift: a pattern through every chain of the last netlist, with the blocks as their final

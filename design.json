@@ -14,7 +14,9 @@
     "rtl/nneq_decide.v",
     "rtl/nneq_fec_out.v",
     "rtl/nneq_copy.v",
-    "rtl/nneq_reduce.v",
+    "rtl/nneq_dadda_tree.v",
+    "rtl/nneq_hidden_reduce.v",
+    "rtl/nneq_logit_reduce.v",
     "rtl/nneq_tile_bank.v",
     "rtl/nneq_tile_resolve.v",
     "rtl/nneq_tile.v",

@@ -3,7 +3,9 @@
   "files": [
     "rtl/nneq_clock_gate.v",
     "rtl/nneq_copy.v",
-    "rtl/nneq_reduce.v",
+    "rtl/nneq_dadda_tree.v",
+    "rtl/nneq_hidden_reduce.v",
+    "rtl/nneq_logit_reduce.v",
     "rtl/nneq_tile_bank.v",
     "rtl/nneq_tile_resolve.v",
     "rtl/nneq_tile.v"

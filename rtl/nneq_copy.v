@@ -5,7 +5,6 @@
 // LLR candidates. The weights of each stage arrive from tile registers that already hold the
 // word's bank.
 `include "nneq_defs.vh"
-`include "nneq_reduce.vh"
 
 module nneq_copy #(
   parameter HIDDEN = `NNEQ_HIDDEN
@@ -48,48 +47,42 @@ module nneq_copy #(
     end
   endfunction
 
-  // edge 4: hidden products, reduced to two rows
-  // Each hidden sum keeps only the two carry-save rows of its products, which the next stage adds
-  // with the bias and the constant of the products' sign terms.
-  wire [HIDDEN*`NNEQ_HIDDEN_REDUCED-1:0] hidden_reduced_next;
-  reg  [HIDDEN*`NNEQ_HIDDEN_REDUCED-1:0] hidden_reduced;
+  // Constants of the sign terms. In the Baugh-Wooley form a product of a signed WEIGHT_BITS
+  // weight and a signed SAMPLE_BITS sample puts its negative bits into the rows inverted, which adds
+  // 2^(WEIGHT_BITS+SAMPLE_BITS-1) - 2^(SAMPLE_BITS-1) - 2^(WEIGHT_BITS-1) to the rows' total. A
+  // product with an unsigned ACTIVATION_BITS activation adds 2^(WEIGHT_BITS-1) * (2^ACTIVATION_BITS - 1).
+  localparam WINDOW = 7;
+  localparam WEIGHT_BITS = 4;
+  localparam SAMPLE_BITS = 6;
+  localparam ACTIVATION_BITS = 4;
+  localparam [11:0] HIDDEN_OFFSET = WINDOW * (2 ** (WEIGHT_BITS + SAMPLE_BITS - 1) - 2 ** (SAMPLE_BITS - 1) - 2 ** (WEIGHT_BITS - 1));
+  localparam [10:0] LOGIT_OFFSET = HIDDEN * 2 ** (WEIGHT_BITS - 1) * (2 ** ACTIVATION_BITS - 1);
+
+  // edge 4: hidden products, reduced to two registered rows
+  wire [HIDDEN*12-1:0] hidden_first_row;
+  wire [HIDDEN*12-1:0] hidden_second_row;
+  reg  [HIDDEN*12-1:0] hidden_sum_next;
+  reg  [HIDDEN*12-1:0] hidden_sum;
 
   genvar unit;
   generate
     for (unit = 0; unit < HIDDEN; unit = unit + 1) begin : g_hidden
       nneq_hidden_reduce u_reduce (
-        .w       (w1[28*unit +: 28]),
-        .x       (window),
-        .reduced (hidden_reduced_next[`NNEQ_HIDDEN_REDUCED*unit +: `NNEQ_HIDDEN_REDUCED])
+        .clk       (stage_clk[4]),
+        .weights   (w1[28*unit +: 28]),
+        .window    (window),
+        .first_row  (hidden_first_row[12*unit +: 12]),
+        .second_row (hidden_second_row[12*unit +: 12])
       );
     end
   endgenerate
-
-  always @(posedge stage_clk[4]) begin
-    hidden_reduced <= hidden_reduced_next;
-  end
 
   // edge 5: hidden sums with bias
-  wire [HIDDEN*12-1:0] hidden_first;
-  wire [HIDDEN*12-1:0] hidden_second;
-  reg  [HIDDEN*12-1:0] hidden_sum_next;
-  reg  [HIDDEN*12-1:0] hidden_sum;
-
-  generate
-    for (unit = 0; unit < HIDDEN; unit = unit + 1) begin : g_hidden_rows
-      nneq_hidden_rows u_rows (
-        .reduced (hidden_reduced[`NNEQ_HIDDEN_REDUCED*unit +: `NNEQ_HIDDEN_REDUCED]),
-        .first   (hidden_first[12*unit +: 12]),
-        .second  (hidden_second[12*unit +: 12])
-      );
-    end
-  endgenerate
-
   always @* begin : hidden_sums
     integer h;
     for (h = 0; h < HIDDEN; h = h + 1) begin
-      hidden_sum_next[12*h +: 12] = hidden_first[12*h +: 12] + hidden_second[12*h +: 12]
-        + {{4{b1[8*h+7]}}, b1[8*h +: 8]} - `NNEQ_HIDDEN_OFFSET;
+      hidden_sum_next[12*h +: 12] = hidden_first_row[12*h +: 12] + hidden_second_row[12*h +: 12]
+        + {{4{b1[8*h+7]}}, b1[8*h +: 8]} - HIDDEN_OFFSET;
     end
   end
 
@@ -122,11 +115,13 @@ module nneq_copy #(
     activation <= activation_next;
   end
 
-  // edge 7: logit products, reduced to two rows
+  // edge 7: logit products, reduced to two registered rows
   // A logit lies within 11 bits, so its rows and the logit itself are kept at that width.
   reg  [HIDDEN*16-1:0] logit_weights;
-  wire [4*`NNEQ_LOGIT_REDUCED-1:0] logit_reduced_next;
-  reg  [4*`NNEQ_LOGIT_REDUCED-1:0] logit_reduced;
+  wire [43:0] logit_first_row;
+  wire [43:0] logit_second_row;
+  reg  [43:0] logit_next;
+  reg  [43:0] logit;
 
   always @* begin : logit_weight_order
     integer h;
@@ -141,39 +136,24 @@ module nneq_copy #(
   genvar level;
   generate
     for (level = 0; level < 4; level = level + 1) begin : g_logit
-      nneq_logit_reduce u_reduce (
-        .w       (logit_weights[4*HIDDEN*level +: 4*HIDDEN]),
-        .a       (activation),
-        .reduced (logit_reduced_next[`NNEQ_LOGIT_REDUCED*level +: `NNEQ_LOGIT_REDUCED])
+      nneq_logit_reduce #(
+        .PRODUCTS (HIDDEN)
+      ) u_reduce (
+        .clk         (stage_clk[7]),
+        .weights     (logit_weights[4*HIDDEN*level +: 4*HIDDEN]),
+        .activations (activation),
+        .first_row   (logit_first_row[11*level +: 11]),
+        .second_row  (logit_second_row[11*level +: 11])
       );
     end
   endgenerate
-
-  always @(posedge stage_clk[7]) begin
-    logit_reduced <= logit_reduced_next;
-  end
 
   // edge 8: logits with bias
-  wire [43:0] logit_first;
-  wire [43:0] logit_second;
-  reg  [43:0] logit_next;
-  reg  [43:0] logit;
-
-  generate
-    for (level = 0; level < 4; level = level + 1) begin : g_logit_rows
-      nneq_logit_rows u_rows (
-        .reduced (logit_reduced[`NNEQ_LOGIT_REDUCED*level +: `NNEQ_LOGIT_REDUCED]),
-        .first   (logit_first[11*level +: 11]),
-        .second  (logit_second[11*level +: 11])
-      );
-    end
-  endgenerate
-
   always @* begin : logits
     integer k;
     for (k = 0; k < 4; k = k + 1) begin
-      logit_next[11*k +: 11] = logit_first[11*k +: 11] + logit_second[11*k +: 11]
-        + {{3{b2[8*k+7]}}, b2[8*k +: 8]} - `NNEQ_LOGIT_OFFSET;
+      logit_next[11*k +: 11] = logit_first_row[11*k +: 11] + logit_second_row[11*k +: 11]
+        + {{3{b2[8*k+7]}}, b2[8*k +: 8]} - LOGIT_OFFSET;
     end
   end
 

@@ -60,12 +60,14 @@ top_bench() {
   step area-report-selftest make area-report-selftest
 }
 
-# the tile's, through the top's bench, the four-state run and the generated trees
+# the tile's, through the top's bench, the four-state run, the source rules and the RTL against 1.1
 tile_bench() {
   step function-nneq_tile signoff run signoff/nneq_tile.toml --only lock,design,bench,coverage,mutants \
     -j $TILE_BENCH_JOBS --out "$OUT/function-nneq_tile"
   step xcheck make xcheck
-  step reduce-check make reduce-check-selftest
+  step rtl-source-check make rtl-source-check-selftest
+  step rtl-equivalence make rtl-equivalence
+  step rtl-equivalence-selftest make rtl-equivalence-selftest
 }
 
 # the flow at full size, and the checks on what it placed and routed
