@@ -1,16 +1,17 @@
 // Dadda tree that reduces a matrix of bits, each with its column, to two rows with the same sum,
 // modulo 2^WIDTH, and registers the two rows. A level brings every column down to the largest
 // number of the sequence 2, 3, 4, 6, 9, 13, 19, 28, 42 below its tallest column, with full adders
-// and, where one bit is left over, a half adder. The adders take the column's first bits, and the bits that they leave
-// go first in the next level, ahead of the carries from the column below and the column's own
-// sums, so that the early bits meet first and the late sums and carries enter near the end.
+// and, where one bit is left over, a half adder. The adders take the column's first bits, and the
+// bits that they leave go first in the next level, ahead of the carries from the column below and
+// the column's own sums, so that the early bits meet first and the late sums and carries enter
+// near the end.
 module nneq_dadda_tree #(
   parameter WIDTH = 12,
   parameter BITS = 168,
   parameter [8*BITS-1:0] COLUMNS = {8*BITS{1'b0}}
 ) (
   input              clk,
-  input  [BITS-1:0]  bits,
+  input  [BITS-1:0]  matrix,
   output [WIDTH-1:0] first_row,
   output [WIDTH-1:0] second_row
 );
@@ -159,60 +160,64 @@ module nneq_dadda_tree #(
   endfunction
 
   localparam LEVELS = level_count(0);
-  localparam DEPTH = tallest_of(0);
 
-  // Bits of every level. Column c of level l holds its bits from (l * WIDTH + c) * DEPTH on, and
-  // the places beyond its height stay unused.
-  wire [(LEVELS+1)*WIDTH*DEPTH-1:0] matrix;
-
-  genvar bit_index;
-  generate
-    for (bit_index = 0; bit_index < BITS; bit_index = bit_index + 1) begin : g_input
-      assign matrix[column_of(bit_index)*DEPTH+rank_of(bit_index)] = bits[bit_index];
-    end
-  endgenerate
-
+  // Each column of each level is a vector of its own. It lists the bits that the level below left
+  // alone, then the carries of the column below, then the column's own sums.
   genvar level;
   genvar column;
   genvar adder;
+  genvar bit_index;
   generate
-    for (level = 0; level < LEVELS; level = level + 1) begin : g_level
+    for (level = 0; level <= LEVELS; level = level + 1) begin : g_level
       for (column = 0; column < WIDTH; column = column + 1) begin : g_column
-        localparam IN = (level * WIDTH + column) * DEPTH;
-        localparam OUT = ((level + 1) * WIDTH + column) * DEPTH;
-        localparam OUT_UP = ((level + 1) * WIDTH + column + 1) * DEPTH;
-        localparam FULL = full_of(level, column);
-        localparam HALF = half_of(level, column);
-        localparam KEPT = height_of(level, column) - 3 * FULL - 2 * HALF;
-        localparam CARRIES_IN = column > 0 ? full_of(level, column - 1) + half_of(level, column - 1) : 0;
-        localparam KEPT_UP = column < WIDTH - 1 ?
-          height_of(level, column + 1) - 3 * full_of(level, column + 1) - 2 * half_of(level, column + 1) : 0;
+        localparam HEIGHT = height_of(level, column);
+        localparam FULL = level < LEVELS ? full_of(level, column) : 0;
+        localparam HALF = level < LEVELS ? half_of(level, column) : 0;
 
-        // bits that no adder takes
-        if (KEPT > 0) begin : g_keep
-          assign matrix[OUT +: KEPT] = matrix[IN+3*FULL+2*HALF +: KEPT];
-        end
+        wire [(HEIGHT > 0 ? HEIGHT : 1)-1:0] bits;
 
-        for (adder = 0; adder < FULL; adder = adder + 1) begin : g_full
-          wire a = matrix[IN+3*adder];
-          wire b = matrix[IN+3*adder+1];
-          wire c = matrix[IN+3*adder+2];
+        // bits of the matrix, or of the level below
+        if (level == 0) begin : g_matrix
+          for (bit_index = 0; bit_index < BITS; bit_index = bit_index + 1) begin : g_bit
+            localparam IN_COLUMN = column_of(bit_index);
+            localparam RANK = rank_of(bit_index);
 
-          assign matrix[OUT+KEPT+CARRIES_IN+adder] = a ^ b ^ c;
+            if (IN_COLUMN == column) begin : g_here
+              assign bits[RANK] = matrix[bit_index];
+            end
+          end
+        end else begin : g_next
+          localparam BELOW_FULL = full_of(level - 1, column);
+          localparam BELOW_HALF = half_of(level - 1, column);
+          localparam KEPT = height_of(level - 1, column) - 3 * BELOW_FULL - 2 * BELOW_HALF;
+          localparam CARRIES = column > 0 ? full_of(level - 1, column - 1) + half_of(level - 1, column - 1) : 0;
+          localparam SUMS = BELOW_FULL + BELOW_HALF;
 
-          // the top column's carries lie beyond the sum's width
-          if (column < WIDTH - 1) begin : g_carry
-            assign matrix[OUT_UP+KEPT_UP+adder] = (a & b) | (c & (a ^ b));
+          if (KEPT > 0) begin : g_kept
+            assign bits[KEPT-1:0] = g_level[level-1].g_column[column].bits[3*BELOW_FULL+2*BELOW_HALF +: KEPT];
+          end
+          if (CARRIES > 0) begin : g_carries
+            assign bits[KEPT +: CARRIES] = g_level[level-1].g_column[column-1].g_adders.carries[CARRIES-1:0];
+          end
+          if (SUMS > 0) begin : g_sums
+            assign bits[KEPT+CARRIES +: SUMS] = g_level[level-1].g_column[column].g_adders.sums;
           end
         end
 
-        for (adder = 0; adder < HALF; adder = adder + 1) begin : g_half
-          wire a = matrix[IN+3*FULL+2*adder];
-          wire b = matrix[IN+3*FULL+2*adder+1];
+        // full adders, then the half adder; the top column's carries lie beyond the sum's width
+        // and are left unread
+        if (FULL + HALF > 0) begin : g_adders
+          wire [FULL+HALF-1:0] sums;
+          wire [FULL+HALF-1:0] carries;
 
-          assign matrix[OUT+KEPT+CARRIES_IN+FULL+adder] = a ^ b;
-          if (column < WIDTH - 1) begin : g_carry
-            assign matrix[OUT_UP+KEPT_UP+FULL+adder] = a & b;
+          for (adder = 0; adder < FULL; adder = adder + 1) begin : g_full
+            assign sums[adder] = bits[3*adder] ^ bits[3*adder+1] ^ bits[3*adder+2];
+            assign carries[adder] = (bits[3*adder] & bits[3*adder+1]) | (bits[3*adder+2] & (bits[3*adder] ^ bits[3*adder+1]));
+          end
+
+          for (adder = 0; adder < HALF; adder = adder + 1) begin : g_half
+            assign sums[FULL+adder] = bits[3*FULL+2*adder] ^ bits[3*FULL+2*adder+1];
+            assign carries[FULL+adder] = bits[3*FULL+2*adder] & bits[3*FULL+2*adder+1];
           end
         end
       end
@@ -223,13 +228,12 @@ module nneq_dadda_tree #(
   generate
     for (column = 0; column < WIDTH; column = column + 1) begin : g_row
       localparam HEIGHT = height_of(LEVELS, column);
-      localparam BASE = (LEVELS * WIDTH + column) * DEPTH;
 
       if (HEIGHT > 0) begin : g_first
         reg held;
 
         always @(posedge clk) begin
-          held <= matrix[BASE];
+          held <= g_level[LEVELS].g_column[column].bits[0];
         end
 
         assign first_row[column] = held;
@@ -241,7 +245,7 @@ module nneq_dadda_tree #(
         reg held;
 
         always @(posedge clk) begin
-          held <= matrix[BASE+1];
+          held <= g_level[LEVELS].g_column[column].bits[1];
         end
 
         assign second_row[column] = held;

@@ -30,36 +30,34 @@ module nneq_hidden_reduce (
     end
   endfunction
 
-  // partial products, product by product, then by weight bit and sample bit
-  reg [BITS-1:0] products;
+  localparam [8*BITS-1:0] COLUMNS = columns(BITS);
 
-  always @* begin : partial_products
-    integer product;
-    integer i;
-    integer j;
-    reg [WEIGHT_BITS-1:0] weight;
-    reg [SAMPLE_BITS-1:0] sample;
-    for (product = 0; product < PRODUCTS; product = product + 1) begin
-      weight = weights[WEIGHT_BITS*product +: WEIGHT_BITS];
-      sample = window[SAMPLE_BITS*product +: SAMPLE_BITS];
-      for (i = 0; i < WEIGHT_BITS; i = i + 1) begin
-        for (j = 0; j < SAMPLE_BITS; j = j + 1) begin
-          if ((i == WEIGHT_BITS - 1) != (j == SAMPLE_BITS - 1))
-            products[PRODUCT_BITS*product+SAMPLE_BITS*i+j] = ~(weight[i] & sample[j]);
-          else
-            products[PRODUCT_BITS*product+SAMPLE_BITS*i+j] = weight[i] & sample[j];
+  // partial products, product by product, then by weight bit and sample bit
+  wire [BITS-1:0] products;
+
+  genvar product;
+  genvar i;
+  genvar j;
+  generate
+    for (product = 0; product < PRODUCTS; product = product + 1) begin : g_product
+      for (i = 0; i < WEIGHT_BITS; i = i + 1) begin : g_weight_bit
+        for (j = 0; j < SAMPLE_BITS; j = j + 1) begin : g_sample_bit
+          localparam [0:0] INVERTED = (i == WEIGHT_BITS - 1) != (j == SAMPLE_BITS - 1);
+
+          assign products[PRODUCT_BITS*product+SAMPLE_BITS*i+j] =
+            (weights[WEIGHT_BITS*product+i] & window[SAMPLE_BITS*product+j]) ^ INVERTED;
         end
       end
     end
-  end
+  endgenerate
 
   nneq_dadda_tree #(
     .WIDTH   (12),
     .BITS    (BITS),
-    .COLUMNS (columns(BITS))
+    .COLUMNS (COLUMNS)
   ) u_tree (
     .clk        (clk),
-    .bits       (products),
+    .matrix     (products),
     .first_row  (first_row),
     .second_row (second_row)
   );

@@ -30,36 +30,34 @@ module nneq_logit_reduce #(
     end
   endfunction
 
-  // partial products, product by product, then by weight bit and activation bit
-  reg [BITS-1:0] products;
+  localparam [8*BITS-1:0] COLUMNS = columns(BITS);
 
-  always @* begin : partial_products
-    integer product;
-    integer i;
-    integer j;
-    reg [WEIGHT_BITS-1:0] weight;
-    reg [ACTIVATION_BITS-1:0] activation;
-    for (product = 0; product < PRODUCTS; product = product + 1) begin
-      weight = weights[WEIGHT_BITS*product +: WEIGHT_BITS];
-      activation = activations[ACTIVATION_BITS*product +: ACTIVATION_BITS];
-      for (i = 0; i < WEIGHT_BITS; i = i + 1) begin
-        for (j = 0; j < ACTIVATION_BITS; j = j + 1) begin
-          if (i == WEIGHT_BITS - 1)
-            products[PRODUCT_BITS*product+ACTIVATION_BITS*i+j] = ~(weight[i] & activation[j]);
-          else
-            products[PRODUCT_BITS*product+ACTIVATION_BITS*i+j] = weight[i] & activation[j];
+  // partial products, product by product, then by weight bit and activation bit
+  wire [BITS-1:0] products;
+
+  genvar product;
+  genvar i;
+  genvar j;
+  generate
+    for (product = 0; product < PRODUCTS; product = product + 1) begin : g_product
+      for (i = 0; i < WEIGHT_BITS; i = i + 1) begin : g_weight_bit
+        for (j = 0; j < ACTIVATION_BITS; j = j + 1) begin : g_activation_bit
+          localparam [0:0] INVERTED = i == WEIGHT_BITS - 1;
+
+          assign products[PRODUCT_BITS*product+ACTIVATION_BITS*i+j] =
+            (weights[WEIGHT_BITS*product+i] & activations[ACTIVATION_BITS*product+j]) ^ INVERTED;
         end
       end
     end
-  end
+  endgenerate
 
   nneq_dadda_tree #(
     .WIDTH   (11),
     .BITS    (BITS),
-    .COLUMNS (columns(BITS))
+    .COLUMNS (COLUMNS)
   ) u_tree (
     .clk        (clk),
-    .bits       (products),
+    .matrix     (products),
     .first_row  (first_row),
     .second_row (second_row)
   );
