@@ -60,13 +60,15 @@ check-floorplan-selftest: nneq_tile-check-floorplan-selftest nneq-check-floorpla
 loop-report: nneq-loop-report
 
 # views for chip integration, and their checks
-.PHONY: handoff handoff-check handoff-check-selftest
+.PHONY: handoff handoff-check handoff-check-selftest handoff-derate
 
 handoff: nneq-handoff
 
 handoff-check: nneq-handoff-check
 
 handoff-check-selftest: nneq-handoff-check-selftest
+
+handoff-derate: nneq-handoff-derate
 
 # four-state run: no control output unknown after reset
 .PHONY: xcheck check
@@ -480,7 +482,7 @@ loop-report:
 # abstract, a timing model for each corner, netlists, parasitics for each corner and the constraints
 # of both modes. Like flat-timing, it takes what the flow left and never starts it.
 
-.PHONY: handoff handoff-check handoff-check-selftest
+.PHONY: handoff handoff-check handoff-check-selftest handoff-derate
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := ss tt ff
@@ -527,10 +529,12 @@ HANDOFF_CHECK := $(HANDOFF)/check
 HANDOFF_PORTS := smp_data[0] clk smp_data[215] clk smp_valid clk fec_llr[0] clk fec_llr[431] clk \
   fec_valid clk cfg_in_tdata[0] fab_clk cfg_out_tdata[0] fab_clk
 HANDOFF_TOLERANCE_PS ?= 2
+HANDOFF_MODEL_DERATE := 1
 
 # $(call handoff_timing,SOURCE,CORNER,TABLE,MODEL)
 handoff_timing = echo "handoff: $(1) timing at $(2)"; \
-  HANDOFF_BUILD=$(BUILD) HANDOFF_SOURCE=$(1) LIB_FILES="$(HANDOFF_LIBS_$(2))" HANDOFF_LIB=$(4) \
+  HANDOFF_BUILD=$(BUILD) HANDOFF_SOURCE=$(1) HANDOFF_MODEL_DERATE=$(HANDOFF_MODEL_DERATE) \
+  LIB_FILES="$(HANDOFF_LIBS_$(2))" HANDOFF_LIB=$(4) \
   HANDOFF_WRAPPER=$(HANDOFF_CHECK)/wrapper.v HANDOFF_PORTS="$(HANDOFF_PORTS)" HANDOFF_TABLE=$(3) \
   $(call run_layout,scripts/handoff_timing.tcl) > $(3:.tsv=.log) 2>&1 || { tail -n 20 $(3:.tsv=.log); exit 1; }
 
@@ -588,6 +592,24 @@ handoff-check-selftest: handoff-check
 	  echo "the copy check passed the top's netlist as the tile's"; exit 1; fi
 	@grep '^FAIL' $(HANDOFF_BAD)/copies.txt
 	@echo "the view checks failed on a bad abstract, a bad model and a wrong copy, as they must"
+
+# Each model timed once more without the derate, set beside the flat and derated tables that
+# handoff-check left. Flat timing keeps sign-off's derate.
+HANDOFF_DERATE := $(HANDOFF)/derate
+HANDOFF_DERATE_DOC ?= runs/handoff_derate.txt
+HANDOFF_LAYOUT ?= the layout in $(BUILD)
+
+handoff-derate: HANDOFF_MODEL_DERATE := 0
+handoff-derate:
+	@test -f $(HANDOFF_CHECK)/wrapper.v || { echo "no model checks in $(HANDOFF_CHECK): make handoff-check first"; exit 1; }
+	@rm -rf $(HANDOFF_DERATE) && mkdir -p $(HANDOFF_DERATE)
+	@$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call handoff_timing,model,$(corner),$(HANDOFF_DERATE)/model_$(corner).tsv,$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib) &&) true
+	@$(PYTHON) scripts/handoff_derate.py --layout "$(HANDOFF_LAYOUT)" --check $(HANDOFF_CHECK) --derate $(HANDOFF_DERATE) \
+	  --corners $(HANDOFF_CORNERS) --ports $(HANDOFF_PORTS) > $(HANDOFF_DERATE)/table.txt
+	cp $(HANDOFF_DERATE)/table.txt $(HANDOFF_DERATE_DOC)
+	@cat $(HANDOFF_DERATE_DOC)
+
 
 # floorplan targets of the placed level, and the same check on a bad input, which must fail
 

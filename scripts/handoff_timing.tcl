@@ -43,10 +43,22 @@ set_load 5 [all_outputs]
 
 # OCV as in the functional constraints. The model's delay arcs are nominal and take the derate
 # like any cell's, while its setup and hold arcs already hold the derated paths inside.
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
+# HANDOFF_MODEL_DERATE=0 leaves it off the model, to show what it is worth there.
+set model_derate 1
+if {[info exists ::env(HANDOFF_MODEL_DERATE)]} {
+  set model_derate $::env(HANDOFF_MODEL_DERATE)
+}
+if {$model_derate ni {0 1}} {
+  error "HANDOFF_MODEL_DERATE is 0 or 1, not $model_derate"
+}
+if {$source eq "flat" || $model_derate} {
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+} else {
+  puts "handoff timing: model without derate"
+}
 
 # the flat design's own settings and parasitics
 if {$source eq "flat"} {
