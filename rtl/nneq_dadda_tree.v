@@ -6,9 +6,9 @@
 // the column's own sums, so that the early bits meet first and the late sums and carries enter
 // near the end.
 module nneq_dadda_tree #(
-  parameter WIDTH = 12,
-  parameter BITS = 168,
-  parameter [8*BITS-1:0] COLUMNS = {8*BITS{1'b0}}
+  parameter WIDTH = 2,
+  parameter BITS = 3,
+  parameter [8*BITS-1:0] COLUMNS = {8'd1, 8'd0, 8'd0}
 ) (
   input              clk,
   input  [BITS-1:0]  matrix,
