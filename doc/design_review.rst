@@ -4,8 +4,9 @@ Design review
 Before design work the plan was checked against the requirements alone, by working concrete cases
 through it. Each finding below is such a case that was shown to fail, with the fix now in the design.
 A second round on the plan added cases C1 to C3, and the review of the plan to recover area for the
-top's outline, in release 1.1, added A1 to A7. Section "Tests and runs" names the test or run that
-covers each finding now.
+top's outline, in release 1.1, added A1 to A7. Reading the RTL of release 1.1 against the source
+rules added S1, which release 1.2 fixes without a change of the design. Section "Tests and runs"
+names the test or run that covers each finding now.
 
 ==== ======== ============================================ ============================================
 Id   Severity Failing case                                 Fix
@@ -77,6 +78,12 @@ A6   minor    A bias added before the cut reads the old    The bias is added aft
 A7   minor    Surviving mutants cannot be listed when the  Survivors go into the README's open items,
               mutant check passes.                         and into signoff/pending only when the check
                                                            fails.
+S1   serious  The carry-save trees are a generated         The trees are written by hand as a Dadda
+              netlist of XOR and AND-OR terms, four        tree in three modules, one a file, with the
+              modules in one file (rtl/nneq_reduce.v,      constants of the sign terms computed from
+              marked "do not edit"), against the rule      the widths. The generator and its files are
+              that the RTL is hand-written, one module a   gone.
+              file.
 ==== ======== ============================================ ============================================
 
 Tests and runs
@@ -89,7 +96,8 @@ run of that list passed in the bench check of both levels in the release run ``r
 100% of the lines and branches of both levels there. A run is a flow or sign-off step whose record
 is in runs/. The layout figures come from the final outline of that run, except where a row names
 the release 1.1 layout, whose figures come from its release run ``release-5`` (``make signoff``
-from a clean clone of commit d40cc6a), in which the bench runs passed again at both levels. All
+from a clean clone of commit d40cc6a), or the release 1.2 layout, whose figures come from run
+``release-8`` (commit cb72f06). The bench runs passed again at both levels in both runs. All
 twelve bench runs also passed on each of the two RTL changes of release 1.1 (b99dca1, 2af2863).
 
 ==== ====================================================================== ============================
@@ -108,21 +116,21 @@ R3   ``rst_compute``, ``rst_fabric``, ``rst_both`` and ``rst_sweep``, the   pass
      a crossing.
 R4   ``rst_compute``, step "R4: a store write executing and a register read passes
      queued when rst_n falls".
-R5   Setup at SS in the sign-off slack check of run release-5: +15.0 ps     passes
-     in the tile and +16.6 ps in the top (+13.0 and +24.5 ps in run
-     release-2).
+R5   Setup at SS in the sign-off slack check of run release-8: +15.2 ps in  passes
+     the tile and +21.8 ps in the top (+15.0 and +16.6 ps in run release-5,
+     +13.0 and +24.5 ps in run release-2).
 R6   Runs top-fp-A1 to top-fp-A3m (runs/top_floorplan.rst): the track count passes for the tracks; the
      sets the spine (36 rows, shorter spines failed to route), global route top's 64% stays open
-     leaves no gcell at capacity and the router ends with 0 violations. On  (``top_utilization``, 31.8%)
-     the release 1.1 layout the top's regions reach 31.8% against 64%.
+     leaves no gcell at capacity and the router ends with 0 violations. On  (``top_utilization``, 29.6%)
+     the release 1.2 layout the top's regions reach 29.6% against 64%.
 R7   ``cases``, cases ``r7_shift9`` to ``r7_shift12`` of tests/cases (the   passes
      largest hidden sum at shifts 9 to 12).
 R8   ``swaps``, step "R8: weights in the slots above HIDDEN and in unused   passes
      fields". ``cases``, case ``r8_unused_slots``.
-R9   Flat timing at SS and FF on the release 1.1 layout (``make             passes
-     nneq-flat-timing`` in run release-5): all 76 paths positive, the least
-     +14.4 ps (setup, ``map_out`` of u_tile10). The decision-state loop at
-     +99.4 ps setup (u_tile10) and +77.3 ps hold (u_tile7, FF)
+R9   Flat timing at SS and FF on the release 1.2 layout (``make nneq-flat-  passes
+     timing`` in run release-8): all 76 paths positive, the least +18.5 ps
+     (setup, ``map_out`` of u_tile0). The decision-state loop at +85.2 ps
+     setup (u_tile10) and +99.7 ps hold (u_tile4, FF)
      (runs/decision_loop.rst).
 R10  The top's synthesized netlist of run release-2 holds the four          passes
      copies ``u_decide.dec_last_0`` to ``dec_last_3``, two bits each, and
@@ -155,15 +163,22 @@ A3   Placed and routed timing of the tile at SS: ``hidden_reduced`` at      pass
 A4   The area report and the outline of each step (runs/area_recovery.rst): passes
      3,658.2, 3,288.7, 3,196.0 and 3,209.4 um2 with scan twins, against the
      target of 3,386 um2.
-A5   ``make region-utilization`` on the release 1.1 layout: 31.8% against   open, listed in
-     64% less 5 points.                                                     signoff/pending
+A5   ``make region-utilization`` on the release 1.2 layout: 29.6% against   open, listed in
+     64% less 5 points (31.8% on the release 1.1 layout).                   signoff/pending
                                                                             (``top_utilization``)
 A6   ``swaps``, step "two different sets, swapped back and forth in the     passes
      stream", and every other swap of that run, each checked word by word
      against the model.
-A7   The mutants of both levels in the whole sign-off of run release-5:     one survivor at the top,
-     tile 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20. The top's one   in the README's open items
-     survivor, an inverted clock at a bank field's clock gate, is listed
-     in the README's open items with its reason; the mutant check passes,
-     so signoff/pending does not list it.
+A7   The mutants of both levels in the whole sign-off of run release-8:     one survivor at each level,
+     tile 29 of 30 and 20 of 20, top 29 of 30 and 20 of 20. Each survivor,  in the README's open items
+     an inverted clock at a bank field's clock gate, is listed in the
+     README's open items with its reason; the mutant check passes, so
+     signoff/pending does not list them.
+S1   ``make rtl-equivalence``: the tile's RTL of release 1.1 against that   passes
+     of release 1.2, equivalent with every register matched (3 s, exit 0,
+     runs/carry_save_source.rst), and its self-test with one sum inverted
+     (exit 1). ``make rtl-source-check`` in ``make check``: one module a
+     file, named as the file, none generated, with its self-test on a file
+     of two modules. ``make equivalence`` of run release-8 proves both
+     levels' last netlists equal to the new RTL.
 ==== ====================================================================== ============================

@@ -89,7 +89,7 @@ two-flop synchronizer of its own clock, its wire is held within one period of th
 clock latency, and its hold is not timed. ``scan_en`` is a constant in each mode (low in functional
 mode, high in scan shift) and is not timed as data.
 
-The budgets are met on the release 1.1 layout at SS, TT and FF by the sign-off's slack check
+The budgets are met on the release 1.2 layout at SS, TT and FF by the sign-off's slack check
 (``signoff run --only slack,clocks``), with 20 ps of setup uncertainty on ``clk``, 50 ps on
 ``fab_clk``, 8 ps of hold uncertainty and 5% on-chip variation.
 
@@ -183,8 +183,8 @@ starts 2.0 um inside the core, whose edge lies 0.54 um inside the die. The numbe
 the outline and is listed in section "Floorplan figures". The M7 straps are one track wide because
 the reserved tracks leave no room for a wider wire. The tiles join the grid from their M6 straps
 through M7, and the SRAM from its M4 pins through M5. The spine's M5 straps start afresh in each
-tile column, 0.768 um into it, at the phase that keeps them farthest from the tile pins, 0.156 um
-from the nearest one in the release 1.1 layout.
+tile column, 0.768 um into it, at the phase that keeps them farthest from the tile pins, 0.132 um
+from the nearest one in the release 1.2 layout.
 
 The specification's 3% static IR drop on each rail is shared between the levels. The drop in the
 chip's own grid, up to the macro's M9 pins, is outside these shares:
@@ -192,13 +192,14 @@ chip's own grid, up to the macro's M9 pins, is outside these shares:
 =========== ========== ============================================== ==============================
 Level       IR share   Counted from                                   Measured
 =========== ========== ============================================== ==============================
-top grid    2.5%       the M9 pins to each tile's M6 straps, the      1.56% (VDD), run release-5
+top grid    2.5%       the M9 pins to each tile's M6 straps, the      1.77% (VDD), run release-8
                        SRAM and the top's cells
-inside tile 0.5%       the tile's M6 supply pins to its cells         0.27% (VDD), run release-5
+inside tile 0.5%       the tile's M6 supply pins to its cells         0.22% (VDD), run release-8
 =========== ========== ============================================== ==============================
 
 The analysis is static, at 0.70 V with the TT activity of the ``workload`` run, each tile counted at
-the 16.19 mW of its own run (release-5) and the SRAM at 3.18 mW (section "Weight store SRAM"). The supply was
+the 16.11 mW of its own run (release-8) and the SRAM at 3.18 mW (section "Weight store SRAM"). The
+supply was
 fed with ideal sources at all the M9 pin shapes of each net, not at the chip's bump positions,
 because the repository has no bump map. A chip that feeds the macro from fewer points sees more drop
 inside it and should repeat the analysis with its own bumps.
@@ -238,9 +239,9 @@ Chain   Clock     Flops                                                 Count  P
                   2c + 1 (c = 0..5), four tile chains of 1,509                 ends of tile column c
 ======= ========= ===================================================== ====== ======================
 
-The counts come from ``make scan-shift`` on the release 1.1 layout, which shifts every chain
+The counts come from ``make scan-shift`` on the release 1.2 layout, which shifts every chain
 through the routed netlists, and chains 0 and 1 add up to the top's 2,186 registers. No top chain
-inverts its data. Both tile chains do (1,509 flops, with 172 and 86 inverters), and each top chain
+inverts its data. Both tile chains do (1,509 flops, with 232 and 202 inverters), and each top chain
 through the tiles passes four of them.
 
 ``scan_en`` must be low in functional mode, where ``scan_in`` is ignored. In scan shift it is high,
@@ -257,9 +258,9 @@ of it only, and no layout.
 Sign-off reads the typical view at all three corners. To cover the missing SS and FF views, the
 constraints of both modes give its cell delays twice the on-chip derate, 0.90 early and 1.10 late
 against 0.95 and 1.05 for every other cell (``sdc/nneq_func.sdc``, ``sdc/nneq_shift.sdc``). In
-release 1.0 the top's worst setup path at SS ended at the SRAM's address pins. On the release 1.1
-layout those pins keep +60.8 ps at SS in the flow's final report, and sign-off's worst path
-(+16.6 ps, run release-5) runs from ``map_out`` of tile 10 to the word map, but every slack at the
+release 1.0 the top's worst setup path at SS ended at the SRAM's address pins. On the release 1.2
+layout those pins keep +39.7 ps at SS in the flow's final report, and sign-off's worst path
+(+21.8 ps, run release-8) runs from ``map_out`` of tile 10 to the word map, but every slack at the
 SRAM still rests on the estimate.
 
 The SRAM's clock is gated and opens only for store accesses and loader reads. Its typical view gives
@@ -273,7 +274,7 @@ Hand-off views
 --------------
 
 ``make handoff`` delivers these views. Their checks are recorded in runs/handoff.rst, and
-``make handoff-check`` passes all 77 of them on the release 1.1 layout.
+``make handoff-check`` passes all 77 of them on the release 1.2 layout.
 
 =========== ========================================================================================
 View        Content
@@ -295,39 +296,41 @@ drivers into the macro's pins.
 Floorplan figures
 -----------------
 
-The figures below come from the final layout of release 1.1 (``build/nneq/final.def`` and the
+The figures below come from the final layout of release 1.2 (``build/nneq/final.def`` and the
 floorplan log of the top's flow) and, for clock arrival, port skew and IR drop, from the top's
-whole sign-off in run release-5. Coordinates are in um from the die's south-west corner.
+whole sign-off in run release-8. Coordinates are in um from the die's south-west corner.
 
 ================================ ==================================================================
 Figure                           Value
 ================================ ==================================================================
-die width x height, area         319.788 x 200.880 um, 64,239 um2
-aspect ratio                     1.59
-tiles                            columns at x 18.576 + 50.112 c (c = 0..5), abutting; tile 2c at
-                                 y 0.540 (N), tile 2c + 1 at y 105.300 (MX, FS in the DEF)
-``smp_data`` pins                M7, south edge, x 20.304 to 317.648
-``fec_llr`` pins                 M7, north edge, x 19.472 to 318.480
-``smp_valid``, ``fec_valid``     M7, x 168.912 on the south and north edges
+die width x height, area         319.788 x 199.800 um, 63,894 um2
+aspect ratio                     1.60
+tiles                            columns at x 18.576 + 50.112 c (c = 0..5), tiles 49.788 um wide
+                                 with a gap of 0.324 um east of each column; tile 2c at y 0.540
+                                 (N), tile 2c + 1 at y 104.760 (MX, FS in the DEF)
+``smp_data`` pins                M7, south edge, x 20.240 to 317.328
+``fec_llr`` pins                 M7, north edge, x 19.472 to 318.096
+``smp_valid``, ``fec_valid``     M7, x 168.848 on the south and north edges
 ``scan_in[2..7]``                M7, south edge, x 18.896 + 50.112 (c - 2) for chain c
-``scan_out[2..7]``               M7, south edge, x 68.048 + 50.112 (c - 2) for chain c
+``scan_out[2..7]``               M7, south edge, x 67.664, 117.776, 167.952, 218.000, 268.112 and
+                                 318.224 for chains 2 to 7
 west pins                        M4, x 0 to 0.384: ``scan_in[1]``, ``rst_n``, ``clk``, ``scan_en``,
-                                 ``scan_out[1]`` at y 96.204 to 99.420; ``fab_clk``,
-                                 ``fab_rst_n``, ``scan_in[0]``, ``scan_out[0]`` at y 107.340 to
-                                 111.036; ``cfg_in_*`` at y 112.236 to 154.092; ``cfg_out_*`` at
-                                 y 155.292 to 197.148
+                                 ``scan_out[1]`` at y 95.676 to 98.844; ``fab_clk``,
+                                 ``fab_rst_n``, ``scan_in[0]``, ``scan_out[0]`` at y 106.764 to
+                                 110.460; ``cfg_in_*`` at y 111.660 to 153.276; ``cfg_out_*`` at
+                                 y 154.476 to 196.044
 SRAM origin and orientation      (0.540, 73.440), mirrored about the y axis (MY, FN in the DEF),
                                  pins facing east, top edge at y 95.040
-spine                            y 95.580 to 105.300, 9.72 um (36 rows)
+spine                            y 95.040 to 104.760, 9.72 um (36 rows)
 M9 and M8 straps                 VDD 29 on M9 and 18 on M8, VSS 30 on M9 and 19 on M8
 reserved M7 tracks               1,666 of 4,997
-top-region utilization           whole top 31.8%, spine 33.7%, west column 31.9% with the SRAM
+top-region utilization           whole top 29.6%, spine 32.4%, west column 32.1% with the SRAM
                                  (``make region-utilization``), against 64%
-``clk`` mean arrival, SS TT FF   348.9, 257.4, 205.2 ps
-``fab_clk`` mean arrival         109.3, 81.0, 64.6 ps (SS, TT, FF)
-port registers from the mean     10.8 ps at most (limit 33.9 ps)
-static IR drop of the top        1.56% (10.9 mV, VDD) and 1.49% (VSS), at the SRAM, with the tiles'
-                                 0.27% inside them, fed at the M9 pins
+``clk`` mean arrival, SS TT FF   348.0, 256.7, 204.3 ps
+``fab_clk`` mean arrival         109.8, 81.4, 65.0 ps (SS, TT, FF)
+port registers from the mean     11.9 ps at most (limit 33.9 ps)
+static IR drop of the top        1.77% (12.4 mV, VDD) in the spine and 1.49% (VSS) at the SRAM,
+                                 with the tiles' 0.22% inside them, fed at the M9 pins
 ================================ ==================================================================
 
 Pin positions are the centres of the pin shapes.
@@ -337,9 +340,9 @@ Open items
 
 The open items of signoff/pending, and the limits of the analysis, with their effect on the chip:
 
-- The top's own regions are used to 31.8% against 64% (``top_utilization``), although its
-  outline, 64,239 um2, meets the goal of 67,900 um2. Ludlamite-NNEQ plan, "Top floorplan", shows
-  why. This keeps release 1.1 from being signed off, and has no effect on the chip.
+- The top's own regions are used to 29.6% against 64% (``top_utilization``), although its
+  outline, 63,894 um2, meets the goal of 67,900 um2. Ludlamite-NNEQ plan, "Top floorplan", shows
+  why. This keeps release 1.2 from being signed off, and has no effect on the chip.
 - The SRAM has no layout in the kit, and its LEF abstract stands in the GDS, with its supply straps
   cut back to 40 nm from the signal pins on M4, where the abstract leaves 24 nm (runs/sram_pin_drc.rst).
   The chip must merge the real layout and repeat the DRC at its pins.

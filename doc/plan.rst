@@ -106,10 +106,10 @@ Edge   Where                   Register
 1      top, ``nneq_align``     sample port register
 2      top, ``nneq_align``     hold register; the next word is in the port register
 3      tile                    window register, with the word's bank and live bit
-4      tile, ``nneq_copy``     two carry-save rows of each hidden sum (``hidden_reduced``)
+4      tile, ``nneq_copy``     two carry-save rows of each hidden sum (``g_hidden``)
 5      tile, ``nneq_copy``     hidden sums: rows, bias and sign constant (``hidden_sum``)
 6      tile, ``nneq_copy``     activations: rounding shift and clamp (``activation``)
-7      tile, ``nneq_copy``     two carry-save rows of each logit (``logit_reduced``)
+7      tile, ``nneq_copy``     two carry-save rows of each logit (``g_logit``)
 8      tile, ``nneq_copy``     logits: rows, b2 and sign constant (``logit``)
 9      tile, ``nneq_copy``     six logit differences y[i] - y[j]
 10     tile, ``nneq_copy``     four hypotheses: decision maps and LLR candidates
@@ -139,26 +139,62 @@ A hidden sum adds 7 products of a signed 4-bit weight and a signed 6-bit sample.
 Baugh-Wooley form, every product bit has a positive weight and the sign terms become a constant, so
 a Dadda tree can reduce the bits of all seven products to two rows within the stage of edge 4. Edge
 4 registers only the bits that the two rows hold, 24 for each hidden unit, in place of 7 x 10
-product bits. Each product adds 472 through its inverted sign terms, so the rows add up to the sum
-plus 3,304 (mod 4096). Edge 5 adds the two rows and the bias and subtracts 3,304 in one 12-bit
+product bits, and edge 5 adds the two rows and the bias and subtracts the constant in one 12-bit
 add.
 
-A logit has 5 products of a signed 4-bit weight and an unsigned 4-bit activation. Edge 7 registers
-19 bits of two rows in place of 5 x 8 product bits, and edge 8 adds them with b2 and subtracts the
-constant, 600 (mod 2048). Logits are kept at 11 bits, which holds every logit for ``HIDDEN`` up to
-7, and their differences at 12 bits.
+The constant comes from the product's sign bits. With w = -8 w3 + 4 w2 + 2 w1 + w0 and x = -32 x5
++ x4..x0, the product w x has the bit pairs wi xj (i < 3, j < 5) and w3 x5 with positive weights,
+and the pairs wi x5 (i < 3) and w3 xj (j < 5) with negative weights. A negative term -b 2^k equals
+(1 - b) 2^k - 2^k, so each of those bits enters the tree inverted and the product's rows count
+2^k too much for each of them. In bit (i, j) at column i + j, that is
 
-The tallest column of the hidden tree holds 28 bits, which the Dadda method takes to two rows in 7
-levels of full adders (28, 19, 13, 9, 6, 4, 3, 2). The logit tree starts from 20 bits and also
-takes 7 levels. A level costs 35 to 50 ps at SS, so one AND level and the tree take 280 to 390 ps
-of the about 510 ps that a stage leaves for logic, and the weights need no Booth recoding.
+::
+
+  C = sum over i < 3 of 2^(i+5) + sum over j < 5 of 2^(3+j) = 224 + 248 = 472
+
+which rtl/nneq_copy.v writes from the widths as 2^(W+X-1) - 2^(X-1) - 2^(W-1) with W = 4 and X = 6.
+Seven products count 7 x 472 = 3,304 too much (mod 4096), and edge 5 subtracts 3,304. For
+example, take a hidden unit whose first product is w = -1 (4'b1111) by x = 1 (6'b000001) and
+whose other six weights are 0, with bias 5:
+
+- The plain bits of the first product are w0 x0, w1 x0 and w2 x0 in columns 0, 1 and 2, which
+  give 1 + 2 + 4 = 7.
+- Its inverted bits are ~(wi x5) in columns 5, 6 and 7, all 1 since x5 = 0, which give 224, and
+  ~(w3 xj) in columns 3 to 7, where only j = 0 is 0, which give 16 + 32 + 64 + 128 = 240.
+- So the first product adds 7 + 224 + 240 = 471 to the rows, which is -1 + 472. Each product with
+  a weight of 0 adds exactly 472, since all its inverted bits are 1.
+- The rows add up to 471 + 6 x 472 = 3,303, and edge 5 gives 3,303 + 5 - 3,304 = 4, which is
+  -1 + 5.
+
+A logit has ``HIDDEN`` products of a signed 4-bit weight and an unsigned 4-bit activation. Only the
+weight has a sign bit, so each product inverts w3 aj for j < 4 and counts 2^3 (2^4 - 1) = 120 too
+much, 600 for 5 products (mod 2048). Edge 7 registers 19 bits of two rows in place of 5 x 8
+product bits, and edge 8 adds them with b2 and subtracts the constant. Logits are kept at 11 bits,
+which holds every logit for ``HIDDEN`` up to 7, and their differences at 12 bits.
+
+The trees are written once for any matrix of bits (rtl/nneq_dadda_tree.v). The module takes the
+column of each bit as a parameter, and constant functions run the reduction level by level: a level
+brings every column down to the largest number of the sequence 2, 3, 4, 6, 9, 13, 19, 28, 42 below
+the tallest column, using full adders and a half adder where one bit is left over. In each column
+the adders take the first bits, and the next level lists the bits left alone first, then the
+carries from the column below, then the column's own sums. The early bits thus meet first, and the
+late sums and carries enter near the end of the tree on an adder's fast input. The two rows'
+registers stand in the tree, one for each bit that the last level holds.
+rtl/nneq_hidden_reduce.v and rtl/nneq_logit_reduce.v list the products' bits product by product,
+bit (i, j) of each in column i + j.
+
+The tallest column of the hidden tree holds 28 bits, and the tree takes 7 levels (28, 19, 13, 9, 6,
+4, 3, 2) with 144 full and 11 half adders. The logit tree starts from 20 bits and also takes 7
+levels, with 61 full and 15 half adders. A level costs 35 to 50 ps at SS, so one AND level and the
+tree take 280 to 390 ps of the about 510 ps that a stage leaves for logic, and the weights need no
+Booth recoding. A tree that adds whole rows of 12 bits by three at each level registers fewer
+bits, 19 and 16, but every level then sees all three inputs late, and the tile missed timing by
+44 ps after routing (runs/carry_save_source.rst).
 
 The bias is added after the cut, beside the carry-propagate add, and not in the tree. Its stage
 register (``u_bank.b1``) still loads at edge 4 with the tag of the word, so the first word after
-a swap reads the new set's bias with its new weights. The trees are generated for the value of
-``HIDDEN`` by ``scripts/reduce_gen.py`` (``rtl/nneq_reduce.v`` and ``rtl/nneq_reduce.vh``), which
-must be run again after a change of ``HIDDEN``. ``make reduce-check`` compares the committed files
-with its output.
+a swap reads the new set's bias with its new weights. The tree follows ``HIDDEN`` by itself, and a
+change of ``HIDDEN`` needs no other source change.
 
 Hidden units
 ------------
@@ -174,7 +210,9 @@ STATUS reports it, so that software and the testbench know how many slots count.
 ``HIDDEN`` is set in ``rtl/nneq_defs.vh`` and is now 5. The first synthesis used 4 and gave a tile
 well under the estimate of 27,000 cells, so we took the value from 2 to 5 that comes nearest to it
 (runs sizing-h4 and sizing-h5 in runs/). Release 1.1 keeps 5, and its tile is smaller because of
-the carry-save rows and the bank field gates (runs/area_recovery.rst):
+the carry-save rows and the bank field gates (runs/area_recovery.rst). Release 1.2 writes the same
+trees by hand, and its trial synthesis at each ``HIDDEN`` (runs/carry_save_source.rst) keeps the
+register polarity:
 
 =========== =========== ==========================================================
 ``HIDDEN``  Tile cells  Run
@@ -184,14 +222,18 @@ the carry-save rows and the bank field gates (runs/area_recovery.rst):
 4           19,011      trial synthesis in the sizing record, polarity not kept
 4           20,023      sizing-h4
 5           23,569      sizing-h5, release 1.0
-5           20,964      release 1.1 layout, the design in use
+5           20,964      release 1.1 layout
+2           12,799      release 1.2 trial synthesis
+3           15,236      release 1.2 trial synthesis
+4           18,158      release 1.2 trial synthesis
+5           20,751      release 1.2 layout, the design in use
 =========== =========== ==========================================================
 
-The trial runs left out the synthesis setting that keeps register polarity, which costs about 5%
-(19,011 against 20,023 cells at 4). Throughput does not depend on ``HIDDEN``, because every copy
-takes one symbol per cycle and the stage depths of section "Pipeline" are the same at 4 and 5. A
-later change of ``HIDDEN`` up to 7 keeps the widths and the set format, but the carry-save trees
-must be generated again (section "Carry-save rows").
+The trial runs of the sizing record left out the synthesis setting that keeps register polarity,
+which costs about 5% (19,011 against 20,023 cells at 4). Throughput does not depend on ``HIDDEN``,
+because every copy takes one symbol per cycle and the stage depths of section "Pipeline" are the
+same at 4 and 5. A later change of ``HIDDEN`` up to 7 keeps the widths and the set format, and the
+carry-save trees follow it (section "Carry-save rows").
 
 Clocks and resets
 -----------------
@@ -334,42 +376,43 @@ The resolve band of section "Tile floorplan" keeps that path short. The tile reg
 pairs for each of the four entry states at edge 11 and holds them at edge 12, so only the selection
 by ``pre_map`` and ``dec_state`` is left for edge 13.
 
-The release 1.1 layout gives the slacks below, under the same conditions, from the flow's reports
+The release 1.2 layout gives the slacks below, under the same conditions, from the flow's reports
 of the placed, clock tree and routed tile (``place_``, ``clock_`` and ``final_setup_groups.rpt``).
 The routed column is taken after the routed ECO, with extracted parasitics.
 
 ====== ================================================== ========== ========== ==========
 Edge   Registers                                          Placed ps  Tree ps    Routed ps
 ====== ================================================== ========== ========== ==========
-3      window register (``window``)                       149.7      125.8      126.0
-3..13  stage clock gate enables                           172.2      14.2       24.0
-3      weights of edge 4 (``u_bank.w1``)                  45.8       26.6       34.0
-4..7   weights of edges 5 to 8 (``w2``, ``b1``, ``b2``,     273.4      253.3      252.3
+3      window register (``window``)                       151.4      125.8      119.1
+3..13  stage clock gate enables                           156.7      17.6       30.5
+3      weights of edge 4 (``u_bank.w1``)                  42.6       22.8       33.1
+4..7   weights of edges 5 to 8 (``w2``, ``b1``, ``b2``,     202.5      180.4      188.6
        ``shift``)
-3..12  bank tags and live bits beside the word            96.9       79.3       85.0
-4      hidden sum rows (``hidden_reduced``)               24.2       11.4       14.0
-5      hidden sums with bias (``hidden_sum``)             48.3       24.7       32.7
-6      activations (``activation``)                       66.1       45.0       52.0
-7      logit rows (``logit_reduced``)                     29.2       11.8       15.2
-8      logits (``logit``)                                 57.9       32.2       32.2
-9      logit differences (``difference``)                 36.7       17.7       22.1
-9      feedback differences (``u_bank.dfe_difference``)   87.4       72.0       77.8
-10     LLR candidates (``llr_candidates``)                26.3       12.4       6.5
-10     decision maps (``decision_map``)                   70.1       47.1       46.2
-11     tile map and LLR table (``u_resolve``)             146.9      127.3      113.4
-12     held LLR table (``entry_llr_held``)                520.5      514.0      518.3
-13     resolve register (``llr_out``)                     23.5       16.3       18.5
-any    weight bus and bank registers                      140.2      94.8       103.4
-any    bank field clock gate enables                      233.3      126.1      132.4
-out    ``map_out`` at its 480 ps budget                   39.0       15.6       22.9
-out    ``llr_out`` at its 300 ps budget                   217.6      157.9      164.2
+3..12  bank tags and live bits beside the word            54.0       36.8       46.3
+4      hidden sum rows (``g_hidden``)                     26.7       13.5       13.0
+5      hidden sums with bias (``hidden_sum``)             38.6       21.0       30.0
+6      activations (``activation``)                       90.5       60.8       70.6
+7      logit rows (``g_logit``)                           29.9       16.6       19.2
+8      logits (``logit``)                                 63.1       44.7       52.2
+9      logit differences (``difference``)                 34.9       17.8       23.0
+9      feedback differences (``u_bank.dfe_difference``)   70.1       65.2       78.3
+10     LLR candidates (``llr_candidates``)                31.2       15.2       14.5
+10     decision maps (``decision_map``)                   58.3       44.1       50.6
+11     tile map and LLR table (``u_resolve``)             157.5      135.6      117.2
+12     held LLR table (``entry_llr_held``)                536.5      521.4      519.4
+13     resolve register (``llr_out``)                     19.6       10.3       14.1
+any    weight bus and bank registers                      137.1      93.9       104.2
+any    bank field clock gate enables                      213.5      142.5      145.0
+out    ``map_out`` at its 480 ps budget                   57.6       32.3       39.2
+out    ``llr_out`` at its 300 ps budget                   233.2      184.9      191.4
 ====== ================================================== ========== ========== ==========
 
 Each row is the least slack over the report's groups of those registers, in the layout of run
-release-5. The hidden tree's stage keeps +14.0 ps routed, so the cut after the products closes at
-SS. After placement the worst path is ``dec_state`` into ``llr_out``, after the tree the hidden
-sum rows, and on the routed tile a feedback difference through a hypothesis margin into the LLR
-candidates (+6.5 ps in the flow, whose parasitics differ from sign-off's; sign-off reads +15.0 ps).
+release-8. The hidden tree's stage keeps +13.0 ps routed, so the cut after the products closes at
+SS. After placement and after the tree the worst path is ``dec_state`` into ``llr_out``, and on the
+routed tile the hidden sum rows (+13.0 ps in the flow, whose parasitics differ from sign-off's;
+sign-off reads +15.2 ps, runs/flow_slack.rst). Release 1.1's routed tile had +14.0 ps on the
+hidden rows and +6.5 ps on the LLR candidates (runs/carry_save_source.rst).
 The last two stages are clocked later, behind one ``BUFx4`` on the gates of edges 12 and 13. That
 brings ``llr_out``'s clock about 20 ps nearer the mean arrival from which the ``dec_state`` and
 ``pre_map`` budgets count, and lets the held LLR table launch late enough that hold repair leaves
@@ -460,20 +503,22 @@ the aspect ratio 1.91, which keeps the shape of the plan's first estimate (55 x 
 to whole sites. The row count is rounded up to an even number, so that a tile mirrored for the north
 row shows the same rails at its edges, and the die adds a margin of 0.54 um on each side.
 
-=============================== ============================= ============================= =============================
-Figure                          run sizing-h4 (``HIDDEN`` 4)  run sizing-h5 (``HIDDEN`` 5)  release 1.1 layout
-=============================== ============================= ============================= =============================
-synthesized cells               20,023                        23,569                        20,964
-cell area with scan flops       3,155.5 um2                   3,658.2 um2                   3,209.4 um2
-core                            48.600 x 92.880 um, 344 rows  52.326 x 99.900 um, 370 rows  49.032 x 93.960 um, 348 rows
-die                             49.680 x 93.960 um            53.406 x 100.980 um           50.112 x 95.040 um, 4,762.6 um2
-utilization after placement     72.3%                         72.4%                         72%
-utilization after clock tree    74%                           76%                           74%
-=============================== ============================= ============================= =============================
+=============================== ============================= ============================= =============================== ===============================
+Figure                          run sizing-h4 (``HIDDEN`` 4)  run sizing-h5 (``HIDDEN`` 5)  release 1.1 layout              release 1.2 layout
+=============================== ============================= ============================= =============================== ===============================
+synthesized cells               20,023                        23,569                        20,964                          20,751
+cell area with scan flops       3,155.5 um2                   3,658.2 um2                   3,209.4 um2                     3,169.0 um2
+core                            48.600 x 92.880 um, 344 rows  52.326 x 99.900 um, 370 rows  49.032 x 93.960 um, 348 rows    48.708 x 93.420 um, 346 rows
+die                             49.680 x 93.960 um            53.406 x 100.980 um           50.112 x 95.040 um, 4,762.6 um2 49.788 x 94.500 um, 4,705.0 um2
+utilization after placement     72.3%                         72.4%                         72%                             73%
+utilization after clock tree    74%                           76%                           74%                             75%
+=============================== ============================= ============================= =============================== ===============================
 
-The release 1.1 figures come from the floorplan, placement and clock tree logs of the tile's flow.
-That tile meets the tile's goal of 5,393 um2, and once routed it holds 282 hold buffers, against
-1,140 in release 1.0 (runs/hold_buffers.rst, run release-5).
+The release 1.1 and 1.2 figures come from the floorplan, placement and clock tree logs of the tile's
+flow, in runs release-5 and release-8. The release 1.2 tile meets the tile's goal of 5,393 um2, and
+once routed it holds 311 hold buffers, against 282 in release 1.1 and 1,140 in release 1.0
+(runs/hold_buffers.rst). The top holds 1,075 hold buffers in release 1.2, against 1,432 in release
+1.1.
 
 Every signal pin is on the north edge, which faces the spine both in the south row and, mirrored,
 in the north row. Pins are on M5, 0.096 um (two tracks) apart and 0.384 um deep, each on a free M5
@@ -500,16 +545,17 @@ The power grid has rails on M1 and M2 along the rows, straps on M5 (0.12 um wide
 2.7 um) and M6 (0.288 um wide, at 5.4 um), and vias from M2 to M5 and from M5 to M6. The supply pins are the
 M6 straps, where the top's grid connects. The M5 pitch was halved in release 1.1, when the
 smaller tile's drop reached 0.596% at a pitch of 5.4 um, against 0.5% (run release-3); at 2.7 um
-it is 0.27% (run release-5). Tap cells (``TAPCELL_ASAP7_75t_L``) stand every 25 um and
-also serve as end caps (175 taps and 696 end caps in the release 1.1 layout).
+it was 0.27% (run release-5), and in the release 1.2 tile it is 0.22% (run release-8). Tap cells
+(``TAPCELL_ASAP7_75t_L``) stand every 25 um and also serve as end caps (174 taps and 692 end caps
+in the release 1.2 layout).
 
 A resolve band 6 um high runs along the north edge. It holds the ``llr_out`` registers, the held LLR
-table and all the logic that feeds ``llr_out`` (319 cells in the release 1.1 layout), beside the
+table and all the logic that feeds ``llr_out`` (321 cells in the release 1.2 layout), beside the
 ``dec_state`` and ``pre_map`` pins, because ``dec_state`` is the latest input and steers only that
 last selection.
 
 Every flop is swapped for its scan twin (``SDFHx``) after the floorplan, 3,018 flops in the release
-1.1 layout. After a first placement they are stitched into two chains of 1,509, one clock gate at a
+1.2 layout. After a first placement they are stitched into two chains of 1,509, one clock gate at a
 time. Chain k takes the k-th share of the flops from west to east. The flops of each gate in that
 share form one run, north to south through the west half of the share and back north through the
 east half, in strips 1.08 um high that alternate direction. The runs follow one another from the
@@ -519,11 +565,11 @@ root of the clock tree, and such hops took most of the tile's hold buffers while
 stitched by location alone (runs/hold_buffers.rst).
 
 The chains are stitched through the inverted outputs, so a chain inverts its data when its flops
-and inverters add up to an odd count. Both tile chains do (1,509 flops, with 172 and 86
-inverters in run release-5), and the eight chains of the top do not, as ``make scan-shift`` shows. ``scan_en`` is
-left free in the layout so that it gets a port buffer and a buffer tree, and each mode's
-constraints fix it at sign-off. At the top, chain 2 + c runs through the chains of tiles 2c and
-2c + 1.
+and inverters add up to an odd count. Both tile chains do (1,509 flops, with 232 and 202
+inverters in run release-8), and the eight chains of the top do not, as ``make scan-shift``
+shows. ``scan_en`` is left free in the layout so that it gets a port buffer and a buffer tree, and
+each mode's constraints fix it at sign-off. At the top, chain 2 + c runs through the chains of
+tiles 2c and 2c + 1.
 
 Top floorplan
 -------------
@@ -536,29 +582,30 @@ east, and the column's logic sits above and below it. The outline follows from t
 the spine must be tall enough for its east-west nets, the column wide enough for the SRAM and its
 pin access, and the tile columns stand at the least pitch of the M5 track and site grid that holds
 a tile. Channels between tiles are at most 10 um wide and the outline is near 1.6:1. The figures
-below come from the top's floorplan log in the release 1.1 layout.
+below come from the top's floorplan log in the release 1.2 layout (run release-8).
 
 ========================== ============================= ==========================================
 Quantity                   Value                         Source
 ========================== ============================= ==========================================
-tile outline               50.112 x 95.040 um            tile views, release 1.1 layout
+tile outline               49.788 x 94.500 um            tile views, release 1.2 layout
 spine logic                607 um2                       top netlist after the scan swap
 column logic               677 um2, SRAM 361 um2         top netlist after the scan swap
 east-west nets             88, 213, 247, 379, 171, 137   column cuts, west to east, estimated
 spine height               9.72 um (36 rows)             379 nets at 70% of M2, M4, M6 need 9.56 um;
                                                          a shorter spine failed to route (A2)
 column width               18.036 um                     SRAM 16.72 um plus a 1.3 um pin strip
-column pitch               50.112 um                     the tile width, which lies on the 0.432 um
-                                                         grid of the M5 tracks and the sites, so
-                                                         the tiles abut (0 um channels)
+column pitch               50.112 um                     the least multiple of the 0.432 um grid of
+                                                         the M5 tracks and the sites that holds the
+                                                         49.788 um tile, so the tiles no longer
+                                                         abut (0.324 um channels)
 tiles                      x = 18.576 + 50.112 c um      south row at y = 0.540 um, north row (MX)
-                                                         at y = 105.300 um
+                                                         at y = 104.760 um
 SRAM                       (0.540, 73.440) to            mirrored (MY), its top edge on a 2.16 um
-                           (17.260, 95.040) um           step below the spine
-core                       318.708 x 199.800 um          0.54 um ring
-die                        319.788 x 200.880 um          64,239 um2, aspect ratio 1.59
-top-region utilization     31.8% (spine 33.7%, column    final layout, ``make region-utilization``,
-                           31.9%)                        against 64% less 5 points
+                           (17.260, 95.040) um           step at the spine's south edge
+core                       318.708 x 198.720 um          0.54 um ring
+die                        319.788 x 199.800 um          63,894 um2, aspect ratio 1.60
+top-region utilization     29.6% (spine 32.4%, column    final layout, ``make region-utilization``,
+                           32.1%)                        against 64% less 5 points
 ========================== ============================= ==========================================
 
 ::
@@ -579,25 +626,26 @@ top-region utilization     31.8% (spine 33.7%, column    final layout, ``make re
 
 The SRAM's M4 pins can be reached only on M4 tracks, and the tile height sets the spine's south
 edge. The SRAM's top edge therefore goes down to the nearest common step of the rows (0.27 um) and
-the M4 tracks (0.048 um), which is 2.16 um. With the release 1.1 tile the spine starts at
-y = 95.580 um and the SRAM ends at 95.040 um.
+the M4 tracks (0.048 um), which is 2.16 um. With the release 1.2 tile the spine starts at
+y = 95.040 um, which lies on that step, so the SRAM ends at the spine's south edge.
 
 The goal in the limits, 67,900 um2, is release 1.0's tiles at 70% (12 x 5,392.9 = 64,715 um2) and
 the top's logic with the SRAM at 64% ((1,671 + 361) / 0.64 = 3,175 um2). With release 1.0's tile
 two rows of six could not reach it, because the tiles alone took 65,281 um2. The outline kept then,
 72,450 um2 after three attempts on the top's floorplan (runs/top_floorplan.rst), missed the goal by
-4,550 um2. Release 1.1 reaches the goal with a smaller tile (runs/area_recovery.rst). Its twelve
-tiles abut inside the ring and take 300.672 x 190.080 um = 57,152 um2, and the top's own regions
-take 6,526 um2, so the die is 64,239 um2, 3,661 um2 under the goal.
+4,550 um2. Release 1.1 reached the goal with a smaller tile (runs/area_recovery.rst), at
+64,239 um2. In release 1.2 the tile is smaller again, and its twelve copies take
+12 x 49.788 x 94.500 um = 56,460 um2. The column pitch stays at 50.112 um, so the tiles no longer
+abut and 0.324 um channels stand east of each column. The top's own regions, channels included,
+take 6,874 um2, and with the 0.54 um ring the die is 63,894 um2, 4,006 um2 under the goal.
 
 The top's own regions still cannot reach 64%. The SRAM needs a column over the whole core height,
-16.72 x 199.8 = 3,341 um2, which alone is more than the 3,175 um2 that the rule leaves for the top.
+16.72 x 198.72 = 3,323 um2, which alone is more than the 3,175 um2 that the rule leaves for the top.
 The spine must carry up to 379 east-west nets and takes 3,098 um2 over the width. Setting the SRAM
 in the spine instead would make the spine at least 21.6 um tall over the whole width, about
-6,900 um2. The top's cells and the SRAM fill 31.8% of its regions (spine 33.7%, west column
-31.9%), against 64% less 5 points. This is listed in signoff/pending as ``top_utilization``, so
-release 1.1 is not signed off, even though the sign-off command passes at both levels (run
-release-5) now that the top's outline goal is met (finding A5 of Design review).
+6,900 um2. The top's cells and the SRAM fill 29.6% of its regions (spine 32.4%, west column
+32.1%), against 64% less 5 points. This is listed in signoff/pending as ``top_utilization``, so
+release 1.2 is not signed off, although the top's outline goal is met (finding A5 of Design review).
 
 RTL freeze
 ----------

@@ -144,3 +144,84 @@ run.
 Not run: the DRC deck on the windows that it did not draw (537 of 672 at the top, 24 of 60 in the
 tile), an LVS with device extraction (the kit has no LVS deck), and a chip-level check of the
 hand-off views.
+
+release-6
+---------
+
+Commit fa9e6d3, the first run of the hand-written carry-save trees, stopped by hand after the tile::
+
+  FAIL  nneq_tile  SIGNOFF FAIL, exit 1  1567 s
+
+The tile passed 25 checks and failed ``coverage``: the line-coverage build of the bench was killed
+for lack of memory while compiling 1,325 MB of C++ (runs/carry_save_source.rst, "Coverage build").
+The top's sign-off was stopped, since its coverage build reads the same RTL. The final DEFs of both
+levels equal those of the working build at the same commit. The tile's setup (+15.2 ps), hold
+(+4.7 ps) and IR drop (0.22%) in this run are those of release-8.
+
+release-7
+---------
+
+Commit 33264b4, 76 minutes::
+
+  PASS  nneq_tile  960 s
+  PASS  nneq  3369 s
+  PASS  flat_timing  8 s
+  PASS  scan_shift  7 s
+  PASS  xcheck  3 s
+  PASS  equivalence  10 s
+  PASS  check_floorplan  4 s
+  PASS  slvt_share  2 s
+  OPEN  top_utilization  pending: top_utilization  2 s
+  make signoff: OPEN, every miss is listed in signoff/pending
+
+The RTL fix of 338730d cured the coverage build, and both levels passed. The top's ``rtl`` check
+took 3,366 s of its 3,369 s, reading the RTL with the tree's default parameters
+(runs/carry_save_source.rst), which cb72f06 then made small. The run is not taken as the release only
+because its commit is not the last RTL. Its final DEFs equal those of release-6 and release-8.
+
+release-8
+---------
+
+Commit cb72f06, 48 minutes::
+
+  PASS  nneq_tile  977 s
+  PASS  nneq  1700 s
+  PASS  flat_timing  10 s
+  PASS  scan_shift  8 s
+  PASS  xcheck  4 s
+  PASS  equivalence  11 s
+  PASS  check_floorplan  6 s
+  PASS  slvt_share  2 s
+  OPEN  top_utilization  pending: top_utilization  2 s
+  make signoff: OPEN, every miss is listed in signoff/pending
+
+This is release 1.2. The tile's sign-off passes all 26 checks that apply, and the top's all 28,
+the outline goal among them (runs/signoff/nneq_tile.txt, runs/signoff/nneq.txt). The one open item
+is the project's own check of the top's utilization, as listed, so the release is not signed off.
+The final DEF files of both levels equal those of release-6 and release-7, and every sign-off
+figure equals release-7's. Its main figures, beside release-5's:
+
+=============================== ====================== ====================== ====================== ======================
+Figure                          nneq_tile, release-5   nneq_tile, release-8   nneq, release-5        nneq, release-8
+=============================== ====================== ====================== ====================== ======================
+setup slack at SS, func         +15.0 ps               +15.2 ps               +16.6 ps               +21.8 ps
+hold slack at FF, func          +4.6 ps                +4.7 ps                +5.7 ps                +5.4 ps
+die area                        4,762.6 um2            4,705 um2              64,239 um2             63,894 um2
+cell area                       3,393.0 um2            3,392.2 um2            1,668.3 um2            1,629.4 um2
+placed cells                    22,624                 23,017                 11,502                 11,168
+static IR drop                  0.27%                  0.22%                  1.56%                  1.77%
+power (workload, TT)            16.2 mW                16.1 mW                208.2 mW               207.0 mW
+mutants caught                  30 of 30, 20 of 20     29 of 30, 20 of 20     29 of 30, 20 of 20     29 of 30, 20 of 20
+=============================== ====================== ====================== ====================== ======================
+
+Each level's one surviving mutant, an inverted clock at the clock gate of one field of a tile's
+weight bank, is described in the README's open items. The top's IR drop rose from 1.56% to 1.77%
+(VDD), and its worst point moved from the SRAM to a cell in the spine at (188.8, 96.4) um; the VSS
+drop at the SRAM stays at 1.49%. On the same layout, in the project's folder, ``make loop-report``
+(runs/decision_loop.rst), ``make handoff-check`` (77 checks pass), ``make handoff-derate``
+(runs/handoff_derate.txt) and ``make region-utilization`` (29.6%) were run, and
+runs/flat_timing.txt is the flat timing of this run.
+
+Not run: the DRC deck on the windows that it did not draw (512 of 640 at the top, 14 of 50 in the
+tile), an LVS with device extraction (the kit has no LVS deck), and a chip-level check of the
+hand-off views.

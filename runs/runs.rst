@@ -44,13 +44,34 @@ release-4               c4e0d25  nneq_tile  sign-off     +15.0    0        +4.6 
 release-4               c4e0d25  nneq       sign-off     +16.6    0        +5.7     -        0     1,668
 release-5               d40cc6a  nneq_tile  sign-off     +15.0    0        +4.6     -        0     3,393
 release-5               d40cc6a  nneq       sign-off     +16.6    0        +5.7     -        0     1,668
+trees-rows              b394ebf+ nneq_tile  place        -21.8    -4,357   -        -        -     3,299
+trees-rows              b394ebf+ nneq_tile  global route -52.5    -15,311  -        3        -     3,355
+trees-rows              b394ebf+ nneq_tile  ECO          -43.9    -11,755  -        -        -     3,357
+trees-dadda             94c9aeb  nneq_tile  place        +19.6    0        -        -        -     3,299
+trees-dadda             94c9aeb  nneq_tile  global route +9.7     0        -        0        -     3,415
+trees-dadda             94c9aeb  nneq_tile  ECO          +13.0    0        +5.2     0        0     3,417
+trees-dadda             94c9aeb  nneq       place        +51.5    0        -        -        -     -
+trees-dadda             94c9aeb  nneq       global route -5.5     -16      -        0        -     -
+trees-dadda             94c9aeb  nneq       ECO          +17.3    0        +6.7     0        0     -
+trees-dadda             94c9aeb  nneq_tile  sign-off     +15.2    0        +4.7     -        -     -
+                                            timing
+trees-dadda             94c9aeb  nneq       sign-off     +21.8    0        +5.4     -        -     -
+                                            timing
+release-6               fa9e6d3  nneq_tile  sign-off     +15.2    0        +4.7     -        0     3,392
+release-7               33264b4  nneq_tile  sign-off     +15.2    0        +4.7     -        0     3,392
+release-7               33264b4  nneq       sign-off     +21.8    0        +5.4     -        0     1,629
+release-8               cb72f06  nneq_tile  sign-off     +15.2    0        +4.7     -        0     3,392
+release-8               cb72f06  nneq       sign-off     +21.8    0        +5.4     -        0     1,629
 ======================= ======== ========== ============ ======== ======== ======== ======== ===== ============
 
 A commit marked with + had the top's layout scripts in the working tree, before they were
-committed in 075a6ed (top-place to top-signoff-1) or 7b6f962 (top-fp-A1 to top-fp-A2s60). The
+committed in 075a6ed (top-place to top-signoff-1) or 7b6f962 (top-fp-A1 to top-fp-A2s60). Run
+trees-rows had word-level carry-save trees in the working tree on b394ebf, which were never
+committed, and the trees-dadda and release-6 and -7 runs are the hand-written trees of release 1.2
+(runs/carry_save_source.rst). The
 top-fp runs are the outline attempts of runs/top_floorplan.rst. Their overflow column counts the
 gcells that global route left at or over capacity, and their area is the flow's count of the top's
 cells with the well taps. "Sign-off timing" rows come from ``signoff run --only timing``. The
 release runs are whole sign-off runs inside ``make signoff`` (runs/release.rst). Release-3 failed
 the tile's IR drop, and its other figures are not kept; its commit may also have been 4b67b7d, which
-builds the same layout.
+builds the same layout. Release-6 failed the tile's coverage check, and its top was not run.
