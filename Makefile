@@ -732,7 +732,7 @@ rtl-equivalence:
 # not equivalent.
 rtl-equivalence-selftest:
 	@rm -rf $(RTL_EQ_SELFTEST)_rtl && mkdir -p $(RTL_EQ_SELFTEST)_rtl && cp rtl/* $(RTL_EQ_SELFTEST)_rtl/
-	sed -i '0,/= a ^ b ^ c;/s//= a ^ b ^ ~c;/' $(RTL_EQ_SELFTEST)_rtl/nneq_dadda_tree.v
+	sed -i '0,/assign sums\[adder\] = bits/s//assign sums[adder] = ~bits/' $(RTL_EQ_SELFTEST)_rtl/nneq_dadda_tree.v
 	@! cmp -s rtl/nneq_dadda_tree.v $(RTL_EQ_SELFTEST)_rtl/nneq_dadda_tree.v || { echo "no sum was changed"; exit 1; }
 	$(call rtl_eq_inputs,$(RTL_EQ_SELFTEST),$(RTL_EQ_SELFTEST)_rtl)
 	@$(call run_equivalence,$(RTL_EQ_SELFTEST)); status=$$?; \
