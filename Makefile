@@ -25,7 +25,7 @@ ifeq ($(LEVEL),)
 
 .PHONY: all tile top early early-tile early-top check-floorplan check-floorplan-selftest
 
-all: tile top
+all: tile top tile-112g top-112g
 
 tile: nneq_tile-layout
 
@@ -38,6 +38,91 @@ nneq_tile-%:
 
 nneq-%:
 	@$(MAKE) --no-print-directory LEVEL=nneq $*
+
+# The 112G speed grade: the same levels under the grade's settings (flow/grade_112g.mk) and
+# constraints (sdc/*_112g_*.sdc), built in build/nneq_tile_112g and build/nneq_112g.
+.PHONY: all-112g tile-112g top-112g
+
+all-112g: tile-112g top-112g
+
+tile-112g: nneq_tile_112g-layout
+
+top-112g: nneq_tile_112g-views
+	@$(MAKE) --no-print-directory LEVEL=nneq_112g layout
+
+nneq_tile_112g-%:
+	@$(MAKE) --no-print-directory LEVEL=nneq_tile_112g $*
+
+nneq_112g-%:
+	@$(MAKE) --no-print-directory LEVEL=nneq_112g $*
+
+# the checks of the 112G grade, as those of release 1.2 below
+.PHONY: early-112g check-floorplan-112g check-floorplan-selftest-112g loop-report-112g handoff-112g \
+  handoff-check-112g handoff-derate-112g equivalence-112g scan-shift-112g vt-share-112g \
+  region-utilization-112g flat-timing-112g
+
+early-112g: nneq_tile_112g-views
+	$(SIGNOFF) run signoff/nneq_tile_112g.toml --early $(BUILD)/nneq_tile_112g/place.def --out $(BUILD)/flow/early_tile_112g
+	@$(MAKE) --no-print-directory LEVEL=nneq_112g place
+	$(SIGNOFF) run signoff/nneq_112g.toml --early $(BUILD)/nneq_112g/place.def --out $(BUILD)/flow/early_top_112g
+
+check-floorplan-112g: nneq_tile_112g-check-floorplan nneq_112g-check-floorplan
+check-floorplan-selftest-112g: nneq_tile_112g-check-floorplan-selftest nneq_112g-check-floorplan-break
+loop-report-112g: nneq_112g-loop-report
+handoff-112g: nneq_112g-handoff
+handoff-check-112g: nneq_112g-handoff-check
+handoff-derate-112g: nneq_112g-handoff-derate
+equivalence-112g: nneq_tile_112g-equivalence nneq_112g-equivalence
+scan-shift-112g: nneq_tile_112g-scan-shift nneq_112g-scan-shift
+vt-share-112g: nneq_tile_112g-vt-share nneq_112g-vt-share
+region-utilization-112g: nneq_112g-region-utilization
+flat-timing-112g: nneq_112g-flat-timing
+
+# Every period figure of the 112G constraints is the grade's 640 ps, with none of release 1.2's
+# 677.6 ps left (the shift modes' clocks stay at 10 ns). The same check on a copy with one
+# crossing bound set back to 677.6 ps must fail.
+.PHONY: sdc-period-check sdc-period-check-selftest
+SDC_PERIOD_SELFTEST := $(BUILD)/flow/nneq_112g_func_677.sdc
+
+sdc-period-check:
+	$(PYTHON) scripts/sdc_period_check.py sdc/nneq_112g_func.sdc --period 640 --other 677.6 --bounds 3
+	$(PYTHON) scripts/sdc_period_check.py sdc/nneq_tile_112g_func.sdc --period 640 --other 677.6
+	$(PYTHON) scripts/sdc_period_check.py sdc/nneq_112g_shift.sdc --period 10000 --other 677.6
+	$(PYTHON) scripts/sdc_period_check.py sdc/nneq_tile_112g_shift.sdc --period 10000 --other 677.6
+
+sdc-period-check-selftest: sdc-period-check
+	@mkdir -p $(dir $(SDC_PERIOD_SELFTEST))
+	sed '0,/^set_max_delay $$period \(.*get_clocks clk\] -to\)/s//set_max_delay 677.6 \1/' \
+	  sdc/nneq_112g_func.sdc > $(SDC_PERIOD_SELFTEST)
+	@! cmp -s sdc/nneq_112g_func.sdc $(SDC_PERIOD_SELFTEST) || { echo "no bound was changed"; exit 1; }
+	@if $(PYTHON) scripts/sdc_period_check.py $(SDC_PERIOD_SELFTEST) --period 640 --other 677.6 --bounds 3 \
+	    > $(SDC_PERIOD_SELFTEST:.sdc=.log); then \
+	  cat $(SDC_PERIOD_SELFTEST:.sdc=.log); echo "the period check passed a bound of 677.6 ps"; exit 1; \
+	fi
+	@grep '^FAIL' $(SDC_PERIOD_SELFTEST:.sdc=.log)
+	@echo "the period check failed on a crossing bound of 677.6 ps, as it must"
+
+# The 112G top's abstract against release 1.2's: outline, pin names, directions, layers and
+# shapes, from the views that make handoff and make handoff-112g leave. The same check on a copy
+# with one sample pin moved by a track must fail.
+.PHONY: lef-compare lef-compare-selftest
+LEF_REFERENCE := $(BUILD)/handoff/nneq.lef
+LEF_112G := $(BUILD)/handoff_112g/nneq.lef
+LEF_MOVED := $(BUILD)/flow/nneq_112g_moved_pin.lef
+
+lef-compare:
+	$(PYTHON) scripts/lef_compare.py --reference $(LEF_REFERENCE) --lef $(LEF_112G) --macro nneq
+
+lef-compare-selftest: lef-compare
+	@mkdir -p $(dir $(LEF_MOVED))
+	$(PYTHON) scripts/check_handoff.py break-lef --lef $(LEF_112G) --out $(LEF_MOVED) --pin 'smp_data[0]' \
+	  --shift 0.128 --reserved-layer M7 --obs '0.000 10.000 0.032 20.000' > /dev/null
+	@if $(PYTHON) scripts/lef_compare.py --reference $(LEF_REFERENCE) --lef $(LEF_MOVED) --macro nneq \
+	    > $(LEF_MOVED:.lef=.log); then \
+	  cat $(LEF_MOVED:.lef=.log); echo "the abstract comparison passed a moved pin"; exit 1; \
+	fi
+	@grep '^FAIL' $(LEF_MOVED:.lef=.log)
+	@echo "the abstract comparison failed on a moved pin, as it must"
 
 # checks before routing
 
@@ -70,18 +155,25 @@ handoff-check-selftest: nneq-handoff-check-selftest
 
 handoff-derate: nneq-handoff-derate
 
-# four-state run: no control output unknown after reset
-.PHONY: xcheck check
-XCHECK := $(BUILD)/xcheck
+# four-state run: no control output unknown after reset, at each grade's period
+.PHONY: xcheck xcheck-112g check
+
+# $(call xcheck,FOLDER,PERIOD_NS)
+define xcheck
+mkdir -p $(1)
+$(PYTHON) -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + ["model/fakeram7_128x64.v"] + d["bench"]["files"] + ["+incdir+rtl"]))' > $(1)/files.f
+echo $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $(1)/files.f
+$(call run_fourstate,$(1)/files.f,+test=xcheck +period_ns=$(2)) > $(1)/xcheck.log 2>&1
+$(call run_fourstate,$(1)/files.f,+test=xcheck +period_ns=$(2) --two-state=random:1 --two-state-module nneq) > $(1)/xcheck_random.log 2>&1
+tail -n 1 $(1)/xcheck.log | grep -qx 'BENCH PASS'
+tail -n 1 $(1)/xcheck_random.log | grep -qx 'BENCH PASS'
+endef
 
 xcheck:
-	mkdir -p $(XCHECK)
-	$(PYTHON) -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + ["model/fakeram7_128x64.v"] + d["bench"]["files"] + ["+incdir+rtl"]))' > $(XCHECK)/files.f
-	echo $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $(XCHECK)/files.f
-	$(call run_fourstate,$(XCHECK)/files.f,+test=xcheck +period_ns=0.6776) > $(XCHECK)/xcheck.log 2>&1
-	$(call run_fourstate,$(XCHECK)/files.f,+test=xcheck +period_ns=0.6776 --two-state=random:1 --two-state-module nneq) > $(XCHECK)/xcheck_random.log 2>&1
-	tail -n 1 $(XCHECK)/xcheck.log | grep -qx 'BENCH PASS'
-	tail -n 1 $(XCHECK)/xcheck_random.log | grep -qx 'BENCH PASS'
+	$(call xcheck,$(BUILD)/xcheck,0.6776)
+
+xcheck-112g:
+	$(call xcheck,$(BUILD)/xcheck_112g,0.640)
 
 # the landing checks
 check:
@@ -189,7 +281,20 @@ LOGS := $(OUT)/logs
 REPORTS := $(OUT)/reports
 VIEWS := $(OUT)/views
 
--include flow/$(LEVEL)/config.mk
+# A level of the 112G grade, named LEVEL_112g, runs the scripts of its base level under the
+# grade's settings, which stand after the base level's and hold every difference between the grades.
+GRADE_SUFFIX := $(if $(filter %_112g,$(LEVEL)),_112g)
+FLOW_LEVEL := $(patsubst %$(GRADE_SUFFIX),%,$(LEVEL))
+GRADE_SETTINGS := $(if $(GRADE_SUFFIX),flow/grade$(GRADE_SUFFIX).mk)
+TILE_OUT := $(BUILD)/nneq_tile$(GRADE_SUFFIX)
+
+-include flow/$(FLOW_LEVEL)/config.mk
+ifneq ($(GRADE_SETTINGS),)
+include $(GRADE_SETTINGS)
+endif
+export GRADE_SUFFIX
+# compute clock period of the grade, for the checks that set their own clocks
+CLK_PERIOD_PS ?= 677.6
 
 export DESIGN_NAME
 ASAP7_VTS ?= L R
@@ -235,7 +340,7 @@ export SDC_FILE := $(SDC_FUNC)
 export RESULTS_DIR := $(OUT)
 export REPORTS_DIR := $(REPORTS)
 export FLOW_COMMON := flow/common
-export FLOW_DIR := flow/$(LEVEL)
+export FLOW_DIR := flow/$(FLOW_LEVEL)
 
 # hard macros, none unless the level lists them
 export MACRO_LEFS ?=
@@ -264,9 +369,9 @@ endef
   check-floorplan-selftest check-floorplan-break
 
 # a level with layout scripts is built through its views, the others through synthesis
-.DEFAULT_GOAL := $(if $(wildcard flow/$(LEVEL)/place.tcl),layout,synth)
+.DEFAULT_GOAL := $(if $(wildcard flow/$(FLOW_LEVEL)/place.tcl),layout,synth)
 
-LAYOUT_STAGES ?= place clock $(if $(wildcard flow/$(LEVEL)/route.tcl),route eco gds) views picture
+LAYOUT_STAGES ?= place clock $(if $(wildcard flow/$(FLOW_LEVEL)/route.tcl),route eco gds) views picture
 layout: $(LAYOUT_STAGES)
 
 # synthesis
@@ -314,26 +419,26 @@ endef
 export vt_count
 
 # what every layout stage reads through the level's setup.tcl
-setup_inputs := $(SDC_FUNC) flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl flow/common/setup.tcl \
-  tools/tools.mk $(LAYOUT_INPUTS)
+setup_inputs := $(SDC_FUNC) flow/$(FLOW_LEVEL)/config.mk $(GRADE_SETTINGS) flow/$(FLOW_LEVEL)/setup.tcl \
+  flow/common/setup.tcl tools/tools.mk $(LAYOUT_INPUTS)
 
 # floorplan, with the scan swap
 
 floorplan: $(OUT)/floorplan.odb
 
-floorplan_inputs := $(OUT)/synth.v $(setup_inputs) flow/$(LEVEL)/floorplan.tcl flow/common/scan_swap.tcl
+floorplan_inputs := $(OUT)/synth.v $(setup_inputs) flow/$(FLOW_LEVEL)/floorplan.tcl flow/common/scan_swap.tcl
 
 $(OUT)/floorplan.md5: $(OUT)/synth.v FORCE
 	$(call stamp,$(floorplan_inputs),$(LIB_FILES) $(SC_LEF))
 
 $(OUT)/floorplan.odb: $(OUT)/floorplan.md5
-	$(call timed,floorplan,NETLIST=$(OUT)/synth.v OUTPUT_DB=$@ $(call run_layout,flow/$(LEVEL)/floorplan.tcl))
+	$(call timed,floorplan,NETLIST=$(OUT)/synth.v OUTPUT_DB=$@ $(call run_layout,flow/$(FLOW_LEVEL)/floorplan.tcl))
 
 # placement, with the scan chains
 
 place: $(OUT)/place.odb
 
-place_inputs := $(OUT)/floorplan.odb $(setup_inputs) flow/$(LEVEL)/place.tcl flow/common/scan_stitch.tcl \
+place_inputs := $(OUT)/floorplan.odb $(setup_inputs) flow/$(FLOW_LEVEL)/place.tcl flow/common/scan_stitch.tcl \
   flow/common/place_repair.tcl flow/common/reports.tcl
 
 $(OUT)/place.md5: $(OUT)/floorplan.odb FORCE
@@ -341,13 +446,13 @@ $(OUT)/place.md5: $(OUT)/floorplan.odb FORCE
 
 $(OUT)/place.odb $(OUT)/place.def &: $(OUT)/place.md5
 	$(call timed,place,INPUT_DB=$(OUT)/floorplan.odb OUTPUT_DB=$(OUT)/place.odb OUTPUT_DEF=$(OUT)/place.def \
-	  $(call run_layout,flow/$(LEVEL)/place.tcl))
+	  $(call run_layout,flow/$(FLOW_LEVEL)/place.tcl))
 
 # clock tree, with setup and hold repair at the slow and fast corners
 
 clock: $(OUT)/clock.odb
 
-clock_inputs := $(OUT)/place.odb $(setup_inputs) flow/$(LEVEL)/clock.tcl flow/common/clock_repair.tcl \
+clock_inputs := $(OUT)/place.odb $(setup_inputs) flow/$(FLOW_LEVEL)/clock.tcl flow/common/clock_repair.tcl \
   flow/common/reports.tcl
 
 $(OUT)/clock.md5: $(OUT)/place.odb FORCE
@@ -355,13 +460,13 @@ $(OUT)/clock.md5: $(OUT)/place.odb FORCE
 
 $(OUT)/clock.odb $(OUT)/clock.def &: $(OUT)/clock.md5
 	$(call timed,clock,INPUT_DB=$(OUT)/place.odb OUTPUT_DB=$(OUT)/clock.odb OUTPUT_DEF=$(OUT)/clock.def \
-	  LIB_FILES_FAST="$(LIBS_FF)" $(call run_layout,flow/$(LEVEL)/clock.tcl))
+	  LIB_FILES_FAST="$(LIBS_FF)" $(call run_layout,flow/$(FLOW_LEVEL)/clock.tcl))
 
 # routing with fill, keeping the global route's database too
 
 route: $(OUT)/route.odb
 
-route_inputs := $(OUT)/clock.odb $(setup_inputs) flow/$(LEVEL)/route.tcl flow/common/route.tcl \
+route_inputs := $(OUT)/clock.odb $(setup_inputs) flow/$(FLOW_LEVEL)/route.tcl flow/common/route.tcl \
   flow/common/reports.tcl
 
 $(OUT)/route.md5: $(OUT)/clock.odb FORCE
@@ -370,14 +475,14 @@ $(OUT)/route.md5: $(OUT)/clock.odb FORCE
 $(OUT)/route.odb $(OUT)/route.def $(OUT)/route.spef &: $(OUT)/route.md5
 	$(call timed,route,INPUT_DB=$(OUT)/clock.odb GLOBAL_ROUTE_DB=$(OUT)/global_route.odb \
 	  OUTPUT_DB=$(OUT)/route.odb OUTPUT_DEF=$(OUT)/route.def OUTPUT_SPEF=$(OUT)/route.spef \
-	  CLOCK_TREE_BUILT=1 LIB_FILES_FAST="$(LIBS_FF)" $(call run_layout,flow/$(LEVEL)/route.tcl))
+	  CLOCK_TREE_BUILT=1 LIB_FILES_FAST="$(LIBS_FF)" $(call run_layout,flow/$(FLOW_LEVEL)/route.tcl))
 
 # timing repair on the routed database, then the final database, netlist and parasitics
 
 eco: $(OUT)/final.odb
 
-eco_inputs := $(OUT)/route.odb $(setup_inputs) flow/$(LEVEL)/eco.tcl flow/common/eco.tcl \
-  flow/common/reports.tcl
+eco_inputs := $(OUT)/route.odb $(setup_inputs) flow/$(FLOW_LEVEL)/eco.tcl flow/common/eco.tcl \
+  flow/common/reports.tcl $(if $(VT_RECOVERY),flow/common/vt_recovery.tcl)
 
 $(OUT)/eco.md5: $(OUT)/route.odb FORCE
 	$(call stamp,$(eco_inputs),$(LIBS_SS) $(LIBS_FF) $(RCX_RULES) $(PHYSICAL_CELLS))
@@ -387,7 +492,7 @@ FINAL_FILES := $(foreach suffix,odb def v spef,$(OUT)/final.$(suffix))
 $(FINAL_FILES) &: $(OUT)/eco.md5
 	$(call timed,eco,INPUT_DB=$(OUT)/route.odb OUTPUT_DB=$(OUT)/final.odb OUTPUT_DEF=$(OUT)/final.def \
 	  OUTPUT_NETLIST=$(OUT)/final.v OUTPUT_SPEF=$(OUT)/final.spef \
-	  CLOCK_TREE_BUILT=1 LIB_FILES_FAST="$(LIBS_FF)" $(call run_layout,flow/$(LEVEL)/eco.tcl))
+	  CLOCK_TREE_BUILT=1 LIB_FILES_FAST="$(LIBS_FF)" $(call run_layout,flow/$(FLOW_LEVEL)/eco.tcl))
 
 # GDS: the final DEF with the kit's cell layouts, cells kept as instances
 
@@ -437,7 +542,7 @@ PICTURE := $(OUT)/$(DESIGN_NAME)_place.png
 picture: $(PICTURE)
 
 $(OUT)/picture.md5: $(OUT)/place.def FORCE
-	$(call stamp,$(OUT)/place.def flow/$(LEVEL)/config.mk flow/common/picture.tcl tools/tools.mk,$(SC_LEF))
+	$(call stamp,$(OUT)/place.def flow/$(FLOW_LEVEL)/config.mk flow/common/picture.tcl tools/tools.mk,$(SC_LEF))
 
 $(PICTURE): $(OUT)/picture.md5
 	$(call timed,picture,INPUT_DEF=$(OUT)/place.def PICTURE=$@ $(call run_openroad,flow/common/picture.tcl))
@@ -460,8 +565,9 @@ flat-timing:
 # session to compare. The document is written from the reports.
 
 .PHONY: loop-report
-LOOP := $(BUILD)/loop
-LOOP_DOC ?= runs/decision_loop.rst
+LOOP := $(BUILD)/loop$(GRADE_SUFFIX)
+LOOP_DOC ?= runs/decision_loop$(GRADE_SUFFIX).rst
+LOOP_TARGET := loop-report$(if $(GRADE_SUFFIX),-112g)
 
 # $(call loop_session,CORNERS,NAME)
 loop_session = echo "loop: $(1)"; LOOP_BUILD=$(BUILD) LOOP_CORNERS="$(1)" LOOP_REPORT=$(LOOP)/$(2).rpt \
@@ -469,13 +575,14 @@ loop_session = echo "loop: $(1)"; LOOP_BUILD=$(BUILD) LOOP_CORNERS="$(1)" LOOP_R
   > $(LOOP)/$(2).log 2>&1 || { tail -n 20 $(LOOP)/$(2).log; exit 1; }
 
 loop-report:
-	@test "$(LEVEL)" = nneq || { echo "the decision-state loop is timed at the top"; exit 1; }
+	@test "$(FLOW_LEVEL)" = nneq || { echo "the decision-state loop is timed at the top"; exit 1; }
 	@mkdir -p $(LOOP)
 	@$(call loop_session,ss,ss)
 	@$(call loop_session,ff,ff)
 	@$(call loop_session,ss ff,ss_ff)
 	$(PYTHON) scripts/loop_report.py --ss $(LOOP)/ss.rpt --ff $(LOOP)/ff.rpt --combined $(LOOP)/ss_ff.rpt \
-	  --def $(OUT)/final.def --tile-lef $(BUILD)/nneq_tile/views/nneq_tile.lef --target "make loop-report" \
+	  --def $(OUT)/final.def --tile-lef $(TILE_OUT)/views/nneq_tile.lef --target "make $(LOOP_TARGET)" \
+  --period $(CLK_PERIOD_PS) --sdc $(SDC_FUNC) \
 	  --out $(LOOP_DOC)
 
 # Views for chip integration, from the final databases of both levels: the merged GDS, the
@@ -483,7 +590,7 @@ loop-report:
 # of both modes. Like flat-timing, it takes what the flow left and never starts it.
 
 .PHONY: handoff handoff-check handoff-check-selftest handoff-derate
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff$(GRADE_SUFFIX)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_LIBS_ss = $(LIBS_SS)
@@ -501,19 +608,19 @@ handoff_model = echo "handoff: timing model at $(1)"; \
 # need no procedure of the sign-off installation
 handoff_sdc = echo "handoff: $(1) constraints resolved at ss"; \
   LIB_FILES="$(LIBS_SS)" BLOCK_LIBS=$(TILE_VIEWS)/nneq_tile_ss.lib HANDOFF_DB=$(OUT)/final.odb \
-  HANDOFF_SPEF=$(OUT)/final.spef SDC_FILE=sdc/$(DESIGN_NAME)_$(1).sdc \
+  HANDOFF_SPEF=$(OUT)/final.spef SDC_FILE=sdc/$(LEVEL)_$(1).sdc \
   OUTPUT_SDC=$(HANDOFF)/$(DESIGN_NAME)_$(1)_resolved_ss.sdc $(call run_layout,scripts/handoff_sdc.tcl) \
   > $(HANDOFF_WORK)/sdc_$(1).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/sdc_$(1).log; exit 1; }
 
 handoff:
-	@test "$(LEVEL)" = nneq || { echo "the views are handed off at the top"; exit 1; }
+	@test "$(FLOW_LEVEL)" = nneq || { echo "the views are handed off at the top"; exit 1; }
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK)
 	cp $(OUT)/final.gds $(HANDOFF)/$(DESIGN_NAME).gds
 	cp $(OUT)/final.v $(HANDOFF)/$(DESIGN_NAME).v
-	cp $(BUILD)/nneq_tile/final.v $(HANDOFF)/nneq_tile.v
+	cp $(TILE_OUT)/final.v $(HANDOFF)/nneq_tile.v
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(OUT)/final.spef $(HANDOFF)/$(DESIGN_NAME)_$(corner).spef && \
-	  cp $(BUILD)/nneq_tile/final.spef $(HANDOFF)/nneq_tile_$(corner).spef &&) true
-	cp sdc/$(DESIGN_NAME)_func.sdc sdc/$(DESIGN_NAME)_shift.sdc $(HANDOFF)/
+	  cp $(TILE_OUT)/final.spef $(HANDOFF)/nneq_tile_$(corner).spef &&) true
+	$(foreach mode,func shift,cp sdc/$(LEVEL)_$(mode).sdc $(HANDOFF)/$(DESIGN_NAME)_$(mode).sdc &&) true
 	@echo "handoff: abstract"
 	@HANDOFF_DB=$(OUT)/final.odb VIEW_LEF=$(HANDOFF)/$(DESIGN_NAME).lef $(call run_layout,scripts/handoff_abstract.tcl) \
 	  > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/abstract.log; exit 1; }
@@ -533,7 +640,7 @@ HANDOFF_MODEL_DERATE := 1
 
 # $(call handoff_timing,SOURCE,CORNER,TABLE,MODEL)
 handoff_timing = echo "handoff: $(1) timing at $(2)"; \
-  HANDOFF_BUILD=$(BUILD) HANDOFF_SOURCE=$(1) HANDOFF_MODEL_DERATE=$(HANDOFF_MODEL_DERATE) \
+  HANDOFF_BUILD=$(BUILD) HANDOFF_SOURCE=$(1) HANDOFF_MODEL_DERATE=$(HANDOFF_MODEL_DERATE) HANDOFF_PERIOD=$(CLK_PERIOD_PS) \
   LIB_FILES="$(HANDOFF_LIBS_$(2))" HANDOFF_LIB=$(4) \
   HANDOFF_WRAPPER=$(HANDOFF_CHECK)/wrapper.v HANDOFF_PORTS="$(HANDOFF_PORTS)" HANDOFF_TABLE=$(3) \
   $(call run_layout,scripts/handoff_timing.tcl) > $(3:.tsv=.log) 2>&1 || { tail -n 20 $(3:.tsv=.log); exit 1; }
@@ -546,10 +653,10 @@ handoff-check:
 	@test -f $(HANDOFF)/SHA256SUMS || { echo "no views in $(HANDOFF): make handoff first"; exit 1; }
 	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
 	@$(call handoff_step,copies,copies $(HANDOFF)/$(DESIGN_NAME).gds=$(OUT)/final.gds \
-	  $(HANDOFF)/$(DESIGN_NAME).v=$(OUT)/final.v $(HANDOFF)/nneq_tile.v=$(BUILD)/nneq_tile/final.v \
+	  $(HANDOFF)/$(DESIGN_NAME).v=$(OUT)/final.v $(HANDOFF)/nneq_tile.v=$(TILE_OUT)/final.v \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).spef=$(OUT)/final.spef \
-	    $(HANDOFF)/nneq_tile_$(corner).spef=$(BUILD)/nneq_tile/final.spef) \
-	  $(foreach mode,func shift,$(HANDOFF)/$(DESIGN_NAME)_$(mode).sdc=sdc/$(DESIGN_NAME)_$(mode).sdc))
+	    $(HANDOFF)/nneq_tile_$(corner).spef=$(TILE_OUT)/final.spef) \
+	  $(foreach mode,func shift,$(HANDOFF)/$(DESIGN_NAME)_$(mode).sdc=sdc/$(LEVEL)_$(mode).sdc))
 	@$(call handoff_step,lef,lef --lef $(HANDOFF)/$(DESIGN_NAME).lef --def $(OUT)/final.def --tech-lef $(TECH_LEF) \
 	  --reserved-layer $(RESERVED_TRACK_LAYER) --reserved-step $(RESERVED_TRACK_STEP) --top-layer $(PDN_PIN_LAYER))
 	@$(call handoff_step,gds,gds --gds $(HANDOFF)/$(DESIGN_NAME).gds --def $(OUT)/final.def --top $(DESIGN_NAME) \
@@ -587,7 +694,7 @@ handoff-check-selftest: handoff-check
 	    --corner ss --tolerance $(HANDOFF_TOLERANCE_PS) > $(HANDOFF_BAD)/lib.txt; then \
 	  echo "the model check passed a late sample input"; exit 1; fi
 	@grep '^FAIL' $(HANDOFF_BAD)/lib.txt
-	@if $(PYTHON) scripts/check_handoff.py copies $(HANDOFF)/$(DESIGN_NAME).v=$(BUILD)/nneq_tile/final.v \
+	@if $(PYTHON) scripts/check_handoff.py copies $(HANDOFF)/$(DESIGN_NAME).v=$(TILE_OUT)/final.v \
 	    > $(HANDOFF_BAD)/copies.txt; then \
 	  echo "the copy check passed the top's netlist as the tile's"; exit 1; fi
 	@grep '^FAIL' $(HANDOFF_BAD)/copies.txt
@@ -596,7 +703,7 @@ handoff-check-selftest: handoff-check
 # Each model timed once more without the derate, set beside the flat and derated tables that
 # handoff-check left. Flat timing keeps sign-off's derate.
 HANDOFF_DERATE := $(HANDOFF)/derate
-HANDOFF_DERATE_DOC ?= runs/handoff_derate.txt
+HANDOFF_DERATE_DOC ?= runs/handoff_derate$(GRADE_SUFFIX).txt
 HANDOFF_LAYOUT ?= the layout in $(BUILD)
 
 handoff-derate: HANDOFF_MODEL_DERATE := 0
@@ -614,14 +721,14 @@ handoff-derate:
 # floorplan targets of the placed level, and the same check on a bad input, which must fail
 
 check-floorplan: $(OUT)/place.def
-	CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(OUT)/place.def $(call run_openroad,scripts/check_floorplan.tcl)
+	CHECK_LEVEL=$(FLOW_LEVEL) CHECK_DEF=$(OUT)/place.def $(call run_openroad,scripts/check_floorplan.tcl)
 
 BAD_DEF := $(BUILD)/flow/$(LEVEL)_pin_on_south_edge.def
 
 check-floorplan-selftest: $(OUT)/place.def
 	@mkdir -p $(BUILD)/flow
 	INPUT_DEF=$(OUT)/place.def OUTPUT_DEF=$(BAD_DEF) $(call run_openroad,scripts/move_pin_south.tcl)
-	@if CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(BAD_DEF) $(call run_openroad,scripts/check_floorplan.tcl) \
+	@if CHECK_LEVEL=$(FLOW_LEVEL) CHECK_DEF=$(BAD_DEF) $(call run_openroad,scripts/check_floorplan.tcl) \
 	    > $(BAD_DEF:.def=.log) 2>&1; then \
 	  echo "check_floorplan passed $(BAD_DEF), which has a pin on the south edge"; exit 1; \
 	else \
@@ -635,7 +742,7 @@ BROKEN_LOG := $(BUILD)/flow/$(LEVEL)_broken.log
 
 check-floorplan-break: $(OUT)/place.def
 	@mkdir -p $(BUILD)/flow
-	@if CHECK_BREAK=1 CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(OUT)/place.def \
+	@if CHECK_BREAK=1 CHECK_LEVEL=$(FLOW_LEVEL) CHECK_DEF=$(OUT)/place.def \
 	    $(call run_openroad,scripts/check_floorplan.tcl) > $(BROKEN_LOG) 2>&1; then \
 	  echo "check_floorplan passed a broken copy of $(OUT)/place.def"; exit 1; \
 	fi
@@ -759,7 +866,7 @@ scan_files = $(CELL_MODELS) $(abspath $(SCAN_MACRO_MODELS)) \
 scan-shift:
 	$(call last_netlist,$(SCAN)/$(DESIGN_NAME).v)
 	@mkdir -p $(SCAN)/sim
-	$(foreach block,$(SCAN_BLOCKS),cp $(BUILD)/$(block)/final.v $(SCAN)/$(block).v;)
+	$(foreach block,$(SCAN_BLOCKS),cp $(BUILD)/$(block)$(GRADE_SUFFIX)/final.v $(SCAN)/$(block).v;)
 	$(PYTHON) scripts/scan_shift.py chains $(SCAN_NETLISTS) --top $(DESIGN_NAME) --out $(SCAN)/chains.tsv
 	$(PYTHON) scripts/scan_shift.py bench $(SCAN)/$(DESIGN_NAME).v --top $(DESIGN_NAME) --chains $(SCAN)/chains.tsv \
 	  --clocks $(DESIGN_CLOCKS) --period-ns 10 --out $(SCAN)/scan_shift_tb.sv
@@ -788,7 +895,8 @@ scan-shift-selftest: scan-shift
 .PHONY: vt-share vt-share-selftest
 
 vt-share:
-	$(PYTHON) scripts/vt_share.py $(OUT)/final.v
+	$(PYTHON) scripts/vt_share.py $(OUT)/final.v \
+	  $(foreach block,$(HARDENED_BLOCKS),--block $(block)=$(BUILD)/$(block)$(GRADE_SUFFIX)/final.v)
 
 SLVT_COPY := $(BUILD)/flow/$(LEVEL)_slvt.v
 CUT_COPY := $(BUILD)/flow/$(LEVEL)_cut.v
@@ -813,13 +921,13 @@ vt-share-selftest:
 .PHONY: area-report area-report-selftest
 
 AREA := $(BUILD)/area
-AREA_STAGES := synth $(if $(wildcard flow/$(LEVEL)/route.tcl),final)
+AREA_STAGES := synth $(if $(wildcard flow/$(FLOW_LEVEL)/route.tcl),final)
 
 # Units beside the level's own cells, the rest by the first name of their path. They stand here
 # rather than in the levels' config.mk, whose checksum every layout stage takes.
 AREA_UNITS_nneq_tile := g_copy[0].u_copy g_copy[1].u_copy g_copy[2].u_copy u_bank u_resolve
 AREA_UNITS_nneq := u_tile* u_regs.u_store.u_ram
-AREA_UNITS = $(AREA_UNITS_$(LEVEL))
+AREA_UNITS = $(AREA_UNITS_$(FLOW_LEVEL))
 area_report = $(PYTHON) scripts/area_report.py $(1) --lef $(SC_LEF) $(MACRO_LEFS) \
   $(foreach unit,$(AREA_UNITS),--unit '$(unit)')
 

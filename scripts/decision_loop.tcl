@@ -5,6 +5,8 @@ set build $::env(LOOP_BUILD)
 set corners $::env(LOOP_CORNERS)
 set top nneq
 set tile nneq_tile
+# A speed grade's levels build in folders named LEVEL_SUFFIX and read constraints named so.
+set suffix [expr {[info exists ::env(GRADE_SUFFIX)] ? $::env(GRADE_SUFFIX) : ""}]
 
 proc need {path} {
   if {![file exists $path]} {
@@ -33,17 +35,17 @@ foreach corner $corners {
 }
 
 # netlists
-read_verilog [need $build/$tile/final.v]
-read_verilog [need $build/$top/final.v]
+read_verilog [need $build/$tile$suffix/final.v]
+read_verilog [need $build/$top$suffix/final.v]
 link_design $top
 
 # functional constraints after the clock tree
 set ::clock_tree_built 1
-read_sdc [need sdc/${top}_func.sdc]
+read_sdc [need sdc/${top}${suffix}_func.sdc]
 set_propagated_clock [all_clocks]
 
 # parasitics of the top, and of the tile under each copy's path
-read_spef [need $build/$top/final.spef]
+read_spef [need $build/$top$suffix/final.spef]
 set copies {}
 foreach cell [get_cells -filter "ref_name == $tile" *] {
   set name [get_full_name $cell]
@@ -55,7 +57,7 @@ if {[llength $copies] != 12} {
 }
 set copies [lmap copy [lsort -integer -index 0 $copies] {lindex $copy 1}]
 foreach copy $copies {
-  read_spef -path $copy [need $build/$tile/final.spef]
+  read_spef -path $copy [need $build/$tile$suffix/final.spef]
 }
 
 # worst setup and hold path of each copy at each corner

@@ -3,6 +3,8 @@
 set build $::env(FLAT_BUILD)
 set top $::env(FLAT_TOP)
 set tile nneq_tile
+# A speed grade's levels build in folders named LEVEL_SUFFIX and read constraints named so.
+set suffix [expr {[info exists ::env(GRADE_SUFFIX)] ? $::env(GRADE_SUFFIX) : ""}]
 set report [open $::env(FLAT_REPORT) w]
 
 # A missing input or a section without a path fails the run.
@@ -23,24 +25,24 @@ foreach lib $::env(LIB_FILES_FAST) {
 }
 
 # netlists
-read_verilog [need $build/$tile/final.v]
+read_verilog [need $build/$tile$suffix/final.v]
 if {$top ne $tile} {
-  read_verilog [need $build/$top/final.v]
+  read_verilog [need $build/$top$suffix/final.v]
 }
 link_design $top
 
 # constraints, with port budgets from the mean arrival of the built tree
 set ::clock_tree_built 1
-read_sdc [need sdc/${top}_func.sdc]
+read_sdc [need sdc/${top}${suffix}_func.sdc]
 set_propagated_clock [all_clocks]
 
 # Parasitics. Every tile copy takes the tile's file under its own instance path. Alone, the tile
 # is its own single copy, with an empty path.
 if {$top eq $tile} {
-  read_spef [need $build/$tile/final.spef]
+  read_spef [need $build/$tile$suffix/final.spef]
   set copies [list ""]
 } else {
-  read_spef [need $build/$top/final.spef]
+  read_spef [need $build/$top$suffix/final.spef]
   set copies {}
   foreach cell [get_cells -filter "ref_name == $tile" *] {
     set name [get_full_name $cell]
@@ -52,7 +54,7 @@ if {$top eq $tile} {
   }
   set copies [lmap copy [lsort -integer -index 0 $copies] {lindex $copy 1}]
   foreach copy $copies {
-    read_spef -path $copy [need $build/$tile/final.spef]
+    read_spef -path $copy [need $build/$tile$suffix/final.spef]
   }
 }
 

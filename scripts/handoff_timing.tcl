@@ -5,6 +5,8 @@ set build $::env(HANDOFF_BUILD)
 set source $::env(HANDOFF_SOURCE)
 set top nneq
 set tile nneq_tile
+# A speed grade's levels build in folders named LEVEL_SUFFIX and read constraints named so.
+set suffix [expr {[info exists ::env(GRADE_SUFFIX)] ? $::env(GRADE_SUFFIX) : ""}]
 
 proc need {path} {
   if {![file exists $path]} {
@@ -18,8 +20,8 @@ if {$source eq "flat"} {
   foreach lib $::env(LIB_FILES) {
     read_liberty [need $lib]
   }
-  read_verilog [need $build/$tile/final.v]
-  read_verilog [need $build/$top/final.v]
+  read_verilog [need $build/$tile$suffix/final.v]
+  read_verilog [need $build/$top$suffix/final.v]
   link_design $top
 } elseif {$source eq "model"} {
   read_liberty [need $::env(HANDOFF_LIB)]
@@ -31,7 +33,8 @@ if {$source eq "flat"} {
 
 # Clocks are defined at the pins and every port delay is 0, so that both sources are timed from
 # the clock pin, the way the chip times the model.
-create_clock -name clk -period 677.6 [get_ports clk]
+set period [expr {[info exists ::env(HANDOFF_PERIOD)] ? $::env(HANDOFF_PERIOD) : 677.6}]
+create_clock -name clk -period $period [get_ports clk]
 create_clock -name fab_clk -period 2000 [get_ports fab_clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -65,9 +68,9 @@ if {$source eq "flat"} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
   set_case_analysis 0 [get_ports scan_en]
-  read_spef [need $build/$top/final.spef]
+  read_spef [need $build/$top$suffix/final.spef]
   foreach cell [get_cells -filter "ref_name == $tile" *] {
-    read_spef -path [get_full_name $cell] [need $build/$tile/final.spef]
+    read_spef -path [get_full_name $cell] [need $build/$tile$suffix/final.spef]
   }
 }
 

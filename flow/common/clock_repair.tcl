@@ -12,7 +12,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
+setup_repair_cells
 repair_timing -setup
+default_cells
 # The tools' HOLD_REPAIR_ARGS keep hold cells to the ends that miss the margin. Left to itself the
 # repair also padded ends that met it, such as FEC register inputs with over 30 ps of hold slack.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)

@@ -45,7 +45,9 @@ global_route -start_incremental
 if {[info exists ::env(ECO_SLEW_MARGIN)]} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 }
+setup_repair_cells
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+default_cells
 # The tools' HOLD_REPAIR_ARGS keep hold cells to the ends that miss the margin. Left to itself the
 # repair also padded ends that met it, such as FEC register inputs with over 30 ps of hold slack.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
@@ -86,6 +88,12 @@ set drc_report [file join $::env(REPORTS_DIR) eco_drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
 require_clean_route $drc_report
 check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antenna.rpt]
+
+# Threshold-voltage recovery, where the level's settings ask for it, on extracted wires
+if {[info exists ::env(VT_RECOVERY)]} {
+  extract [file join $::env(REPORTS_DIR) eco_recovery.spef]
+  source [file join $::env(FLOW_COMMON) vt_recovery.tcl]
+}
 
 # Placement boxes that only guide the flow leave the final database, their cells staying where
 # they are.

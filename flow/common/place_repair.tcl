@@ -7,7 +7,9 @@ estimate_parasitics -placement
 repair_design
 legalize
 estimate_parasitics -placement
+setup_repair_cells
 repair_timing -setup
+default_cells
 legalize
 check_placement -verbose
 

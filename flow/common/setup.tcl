@@ -47,3 +47,20 @@ unset_case_analysis [get_ports scan_en]
 proc legalize {} {
   detailed_placement
 }
+
+# Cells of the setup repairs. A level whose settings give SETUP_REPAIR_DONT_USE lets its setup
+# repairs choose from a wider set than DONT_USE_CELLS allows every other step; without it both
+# procedures leave the barred cells as they are.
+proc barred_cells {patterns} {
+  if {![info exists ::env(SETUP_REPAIR_DONT_USE)]} return
+  unset_dont_use [get_lib_cells *]
+  set_dont_use $patterns
+}
+proc setup_repair_cells {} {
+  if {[info exists ::env(SETUP_REPAIR_DONT_USE)]} {
+    barred_cells $::env(SETUP_REPAIR_DONT_USE)
+  }
+}
+proc default_cells {} {
+  barred_cells $::env(DONT_USE_CELLS)
+}

@@ -302,6 +302,24 @@ puts [format "west column: SRAM and access need %.2f um, %.1f um2 needs %.2f um 
 set core_width [expr {$column_width + $spine_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# A grade that must drop into an earlier outline gives its die. The spine's rows and the west
+# column's width follow from it, and the tiles and pins from the column pitch as above.
+if {[info exists ::env(FIXED_DIE)]} {
+  lassign $::env(FIXED_DIE) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+  set spine_rows [expr {int(round(($core_height - 2 * $tile_height) / $row_height))}]
+  set spine_height [expr {$spine_rows * $row_height}]
+  set column_width [expr {$core_width - $spine_width}]
+  set column_start [expr {$margin + $column_width}]
+  if {abs(2 * $tile_height + $spine_height - $core_height) > 1e-6 ||
+      abs($column_start / $grid - round($column_start / $grid)) > 1e-6 || $column_width < $column_by_sram} {
+    error "fixed die $die_width x $die_height um leaves no whole spine rows or column grid"
+  }
+  puts [format "fixed die %.3f x %.3f um: spine %d rows (%.2f um), west column %.3f um" \
+    $die_width $die_height $spine_rows $spine_height $column_width]
+}
 set top_area [expr {$column_width * $core_height + $spine_width * $spine_height}]
 set top_cells [expr {[dict get $area spine] + [dict get $area west] + $sram_width * $sram_height}]
 puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um, aspect ratio %.2f:1" \

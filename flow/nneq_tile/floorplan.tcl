@@ -37,6 +37,21 @@ set core_height [expr {$rows * $row_height}]
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# A grade that must drop into an earlier outline gives its die, and the core and rows follow
+# from it; the area above then sets only the utilization.
+if {[info exists ::env(FIXED_DIE)]} {
+  lassign $::env(FIXED_DIE) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+  set rows [expr {int(round(($die_height - 2 * $margin) / $row_height))}]
+  set core_height [expr {$rows * $row_height}]
+  if {abs($core_height + 2 * $margin - $die_height) > 1e-6 || $rows % 2 ||
+      abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+    error "fixed die $die_width x $die_height um is not whole sites and an even number of rows"
+  }
+  puts [format "fixed die %.3f x %.3f um: core %.3f x %.3f um (%d rows), %.1f%% utilization" \
+    $die_width $die_height $core_width $core_height $rows [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+}
 puts [format "cell area %.1f um2 with scan flops, core %.3f x %.3f um (%d rows), die %.3f x %.3f um" \
   $cell_area $core_width $core_height $rows $die_width $die_height]
 

@@ -1,0 +1,38 @@
+# Settings of the 112G speed grade: clk at 640.0 ps, 112.5 Gb/s over 72 bits a cycle.
+#
+# The Makefile reads this file after the base level's config.mk (flow/nneq_tile or flow/nneq) for
+# the levels nneq_tile_112g and nneq_112g, which build in folders of their own under the grade's
+# constraints (sdc/nneq_tile_112g_*.sdc, sdc/nneq_112g_*.sdc). Every setting in which the grades
+# differ stands here, so that the 106G levels of release 1.2 read nothing of it.
+
+# Threshold voltages. LVT stays the first flavour: synthesis, flops, clock buffers, hold buffers
+# and the electrical repair take LVT only, with RVT read for the RTL's clock gates as in release
+# 1.2. SLVT is read at every layout stage, but the setup repairs alone may use it (through
+# SETUP_REPAIR_DONT_USE), and the routed ECO swaps every SLVT cell back to LVT whose paths keep
+# their margin there (VT_RECOVERY). SLVT flops stay barred in the repairs too.
+export ASAP7_VTS = L R SL
+ASAP7_VTS_BARRED = R SL
+export SETUP_REPAIR_DONT_USE = $(filter-out *_ASAP7_75t_SL,$(DONT_USE_CELLS)) DFF*_ASAP7_75t_SL
+export VT_RECOVERY = SL:L
+# The swap-back keeps at least these setup and hold margins (ps) on every path through the cell.
+export VT_RECOVERY_SETUP_MARGIN = 3
+export VT_RECOVERY_HOLD_MARGIN = 5
+
+ifeq ($(FLOW_LEVEL),nneq_tile)
+# Drop-in outline: release 1.2's tile die, 49.788 x 94.500 um (346 rows), instead of the outline
+# that the synthesized area would give at CORE_UTILIZATION.
+export FIXED_DIE = 49.788 94.500
+endif
+
+ifeq ($(FLOW_LEVEL),nneq)
+# The grade's tile, from its own build folder
+TILE_VIEWS = $(TILE_OUT)/views
+export MACRO_GDS = $(TILE_OUT)/final.gds
+LAYOUT_STAGES = place clock route eco $(if $(wildcard $(TILE_OUT)/final.gds),gds) picture
+# Drop-in outline: release 1.2's top die, 319.788 x 199.800 um. The spine's height and the west
+# column's width follow from it, the tiles and pins from the tile's width as before.
+export FIXED_DIE = 319.788 199.800
+endif
+
+# compute clock period, for the checks that set their own clocks (the SDCs give it as well)
+CLK_PERIOD_PS = 640.0
