@@ -46,7 +46,7 @@ judged() {
   local start=$SECONDS
   "$@" > "$OUT/$name.log" 2>&1
   local status=$? verdict
-  verdict=$(judge "$key" $status "$OUT/$name.log")
+  verdict=$(judge "$key" $status "$OUT/$name.log" "${key%_112g}")
   report "$name" $? $start "${verdict/$key/$name}"
 }
 
@@ -65,6 +65,7 @@ tile_bench() {
   step function-nneq_tile signoff run signoff/nneq_tile.toml --only lock,design,bench,coverage,mutants \
     -j $TILE_BENCH_JOBS --out "$OUT/function-nneq_tile"
   step xcheck make xcheck
+  step xcheck-112g make xcheck-112g
   step rtl-source-check make rtl-source-check-selftest
   step rtl-equivalence make rtl-equivalence
   step rtl-equivalence-selftest make rtl-equivalence-selftest
@@ -95,6 +96,26 @@ layout() {
   step equivalence-selftest make equivalence-selftest
   step scan-shift make scan-shift
   step scan-shift-selftest make scan-shift-selftest
+
+  # The 112G grade, built by make all above: its configurations and limits, the period of its
+  # constraints, its checks before routing and on the layout, and its top's abstract against
+  # release 1.2's.
+  for level in nneq_tile_112g nneq_112g; do
+    step "validate-$level" signoff validate signoff/$level.toml
+  done
+  step sdc-period-112g make sdc-period-check-selftest
+  step early-112g make early-112g
+  step floorplan-112g make check-floorplan-112g
+  judged region-utilization-112g top_utilization_112g make region-utilization-112g
+  judged vt-share-112g slvt_share_112g make vt-share-112g
+  for level in nneq_tile_112g nneq_112g; do
+    step "layout-$level" signoff run signoff/$level.toml --only sdc,constrained,exceptions,slack,macros,grid,routing \
+      -j "$THREADS" --out "$OUT/layout-$level"
+  done
+  step equivalence-112g make equivalence-112g
+  step scan-shift-112g make scan-shift-112g
+  step handoff-both make handoff handoff-112g
+  step lef-compare-112g make lef-compare-selftest
 }
 
 # The benches start with the flow, before it writes a final DEF that sign-off would read.

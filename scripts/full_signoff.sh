@@ -1,5 +1,6 @@
 #!/bin/bash
-# Whole sign-off: both levels rebuilt to GDS, a recorded sign-off run of each, then the own checks
+# Whole sign-off: the levels of both grades rebuilt to GDS, a recorded sign-off run of each, then the
+# own checks of each grade
 set -uo pipefail
 cd "$(dirname "$0")/.."
 source scripts/pending.sh
@@ -9,10 +10,12 @@ SIGNOFF=${SIGNOFF:-signoff}
 THREADS=${THREADS:-8}
 BUILD=${BUILD:-build}
 SIGNOFF_BUILD=${SIGNOFF_BUILD:-$MAKE --no-print-directory all}
-SIGNOFF_CHECKS=${SIGNOFF_CHECKS:-flat_timing scan_shift xcheck equivalence check_floorplan slvt_share top_utilization}
+SIGNOFF_CHECKS=${SIGNOFF_CHECKS:-flat_timing scan_shift xcheck equivalence check_floorplan slvt_share top_utilization \
+  flat_timing_112g scan_shift_112g xcheck_112g equivalence_112g check_floorplan_112g slvt_share_112g \
+  top_utilization_112g sdc_period_112g lef_compare_112g handoff_112g}
 OUT=${SIGNOFF_OUT:-$BUILD/signoff}
 LOGS=$OUT/logs
-LEVELS="nneq_tile nneq"
+LEVELS=${SIGNOFF_LEVELS:-nneq_tile nneq nneq_tile_112g nneq_112g}
 
 mkdir -p "$LOGS"
 lines=()
@@ -81,25 +84,36 @@ done
 
 # Flat timing only reports, so its closing count of negative slacks is judged here.
 flat_timing() {
-  "$MAKE" --no-print-directory nneq-flat-timing || return 1
-  grep -Eq '^flat timing: [1-9][0-9]* paths, 0 with negative slack$' "$LOGS/flat_timing.log"
+  "$MAKE" --no-print-directory "nneq$1-flat-timing" || return 1
+  grep -Eq '^flat timing: [1-9][0-9]* paths, 0 with negative slack$' "$LOGS/flat_timing$1.log"
+}
+
+# The 112G top's abstract against release 1.2's, from the views of both grades.
+lef_compare() {
+  "$MAKE" --no-print-directory handoff handoff-112g && "$MAKE" --no-print-directory lef-compare
 }
 
 for key in $SIGNOFF_CHECKS; do
-  case $key in
-    flat_timing) command=flat_timing ;;
-    scan_shift) command="$MAKE --no-print-directory scan-shift" ;;
-    xcheck) command="$MAKE --no-print-directory xcheck" ;;
-    equivalence) command="$MAKE --no-print-directory equivalence" ;;
-    check_floorplan) command="$MAKE --no-print-directory check-floorplan" ;;
-    slvt_share) command="$MAKE --no-print-directory vt-share" ;;
-    top_utilization) command="$MAKE --no-print-directory region-utilization" ;;
+  # a key of the 112G grade is the check's name and the grade's suffix
+  name=${key%_112g}
+  grade=${key#"$name"}
+  case $name in
+    flat_timing) command="flat_timing $grade" ;;
+    scan_shift) command="$MAKE --no-print-directory scan-shift${grade:+-112g}" ;;
+    xcheck) command="$MAKE --no-print-directory xcheck${grade:+-112g}" ;;
+    equivalence) command="$MAKE --no-print-directory equivalence${grade:+-112g}" ;;
+    check_floorplan) command="$MAKE --no-print-directory check-floorplan${grade:+-112g}" ;;
+    slvt_share) command="$MAKE --no-print-directory vt-share${grade:+-112g}" ;;
+    top_utilization) command="$MAKE --no-print-directory region-utilization${grade:+-112g}" ;;
+    sdc_period) command="$MAKE --no-print-directory sdc-period-check" ;;
+    lef_compare) command=lef_compare ;;
+    handoff) command="$MAKE --no-print-directory handoff-check${grade:+-112g}" ;;
     *) failed=$((failed + 1)); record "FAIL  $key: no such check"; continue ;;
   esac
   start=$SECONDS
   $command > "$LOGS/$key.log" 2>&1
   status=$?
-  line=$(judge "$key" "$status" "$LOGS/$key.log") || failed=$((failed + 1))
+  line=$(judge "$key" "$status" "$LOGS/$key.log" "$name") || failed=$((failed + 1))
   record "$line  $((SECONDS - start)) s"
 done
 

@@ -49,17 +49,13 @@ def instance(tokens):
     return (tokens[0], tokens[1]) if depth == 0 else None
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist")
-    parser.add_argument("--max-slvt", type=float, default=32.0, help="largest SLVT share in percent")
-    args = parser.parse_args()
-
+def count(netlist):
+    """Standard cells by flavour, other instances by master, and the lines that do not parse."""
     counts = collections.Counter()
     blocks = collections.Counter()
     faults = []
     try:
-        for line, tokens in statements(args.netlist):
+        for line, tokens in statements(netlist):
             if tokens[0] in DECLARATIONS:
                 continue
             found = instance(tokens)
@@ -74,8 +70,20 @@ def main():
             else:
                 blocks[found[0]] += 1
     except OSError as error:
-        faults.append(f"cannot read {args.netlist}: {error.strerror}")
+        faults.append(f"cannot read {netlist}: {error.strerror}")
+    return counts, blocks, faults
 
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("--max-slvt", type=float, default=32.0, help="largest SLVT share in percent")
+    parser.add_argument("--block", action="append", default=[], metavar="MASTER=NETLIST",
+                        help="a hardened block's netlist, counted once for each of its instances, for the "
+                             "share of the whole macro")
+    args = parser.parse_args()
+
+    counts, blocks, faults = count(args.netlist)
     total = sum(counts.values())
     print(f"{args.netlist}: {total} cells" + (
         "; not counted: " + ", ".join(f"{count} {master}" for master, count in sorted(blocks.items()))
@@ -83,6 +91,21 @@ def main():
     for flavour in FLAVOURS.values():
         share = 100.0 * counts[flavour] / total if total else 0.0
         print(f"{flavour:5} {counts[flavour]:8d} {share:6.2f}%")
+
+    # the whole macro: the level's own cells and every copy of each named block
+    whole = collections.Counter(counts)
+    for entry in args.block:
+        master, _, netlist = entry.partition("=")
+        block_counts, block_blocks, block_faults = count(netlist)
+        faults += [f"{netlist}: {fault}" for fault in block_faults]
+        if not blocks[master]:
+            faults.append(f"{args.netlist} holds no instance of {master}")
+        if not sum(block_counts.values()):
+            faults.append(f"no standard cells in {netlist}")
+        for flavour, number in block_counts.items():
+            whole[flavour] += number * blocks[master]
+        print(f"{master}: {blocks[master]} copies of {sum(block_counts.values())} cells ({netlist}), "
+              f"{block_counts['SLVT']} SLVT each")
 
     for fault in faults[:10]:
         print(f"FAIL netlist: {fault}")
@@ -94,10 +117,19 @@ def main():
     if faults:
         return 1
 
+    failed = False
     slvt = 100.0 * counts["SLVT"] / total
     verdict = "PASS" if slvt <= args.max_slvt else "FAIL"
+    failed |= verdict == "FAIL"
     print(f"{verdict} slvt_share: {slvt:.2f}% SLVT, at most {args.max_slvt:g}%")
-    return verdict == "FAIL"
+    if args.block:
+        whole_total = sum(whole.values())
+        share = 100.0 * whole["SLVT"] / whole_total
+        verdict = "PASS" if share <= args.max_slvt else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict} slvt_share: whole macro {whole['SLVT']} of {whole_total} cells, {share:.2f}% SLVT, "
+              f"at most {args.max_slvt:g}%")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
