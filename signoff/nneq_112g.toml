@@ -15,6 +15,10 @@ sdc = ["sdc/nneq_112g_func.sdc"]
 name = "shift"
 sdc = ["sdc/nneq_112g_shift.sdc"]
 
+# Power of the workload run at the grade's period
+[power]
+workload = "test=workload +period_ns=0.640"
+
 [files]
 synth = "build/nneq_112g/synth.v"
 def = "build/nneq_112g/final.def"

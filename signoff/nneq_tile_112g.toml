@@ -22,9 +22,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
-# Power of the top's workload run, taken at dut.u_tile0
+# Power of the top's workload run at the grade's period, taken at dut.u_tile0
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=0.640"
 
 # Port budgets, from the top's timing across the spine (sdc/nneq_tile_112g_func.sdc)
 [[timing.port]]
