@@ -244,11 +244,11 @@ signoff:
 	SIGNOFF="$(SIGNOFF)" SIGNOFF_BUILD="$(SIGNOFF_BUILD)" SIGNOFF_CHECKS="$(SIGNOFF_CHECKS)" \
 	  SIGNOFF_OUT="$(SIGNOFF_OUT)" PENDING=$(PENDING) BUILD=$(BUILD) scripts/full_signoff.sh
 
-# make signoff on the built layout, with sign-off runs that only print a verdict and the two quick
+# make signoff on the built layout, with sign-off runs that only print a verdict and three quick
 # own checks. It must end OPEN on the pending list as it is, and fail once the utilization row is
 # taken out of the list or a level's verdict is FAIL.
 SIGNOFF_SELFTEST := $(BUILD)/signoff_selftest
-selftest_signoff = $(MAKE) --no-print-directory signoff SIGNOFF_BUILD=true SIGNOFF_CHECKS="slvt_share top_utilization" \
+selftest_signoff = $(MAKE) --no-print-directory signoff SIGNOFF_BUILD=true SIGNOFF_CHECKS="flat_timing slvt_share top_utilization" \
   SIGNOFF=$(SIGNOFF_SELFTEST)/$(1) PENDING=$(2) SIGNOFF_OUT=$(SIGNOFF_SELFTEST)/$(3) > $(SIGNOFF_SELFTEST)/$(3).log 2>&1
 
 signoff-selftest:

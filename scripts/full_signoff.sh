@@ -84,8 +84,9 @@ done
 
 # Flat timing only reports, so its closing count of negative slacks is judged here.
 flat_timing() {
-  "$MAKE" --no-print-directory "nneq$1-flat-timing" || return 1
-  grep -Eq '^flat timing: [1-9][0-9]* paths, 0 with negative slack$' "$LOGS/flat_timing$1.log"
+  local grade=${1:-}
+  "$MAKE" --no-print-directory "nneq$grade-flat-timing" || return 1
+  grep -Eq '^flat timing: [1-9][0-9]* paths, 0 with negative slack$' "$LOGS/flat_timing$grade.log"
 }
 
 # The 112G top's abstract against release 1.2's, from the views of both grades.
