@@ -5,8 +5,9 @@ Before design work the plan was checked against the requirements alone, by worki
 through it. Each finding below is such a case that was shown to fail, with the fix now in the design.
 A second round on the plan added cases C1 to C3, and the review of the plan to recover area for the
 top's outline, in release 1.1, added A1 to A7. Reading the RTL of release 1.1 against the source
-rules added S1, which release 1.2 fixes without a change of the design. Section "Tests and runs"
-names the test or run that covers each finding now.
+rules added S1, which release 1.2 fixes without a change of the design. The review of the plan for
+the 112G speed grade of release 1.3 added G1 to G6. Section "Tests and runs" names the test or run
+that covers each finding now.
 
 ==== ======== ============================================ ============================================
 Id   Severity Failing case                                 Fix
@@ -84,21 +85,47 @@ S1   serious  The carry-save trees are a generated         The trees are written
               marked "do not edit"), against the rule      the widths. The generator and its files are
               that the RTL is hand-written, one module a   gone.
               file.
+G1   serious  The 112G drop-in outline is worked out from  The 112G tile's die is fixed at release
+              the tile's synthesized area, which moves     1.2's 49.788 x 94.500 um and the top's at
+              with any resynthesis: +3.0 um2 widens the    319.788 x 199.800 um, the top's pins come
+              tile to 49.842 um and +30.4 um2 adds a row   from the column pitch, and a check compares
+              pair, and the top's pins follow.             the top's abstract with release 1.2's.
+G2   serious  With SLVT, later clocks, new budgets and a   One settings file (flow/grade_112g.mk) and
+              fixed die put into the shared scripts,       one constraint set per grade hold every
+              release 1.2's repair picks SLVT and its      difference; release 1.2's final DEFs are
+              final DEF changes.                           compared with release-8's checksums.
+G3   serious  The re-split budgets put the 37.6 ps on the  ``dec_state`` at 395 ps; the prefix path is
+              tile where flat timing has margin and miss   named as the top's limiting path and closed
+              the top's prefix path: ``llr_out`` short by  in the top.
+              22.4 ps at a ``dec_state`` budget of 420 ps,
+              and the prefix path from u_tile0's
+              ``map_out`` at -19.1 ps flat at 640 ps.
+G4   minor    "35 ps less for every stage" is the logic    Wording: every slack falls by 37.6 ps.
+              budget; every slack falls by 37.6 ps.
+G5   minor    The SRAM's address pins, about +2 ps at      Listed as an estimate on the typical view,
+              640 ps on a typical-only view, are missing   with the margin measured.
+              from the shortfall list.
+G6   minor    sdc/nneq_func.sdc writes 677.6 in both       The 112G constraints set the period once and
+              crossing bounds and on ``rst_n``; a 112G     tie every period figure to it; a check finds
+              copy would allow the Gray pointers 677.6 ps  no 677.6 in them.
+              of skew at a 640 ps step.
 ==== ======== ============================================ ============================================
 
 Tests and runs
 --------------
 
 A test here is a run of the top testbench (``+test=NAME``) from the bench's run list in
-``design.json``, which ``signoff/nneq.toml`` reads, and a step is quoted as the bench prints it. Every
-run of that list passed in the bench check of both levels in the release run ``release-2``
+``design.json``, which ``signoff/nneq.toml`` reads, and a step is quoted as the bench prints it.
+Every run of that list passed in the bench check of both levels in the release run ``release-2``
 (``make signoff`` from a clean clone of commit 35218b5, runs/release.rst), and the bench covered
 100% of the lines and branches of both levels there. A run is a flow or sign-off step whose record
 is in runs/. The layout figures come from the final outline of that run, except where a row names
-the release 1.1 layout, whose figures come from its release run ``release-5`` (``make signoff``
-from a clean clone of commit d40cc6a), or the release 1.2 layout, whose figures come from run
-``release-8`` (commit cb72f06). The bench runs passed again at both levels in both runs. All
-twelve bench runs also passed on each of the two RTL changes of release 1.1 (b99dca1, 2af2863).
+the release 1.1 layout, whose figures come from its release run ``release-5`` (``make signoff`` from
+a clean clone of commit d40cc6a), or the release 1.2 layout, whose figures come from run
+``release-8`` (commit cb72f06). The bench runs passed again at both levels in both runs. Rows G1 to
+G6 cite the release run ``release-10`` (``make signoff`` from a clean clone of commit 16bff97),
+whose bench check passed at all four levels, and the 112G grade's build of that commit. All twelve
+bench runs also passed on each of the two RTL changes of release 1.1 (b99dca1, 2af2863).
 
 ==== ====================================================================== ============================
 Id   Test or run                                                            State
@@ -181,4 +208,30 @@ S1   ``make rtl-equivalence``: the tile's RTL of release 1.1 against that   pass
      file, named as the file, none generated, with its self-test on a file
      of two modules. ``make equivalence`` of run release-8 proves both
      levels' last netlists equal to the new RTL.
+G1   ``make lef-compare`` in run release-10 and in ``make check``: the 112G passes
+     top's abstract equals release 1.2's (319.788 x 199.8 um, 743 pins, 800
+     port shapes on M4, M7 and M9), and ``lef-compare-selftest`` fails on a
+     copy with ``smp_data[0]`` moved by one track. The 112G tile's
+     floorplan log reads the fixed die, 49.788 x 94.500 um (346 rows), at
+     67.6% utilization, and ``make check-floorplan-112g`` passes it at
+     69.9% placed (runs/speed_grade.rst).
+G2   Run release-10 (``make signoff`` from a clean clone of commit 16bff97) passes
+     rebuilt release 1.2's final DEFs with release-8's checksums
+     (63b21b48... tile, 3c5ae06e... top), and its sign-off of the 106G
+     levels gave release 1.2's figures (runs/release.rst).
+G3   Flat timing at SS and FF of the 112G grade in run release-10 (``make   passes
+     flat-timing-112g``): 76 paths, none negative, the prefix path from
+     u_tile0's ``map_out`` at +4.1 ps; the loop report
+     (runs/decision_loop_112g.rst) at +67.1 ps setup and +90.3 ps hold.
+     ``dec_state`` is budgeted at 395 ps (sdc/nneq_tile_112g_func.sdc).
+G4   none needed; doc/plan.rst, "Speed grade 112G", gives both figures.     closed
+G5   The SRAM's address pins keep +26.5 ps in the 112G top's flow after the passes, as an estimate on
+     routed ECO (release 1.2: +39.7 ps), -16.5 ps at global route before    the typical view
+     it; sign-off's worst setup path of the 112G top in run release-10 is
+     the prefix path, at +11.1 ps (runs/speed_grade.rst).
+G6   ``make sdc-period-check`` in run release-10 and in ``make check``: no  passes
+     677.6 in the 112G constraints, ``clk`` and the three bounds at 640 ps;
+     ``sdc-period-check-selftest`` fails on a crossing bound set back to
+     677.6 ps. Sign-off read sdc/nneq_112g_func.sdc in run release-10 (its
+     sdc and crossings checks pass).
 ==== ====================================================================== ============================

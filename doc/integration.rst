@@ -335,14 +335,51 @@ static IR drop of the top        1.77% (12.4 mV, VDD) in the spine and 1.49% (VS
 
 Pin positions are the centres of the pin shapes.
 
+Speed grade 112G
+----------------
+
+Release 1.3 delivers a second grade of the macro for 112.5 Gb/s lanes, with ``clk`` at 640.0 ps
+(1.5625 GHz). It is the same design and drops into the same slot: ``make lef-compare`` finds the
+grade's abstract (build/handoff_112g/nneq.lef) equal to release 1.2's in outline, pin names,
+directions, layers and shapes, so every pin, the supply straps on M9 and the reserved M7 tracks of
+the sections above hold unchanged, and so do the ports' functions, the configuration and the
+resets. What differs:
+
+- Constraints: the grade's constraints are sdc/nneq_112g_func.sdc and sdc/nneq_112g_shift.sdc,
+  handed off as build/handoff_112g/nneq_func.sdc and nneq_shift.sdc. ``clk`` has a period of 640.0
+  ps, and so have the bound on ``rst_n`` and both bounds of the crossings between ``clk`` and
+  ``fab_clk``. The port budgets are the same absolute figures (``smp_*`` 270 ps, ``fec_*`` 305 ps,
+  ``cfg_*`` 1.0 ns, ``scan_*`` as before), so the chip's side of each port keeps its time and the
+  macro takes the 37.6 ps. Scan shift is unchanged at 10 ns.
+- Timing models: build/handoff_112g/nneq_ss.lib, nneq_tt.lib and nneq_ff.lib, each written in a
+  session with its corner alone. ``make handoff-check-112g`` finds each within 2 ps of flat timing
+  at its corner with the derate (77 checks), and runs/handoff_derate_112g.txt shows the outputs 7.0
+  to 24.3 ps more optimistic without it, as in release 1.2. The port registers stand 9.8 ps at most
+  from the mean arrival of ``clk`` at SS (limit 32.0 ps, 5% of the period), which is 375.7 ps at SS,
+  277.2 ps at TT and 220.6 ps at FF.
+- Cells: both levels use SLVT cells where the setup repairs needed them, 6.2% of the tile's cells
+  and 0.3% of the top's (5.9% of the whole macro), with LVT elsewhere and RVT in the clock gates.
+  The GDS and the netlists hold all three flavours; the chip's DRC and LVS decks must read the SLVT
+  cells' implant layers.
+- Power and IR drop: 210.5 mW for the macro on the ``workload`` run at 640 ps at TT (release 1.2:
+  207.0 mW at 677.6 ps), of which 16.3 mW in each tile. The static drop is 0.25% in the tile and
+  2.09% at the top, against shares of 0.5% and 2.5%.
+- Hold at the FEC port register: the grade's top tree reaches the top's registers about 30 ps later
+  than release 1.2's, relative to the tiles, and the top holds 2,138 hold buffers (1,075 in release
+  1.2), the largest group of them on the FEC port register's inputs from the tiles (421 chains,
+  against 119).
+
+The 112G figures are those of run release-10 (runs/release.rst, runs/speed_grade.rst).
+
 Open items
 ----------
 
 The open items of signoff/pending, and the limits of the analysis, with their effect on the chip:
 
 - The top's own regions are used to 29.6% against 64% (``top_utilization``), although its
-  outline, 63,894 um2, meets the goal of 67,900 um2. Ludlamite-NNEQ plan, "Top floorplan", shows
-  why. This keeps release 1.2 from being signed off, and has no effect on the chip.
+  outline, 63,894 um2, meets the goal of 67,900 um2, and to 30.9% in the 112G grade, which keeps
+  the same outline (``top_utilization_112g``). Ludlamite-NNEQ plan, "Top floorplan", shows why.
+  This keeps both grades of release 1.3 from being signed off, and has no effect on the chip.
 - The SRAM has no layout in the kit, and its LEF abstract stands in the GDS, with its supply straps
   cut back to 40 nm from the signal pins on M4, where the abstract leaves 24 nm (runs/sram_pin_drc.rst).
   The chip must merge the real layout and repeat the DRC at its pins.

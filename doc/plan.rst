@@ -647,6 +647,136 @@ in the spine instead would make the spine at least 21.6 um tall over the whole w
 32.1%), against 64% less 5 points. This is listed in signoff/pending as ``top_utilization``, so
 release 1.2 is not signed off, although the top's outline goal is met (finding A5 of Design review).
 
+Speed grade 112G
+----------------
+
+Release 1.3 adds a second grade of the same macro for 112.5 Gb/s lanes: ``clk`` at 1.5625 GHz,
+640.0 ps, the lane rate over 72 bits a cycle. The RTL, the bench, the latency (14 cycles) and the
+throughput (36 symbols a cycle) are release 1.2's. The two levels are ``nneq_112g`` and its tile
+``nneq_tile_112g``; modules, instances, clocks, modes and port prefixes keep their names. Every
+other target is the specification's, and the port delays of the top (``smp_*`` 270 ps, ``fec_*``
+305 ps, ``cfg_*`` 1.0 ns) stay absolute, since the chip's wires and the FEC's logic do not speed up
+with the lane.
+
+Outline
+~~~~~~~
+
+The grade drops into release 1.2's slot: the top's outline and every pin of its abstract are
+release 1.2's, 319.788 x 199.800 um. The tile's die is fixed at release 1.2's 49.788 x 94.500 um
+(346 rows) rather than worked out from its synthesized area, because the rule of "Tile floorplan"
+moves the width by a site for 3 um2 and adds a row pair for 30 um2. The top's die is fixed too, and
+the spine (36 rows, 9.72 um) and the west column (18.036 um) follow from it, while the tiles and
+the pins follow from the column pitch as in release 1.2. ``make lef-compare`` compares the two
+abstracts (section "Checks" of runs/speed_grade.rst). The tile's utilization is what its area
+gives: 67.6% at the floorplan and 69.9% placed in run speed-a2, inside the floorplan check's band of
+70 +/- 8%.
+
+Stage budget
+~~~~~~~~~~~~
+
+One stage has (640 - 20 - 30) / 1.05, about 562 ps of clock-to-Q and logic, against 597 ps at
+677.6 ps, and every setup slack falls by the full 37.6 ps (the period less the same uncertainty,
+setup and derate). Release 1.2's routed tile (section "Stage budget") then leaves eight groups
+short: the hidden sum rows by about 25 ps, ``llr_out`` by 24, the LLR candidates by 23, the logit
+rows by 18, the logit differences by 15, the hidden sums by 8, the stage gate enables by 7 and
+``u_bank.w1`` by 5. The grade closes them without a change of the RTL, by threshold voltage and by
+the port budgets below:
+
+- LVT stays the first flavour. Synthesis, flops, clock buffers, the electrical repair and the hold
+  repair take LVT only, with RVT for the RTL's clock gates as before.
+- The setup repairs after placement, after the clock tree and after routing may also pick SLVT
+  cells (not flops), so SLVT lands on the failing cones alone.
+- On the routed database, after the last detailed route and with extracted wires, every SLVT cell
+  goes back to LVT of the same footprint where every path through it and through the cells that
+  drive it keeps 3 ps of setup and 5 ps of hold, or loses none (flow/common/vt_recovery.tcl). No
+  cell moves and no wire changes. The remaining SLVT cells and their slacks are listed in the
+  flow's report (``vt_recovery.rpt``).
+
+In run speed-a2 the repairs had placed 8,868 SLVT cells in the tile by the routed ECO and the
+recovery took 7,532 back, leaving 1,336 of 21,542 (6.2%); in the top 36 of 12,122 (0.3%, counted as
+``make vt-share-112g`` counts). The flow's slack by group of tile registers, under the conditions of
+section "Stage budget" at 640 ps, is:
+
+====== ================================================== ========== ========== ==========
+Edge   Registers                                          Placed ps  Tree ps    Routed ps
+====== ================================================== ========== ========== ==========
+3      window register (``window``)                       122.0      88.7       85.9
+3..13  stage clock gate enables                           151.0      10.7       7.3
+3      weights of edge 4 (``u_bank.w1``)                  32.0       20.2       7.3
+4      hidden sum rows (``g_hidden``)                     18.8       11.8       2.5
+5      hidden sums with bias (``hidden_sum``)             22.0       13.3       3.6
+6      activations (``activation``)                       62.1       68.7       26.8
+7      logit rows (``g_logit``)                           20.8       17.0       3.0
+8      logits (``logit``)                                 35.4       16.9       4.9
+9      logit differences (``difference``)                 19.6       13.3       3.1
+9      feedback differences (``u_bank.dfe_difference``)   76.5       71.5       47.0
+10     LLR candidates (``llr_candidates``)                27.4       15.3       3.1
+10     decision maps (``decision_map``)                   53.1       40.1       14.4
+12     held LLR table (``entry_llr_held``)                493.9      484.2      483.4
+13     resolve register (``llr_out``)                     19.7       10.2       3.2
+out    ``map_out`` at its 480 ps budget                   25.7       13.0       3.2
+out    ``llr_out`` at its 300 ps budget                   188.6      153.7      153.7
+====== ================================================== ========== ========== ==========
+
+The routed column is taken after the recovery, which spends the slack above its 3 ps margin on
+LVT, so most groups end near 3 ps. Sign-off reads the tile with more setup slack than the flow
+(runs/speed_grade.rst). No stage needed a later clock beyond release 1.2's buffers on the gates of
+edges 12 and 13, which the grade keeps.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's budgets are the specification's, unchanged. The tile's budgets count from the mean clock
+arrival as in section "Port budgets, drivers and loads", so the top's side of each path keeps its
+margin at any period and the tile's side loses the 37.6 ps. The tile keeps 620 ps less the budget.
+Two budgets move to where flat timing of release 1.2 shows the room; the rest stay.
+
+================================ ====== ======== ======== ==================================================
+Ports                            Dir    1.2 ps   112G ps  Derivation
+================================ ====== ======== ======== ==================================================
+``win_data``, ``win_bank``,      in     380      380      the tile keeps 240 ps; ``win_data`` has over 85 ps
+``wt_*``, ``rst_n``                                       in the tile, and ``win_bank`` into ``u_bank.w1``
+                                                          is closed by SLVT in the tile
+``win_valid``, ``win_live``      in     380      360      they enable the stage clock gates, whose check
+                                                          comes at the gate's own early clock (about
+                                                          65 ps against a mean of about 190 ps) with the
+                                                          RVT gate's 65 ps setup; at 380 ps the tile missed
+                                                          by 5.0 ps (run speed-a1). Release 1.2's top
+                                                          delivered them 35 ps inside 380 ps (its slack at
+                                                          the tile pin, +65.6 ps, less the tile's
+                                                          +30.6 ps), so 360 leaves about 15 ps on each side
+``pre_map``                      in     300      300      the tile keeps 320 ps
+``dec_state``                    in     420      395      the loop keeps about +48 ps at 640 ps in release
+                                                          1.2's layout, and ``llr_out`` needs about 24 ps
+                                                          in the tile; at 395 ps the tile keeps 225 ps and
+                                                          the selector that the held LLR table also drives
+                                                          needs no SLVT for it
+``map_out``                      out    480      480      the tile keeps 140 ps from its register; the
+                                                          top's prefix path, which takes about 500 ps
+                                                          against its 480 ps share, is closed in the top
+``llr_out``                      out    300      300      the tile keeps 320 ps
+``scan_in``, ``scan_out``        both   300      300      as the top's compute chains
+================================ ====== ======== ======== ==================================================
+
+The top's limiting path is the prefix path from the far tiles' ``map_out`` through the four prefix
+levels of ``nneq_decide`` to ``pre_map``. Flat timing of release 1.2's layout at 640 ps would put it
+at -19.1 ps (u_tile0), -14.9 (u_tile10), -11.7 (u_tile11) and -4.8 (u_tile1). It is closed in the
+top: the top's setup repairs size and rebuffer the prefix levels and may use SLVT there, and the
+clock tree reaches ``pre_map`` 14 ps before the far tile's ``map_out`` register. In run speed-a2
+flat timing reads it at +4.1 ps (u_tile0), +4.5 (u_tile1), +7.5 (u_tile10) and +9.3 (u_tile11);
+``map_out`` hold at FF keeps +39.6 ps. The decision-state loop keeps +67.1 ps of setup and +90.3 ps
+of hold (runs/decision_loop_112g.rst).
+
+The SRAM has a typical view only, and its cell delays take twice the derate in both grades. Its
+address pins keep +26.5 ps in the flow of run speed-a2 against about +2 ps that the review
+estimated from release 1.2's +39.7 ps; both are estimates on that view.
+
+Both grades are built from the same scripts. Every difference (the period, the level names, the
+threshold voltages read at each step, the setup repairs' cells and the recovery, the port budgets
+and the fixed dies) sits in flow/grade_112g.mk and in sdc/nneq_112g_*.sdc and
+sdc/nneq_tile_112g_*.sdc. Release 1.2's levels read none of it, and their final DEFs keep the
+checksums of run release-8.
+
 RTL freeze
 ----------
 
