@@ -771,6 +771,22 @@ The SRAM has a typical view only, and its cell delays take twice the derate in b
 address pins keep +26.5 ps in the flow of run speed-a2 against about +2 ps that the review
 estimated from release 1.2's +39.7 ps; both are estimates on that view.
 
+Clocking
+~~~~~~~~
+
+The grade keeps release 1.2's clocks and trees: the same root and tree buffers (LVT), the same
+stage clock gates, and one ``BUFx4`` behind the gates of edges 12 and 13, so that ``llr_out`` is
+clocked nearer the mean arrival from which ``dec_state`` and ``pre_map`` count and the held LLR
+table launches late enough for the selector's hold. The tile's tree has a latency of 176 ps and a
+skew of 27 ps at SS in sign-off (release 1.2: 177 and 26 ps). At the top the tree builder, which
+balances against the tiles' insertion delay from their views, reaches the top's registers about
+30 ps later relative to the tiles than in release 1.2 (mean arrival of ``clk`` after the tree
+409.9 ps in the flow, against 377.7 ps). That lends the paths from the tiles into the top, the
+prefix path among them, part of their time, and costs hold padding at the FEC port register, whose
+data comes from the tiles' ``llr_out``: 421 hold chains there against 119 (runs/speed_grade.rst).
+The port registers stay within 9.8 ps of the mean arrival at SS in sign-off, against a limit of 5% of
+the period, 32 ps.
+
 Both grades are built from the same scripts. Every difference (the period, the level names, the
 threshold voltages read at each step, the setup repairs' cells and the recovery, the port budgets
 and the fixed dies) sits in flow/grade_112g.mk and in sdc/nneq_112g_*.sdc and

@@ -1,8 +1,9 @@
 Release runs
 ============
 
-``make signoff`` rebuilds both levels from a clean clone to GDS, ECOs included, runs the whole
-sign-off of the tile and then of the top with ``--record``, and then the project's own checks. It
+``make signoff`` rebuilds every level from a clean clone to GDS, ECOs included, runs the whole
+sign-off of the tile and then of the top with ``--record``, and then the project's own checks. From
+release 1.3 on it does so for both grades, the 106G levels first. It
 ends with one line per level and per check and a final status, and fails on any miss that
 signoff/pending does not list. All runs below were made from a clean clone outside the project's
 folder, with an empty home folder and ``THREADS=8``. Outside the project's folder there is no locked
@@ -225,3 +226,82 @@ runs/flat_timing.txt is the flat timing of this run.
 Not run: the DRC deck on the windows that it did not draw (512 of 640 at the top, 14 of 50 in the
 tile), an LVS with device extraction (the kit has no LVS deck), and a chip-level check of the
 hand-off views.
+
+release-9
+---------
+
+Commit 3a1d449, 98 minutes. The build and the whole sign-off of all four levels passed::
+
+  build: 296 s
+  PASS  nneq_tile  1063 s
+  PASS  nneq  1738 s
+  PASS  nneq_tile_112g  956 s
+  PASS  nneq_112g  1840 s
+  make: *** [Makefile:244: signoff] Error 1
+
+Then scripts/full_signoff.sh stopped at the first own check, flat timing of the 106G grade: it was
+called without the grade's suffix, which the script, under ``set -u``, read as an unset variable
+(``scripts/full_signoff.sh: line 87: $1: unbound variable``). No own check ran and no summary was
+written, so the run is not a release. Commit 16bff97 fixes the call and adds flat timing to the
+self-test of ``make signoff``, which reaches that call. Its four sign-off runs gave the same
+verdicts and figures as those of release-10 below, run times aside.
+
+release-10
+----------
+
+Commit 16bff97, 96 minutes::
+
+  PASS  nneq_tile  954 s
+  PASS  nneq  1762 s
+  PASS  nneq_tile_112g  959 s
+  PASS  nneq_112g  1685 s
+  PASS  flat_timing  9 s
+  PASS  scan_shift  9 s
+  PASS  xcheck  4 s
+  PASS  equivalence  12 s
+  PASS  check_floorplan  5 s
+  PASS  slvt_share  3 s
+  OPEN  top_utilization  pending: top_utilization  2 s
+  PASS  flat_timing_112g  9 s
+  PASS  scan_shift_112g  8 s
+  PASS  xcheck_112g  3 s
+  PASS  equivalence_112g  10 s
+  PASS  check_floorplan_112g  6 s
+  PASS  slvt_share_112g  2 s
+  OPEN  top_utilization_112g  pending: top_utilization_112g  2 s
+  PASS  sdc_period_112g  1 s
+  PASS  lef_compare_112g  15 s
+  PASS  handoff_112g  14 s
+  make signoff: OPEN, every miss is listed in signoff/pending
+
+This is release 1.3, with both grades. The sign-off passes at all four levels
+(runs/signoff/nneq_tile.txt, runs/signoff/nneq.txt, runs/signoff/nneq_tile_112g.txt,
+runs/signoff/nneq_112g.txt), and every own check passes but the top's utilization in each grade,
+which is listed, so neither grade is signed off. The 106G levels' final DEFs have release-8's
+checksums (63b21b48d67f5ee0dabb43a1f3aaaa51 and 3c5ae06ea1faaff3218c7eba5f087043), and their
+sign-off figures equal release-8's. The 112G levels' final DEFs equal those of run speed-a2 in the
+project's folder (78596f370045a5c1ceabc4c9f5e02df7 and 1d01e211503d7941cad2aba2a1bfdd3e). Its main
+figures:
+
+=============================== ====================== ====================== ====================== ======================
+Figure                          nneq_tile              nneq                   nneq_tile_112g         nneq_112g
+=============================== ====================== ====================== ====================== ======================
+setup slack at SS, func         +15.2 ps               +21.8 ps               +6.4 ps                +11.1 ps
+hold slack at FF, func          +4.7 ps                +5.4 ps                +4.9 ps                +6.8 ps
+die area                        4,705 um2              63,894 um2             4,705 um2              63,894 um2
+cell area                       3,392.2 um2            1,629.4 um2            3,220.5 um2            1,716.2 um2
+placed cells                    23,017                 11,168                 21,542                 12,122
+static IR drop                  0.22%                  1.77%                  0.25%                  2.09%
+power (workload, TT)            16.1 mW                207.0 mW               16.3 mW                210.5 mW
+mutants caught                  29 of 30, 20 of 20     29 of 30, 20 of 20     29 of 30, 20 of 20     29 of 30, 20 of 20
+=============================== ====================== ====================== ====================== ======================
+
+Each level's one surviving mutant is the inverted clock of one bank field's clock gate, as in
+release 1.2 (README, "Open items"). On the same layouts, in the project's folder, ``make
+loop-report-112g`` (runs/decision_loop_112g.rst), ``make handoff-derate-112g``
+(runs/handoff_derate_112g.txt) and ``make region-utilization-112g`` were run; the hand-off checks of
+the 112G grade (77) ran inside this run, and runs/flat_timing_112g.txt is its flat timing of the
+112G grade.
+
+Not run: the DRC deck on the windows that it did not draw, an LVS with device extraction (the kit
+has no LVS deck), and a chip-level check of the hand-off views.
