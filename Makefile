@@ -204,6 +204,15 @@ area-report: nneq_tile-area-report nneq-area-report
 
 area-report-selftest: nneq_tile-area-report-selftest nneq-area-report-selftest
 
+# sign-off power by class, unit and register bus at all four levels
+.PHONY: power-report power-report-selftest power-report-fixture
+
+power-report: nneq_tile-power-report nneq-power-report nneq_tile_112g-power-report nneq_112g-power-report
+
+power-report-selftest: nneq_tile-power-report-selftest nneq-power-report-selftest
+
+power-report-fixture: nneq_tile-power-report-fixture nneq-power-report-fixture
+
 # Source rules of the RTL, and a copy of rtl/ with a second module in one file that must fail
 .PHONY: rtl-source-check rtl-source-check-selftest
 RTL_SOURCE_SELFTEST := $(BUILD)/rtl_source_selftest
@@ -961,6 +970,58 @@ area-report-selftest:
 	@$(call area_report,$(OUT)/synth.v) > $(AREA_SELFTEST)/$(LEVEL)_synth.txt || \
 	  { cat $(AREA_SELFTEST)/$(LEVEL)_synth.txt; echo "area_report failed on $(OUT)/synth.v"; exit 1; }
 	@echo "area_report passed $(OUT)/synth.v"
+
+# Power of the level's sign-off run by class, unit and register bus, from the run's per-instance
+# table. It reads what make signoff left, or the folder that POWER_SIGNOFF names.
+.PHONY: power-report power-report-selftest power-report-fixture
+
+POWER := $(BUILD)/power
+POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_BLOCKS := $(foreach macro,$(DESIGN_MACROS),$(if $(wildcard flow/$(macro)/config.mk),$(macro)))
+
+# $(call power_report,INSTANCES,SIGNOFF_FOLDER)
+power_report = $(PYTHON) scripts/power_report.py $(1) --level $(LEVEL) \
+  $(foreach macro,$(DESIGN_MACROS),--macro $(macro)) $(foreach unit,$(AREA_UNITS),--unit '$(unit)') \
+  $(foreach block,$(POWER_BLOCKS),--block $(block)=$(2)/$(block)$(GRADE_SUFFIX)/report.json)
+
+power-report:
+	@mkdir -p $(POWER) && rm -f $(POWER)/$(LEVEL).txt
+	@$(call power_report,$(POWER_SIGNOFF)/$(LEVEL)/power/instances.tsv,$(POWER_SIGNOFF)) --out $(POWER)/$(LEVEL).txt
+
+# The sample under scripts/testdata is made from a real run's table by this target, and the
+# self-test breaks copies of it: the last line cut short, a value that is no number, the header
+# taken out, an empty file, a cell that no class takes and a table that is not there. Each must
+# fail on its fault, and the sample itself must pass.
+POWER_FIXTURE := scripts/testdata/power
+POWER_SELFTEST := $(POWER)/selftest
+POWER_SAMPLE := $(POWER_FIXTURE)/$(LEVEL)/power/instances.tsv
+
+power-report-fixture:
+	@mkdir -p $(dir $(POWER_SAMPLE))
+	$(call power_report,$(POWER_SIGNOFF)/$(LEVEL)/power/instances.tsv,$(POWER_SIGNOFF)) --sample 300 --out $(POWER_SAMPLE)
+
+power-report-selftest:
+	@test -s $(POWER_SAMPLE) || { echo "no sample $(POWER_SAMPLE)"; exit 1; }
+	@rm -rf $(POWER_SELFTEST)/$(LEVEL) && mkdir -p $(POWER_SELFTEST)/$(LEVEL)
+	awk -F'\t' 'NR > 1 { print last } { last = $$0 } END { print $$1 "\t" $$2 "\t" substr($$3, 1, 3) }' \
+	  $(POWER_SAMPLE) > $(POWER_SELFTEST)/$(LEVEL)/cut.tsv
+	awk -F'\t' -v OFS='\t' 'NR == 20 { $$4 = "n/a" } 1' $(POWER_SAMPLE) > $(POWER_SELFTEST)/$(LEVEL)/text.tsv
+	tail -n +2 $(POWER_SAMPLE) > $(POWER_SELFTEST)/$(LEVEL)/headless.tsv
+	: > $(POWER_SELFTEST)/$(LEVEL)/empty.tsv
+	awk -F'\t' -v OFS='\t' 'NR == 20 { $$2 = "NOCELLx1" } 1' $(POWER_SAMPLE) > $(POWER_SELFTEST)/$(LEVEL)/unknown.tsv
+	@for copy in cut:columns text:number headless:header empty:empty unknown:class missing:file; do \
+	  table=$(POWER_SELFTEST)/$(LEVEL)/$${copy%:*}.tsv; fault=$${copy##*:}; \
+	  ! cmp -s $(POWER_SAMPLE) $$table || { echo "$$table is the sample unchanged"; exit 1; }; \
+	  if $(call power_report,$$table,$(POWER_FIXTURE)) > $${table%.tsv}.log 2>&1; then \
+	    tail -n 5 $${table%.tsv}.log; echo "power_report passed $$table"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $${table%.tsv}.log || tail -n 5 $${table%.tsv}.log; \
+	  grep -q "^FAIL $$fault" $${table%.tsv}.log || { echo "power_report failed on $$table, but not on $$fault"; exit 1; }; \
+	  echo "power_report failed on $$table, as it must"; \
+	done
+	@$(call power_report,$(POWER_SAMPLE),$(POWER_FIXTURE)) --out $(POWER_SELFTEST)/$(LEVEL)/sample.txt || \
+	  { echo "power_report failed on $(POWER_SAMPLE)"; exit 1; }
+	@echo "power_report passed $(POWER_SAMPLE)"
 
 # Utilization of the top's own regions on the final layout, with the regions taken from the
 # tiles' placement. The same check on a copy without rows and on one with the tiles unplaced

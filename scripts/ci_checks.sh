@@ -60,13 +60,15 @@ top_bench() {
   step area-report-selftest make area-report-selftest
 }
 
-# the tile's, through the top's bench, the four-state run, the source rules and the RTL against 1.1
+# the tile's, through the top's bench, the four-state run, the source rules, the power report's
+# self-test on its committed sample and the RTL against 1.1
 tile_bench() {
   step function-nneq_tile signoff run signoff/nneq_tile.toml --only lock,design,bench,coverage,mutants \
     -j $TILE_BENCH_JOBS --out "$OUT/function-nneq_tile"
   step xcheck make xcheck
   step xcheck-112g make xcheck-112g
   step rtl-source-check make rtl-source-check-selftest
+  step power-report-selftest make power-report-selftest
   step rtl-equivalence make rtl-equivalence
   step rtl-equivalence-selftest make rtl-equivalence-selftest
 }
