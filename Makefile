@@ -102,22 +102,29 @@ sdc-period-check-selftest: sdc-period-check
 	@grep '^FAIL' $(SDC_PERIOD_SELFTEST:.sdc=.log)
 	@echo "the period check failed on a crossing bound of 677.6 ps, as it must"
 
-# The 112G top's abstract against release 1.2's: outline, pin names, directions, layers and
-# shapes, from the views that make handoff and make handoff-112g leave. The same check on a copy
-# with one sample pin moved by a track must fail.
-.PHONY: lef-compare lef-compare-selftest
-LEF_REFERENCE := $(BUILD)/handoff/nneq.lef
+# Both grades' abstracts of the top against release 1.2's, which doc/nneq_abstract_release_1_2.txt
+# holds as a pin table (outline, class and every port shape), from the views that make handoff and
+# make handoff-112g leave. The same check on a copy of the 112G abstract with one sample pin moved
+# by a track must fail.
+.PHONY: lef-compare lef-compare-106g lef-compare-112g lef-compare-selftest
+LEF_TABLE := doc/nneq_abstract_release_1_2.txt
+LEF_106G := $(BUILD)/handoff/nneq.lef
 LEF_112G := $(BUILD)/handoff_112g/nneq.lef
 LEF_MOVED := $(BUILD)/flow/nneq_112g_moved_pin.lef
 
-lef-compare:
-	$(PYTHON) scripts/lef_compare.py --reference $(LEF_REFERENCE) --lef $(LEF_112G) --macro nneq
+lef-compare: lef-compare-106g lef-compare-112g
+
+lef-compare-106g:
+	$(PYTHON) scripts/lef_compare.py --table $(LEF_TABLE) --lef $(LEF_106G) --macro nneq
+
+lef-compare-112g:
+	$(PYTHON) scripts/lef_compare.py --table $(LEF_TABLE) --lef $(LEF_112G) --macro nneq
 
 lef-compare-selftest: lef-compare
 	@mkdir -p $(dir $(LEF_MOVED))
 	$(PYTHON) scripts/check_handoff.py break-lef --lef $(LEF_112G) --out $(LEF_MOVED) --pin 'smp_data[0]' \
 	  --shift 0.128 --reserved-layer M7 --obs '0.000 10.000 0.032 20.000' > /dev/null
-	@if $(PYTHON) scripts/lef_compare.py --reference $(LEF_REFERENCE) --lef $(LEF_MOVED) --macro nneq \
+	@if $(PYTHON) scripts/lef_compare.py --table $(LEF_TABLE) --lef $(LEF_MOVED) --macro nneq \
 	    > $(LEF_MOVED:.lef=.log); then \
 	  cat $(LEF_MOVED:.lef=.log); echo "the abstract comparison passed a moved pin"; exit 1; \
 	fi

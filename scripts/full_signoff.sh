@@ -89,7 +89,7 @@ flat_timing() {
   grep -Eq '^flat timing: [1-9][0-9]* paths, 0 with negative slack$' "$LOGS/flat_timing$grade.log"
 }
 
-# The 112G top's abstract against release 1.2's, from the views of both grades.
+# Both grades' abstracts of the top against release 1.2's, from the views of both grades.
 lef_compare() {
   "$MAKE" --no-print-directory handoff handoff-112g && "$MAKE" --no-print-directory lef-compare
 }
