@@ -102,22 +102,29 @@ sdc-period-check-selftest: sdc-period-check
 	@grep '^FAIL' $(SDC_PERIOD_SELFTEST:.sdc=.log)
 	@echo "the period check failed on a crossing bound of 677.6 ps, as it must"
 
-# The 112G top's abstract against release 1.2's: outline, pin names, directions, layers and
-# shapes, from the views that make handoff and make handoff-112g leave. The same check on a copy
-# with one sample pin moved by a track must fail.
-.PHONY: lef-compare lef-compare-selftest
-LEF_REFERENCE := $(BUILD)/handoff/nneq.lef
+# Both grades' abstracts of the top against release 1.2's, which doc/nneq_abstract_release_1_2.txt
+# holds as a pin table (outline, class and every port shape), from the views that make handoff and
+# make handoff-112g leave. The same check on a copy of the 112G abstract with one sample pin moved
+# by a track must fail.
+.PHONY: lef-compare lef-compare-106g lef-compare-112g lef-compare-selftest
+LEF_TABLE := doc/nneq_abstract_release_1_2.txt
+LEF_106G := $(BUILD)/handoff/nneq.lef
 LEF_112G := $(BUILD)/handoff_112g/nneq.lef
 LEF_MOVED := $(BUILD)/flow/nneq_112g_moved_pin.lef
 
-lef-compare:
-	$(PYTHON) scripts/lef_compare.py --reference $(LEF_REFERENCE) --lef $(LEF_112G) --macro nneq
+lef-compare: lef-compare-106g lef-compare-112g
+
+lef-compare-106g:
+	$(PYTHON) scripts/lef_compare.py --table $(LEF_TABLE) --lef $(LEF_106G) --macro nneq
+
+lef-compare-112g:
+	$(PYTHON) scripts/lef_compare.py --table $(LEF_TABLE) --lef $(LEF_112G) --macro nneq
 
 lef-compare-selftest: lef-compare
 	@mkdir -p $(dir $(LEF_MOVED))
 	$(PYTHON) scripts/check_handoff.py break-lef --lef $(LEF_112G) --out $(LEF_MOVED) --pin 'smp_data[0]' \
 	  --shift 0.128 --reserved-layer M7 --obs '0.000 10.000 0.032 20.000' > /dev/null
-	@if $(PYTHON) scripts/lef_compare.py --reference $(LEF_REFERENCE) --lef $(LEF_MOVED) --macro nneq \
+	@if $(PYTHON) scripts/lef_compare.py --table $(LEF_TABLE) --lef $(LEF_MOVED) --macro nneq \
 	    > $(LEF_MOVED:.lef=.log); then \
 	  cat $(LEF_MOVED:.lef=.log); echo "the abstract comparison passed a moved pin"; exit 1; \
 	fi
@@ -203,6 +210,15 @@ vt-share-selftest: nneq_tile-vt-share-selftest nneq-vt-share-selftest
 area-report: nneq_tile-area-report nneq-area-report
 
 area-report-selftest: nneq_tile-area-report-selftest nneq-area-report-selftest
+
+# sign-off power by class, unit and register bus at all four levels
+.PHONY: power-report power-report-selftest power-report-fixture
+
+power-report: nneq_tile-power-report nneq-power-report nneq_tile_112g-power-report nneq_112g-power-report
+
+power-report-selftest: nneq_tile-power-report-selftest nneq-power-report-selftest
+
+power-report-fixture: nneq_tile-power-report-fixture nneq-power-report-fixture
 
 # Source rules of the RTL, and a copy of rtl/ with a second module in one file that must fail
 .PHONY: rtl-source-check rtl-source-check-selftest
@@ -961,6 +977,58 @@ area-report-selftest:
 	@$(call area_report,$(OUT)/synth.v) > $(AREA_SELFTEST)/$(LEVEL)_synth.txt || \
 	  { cat $(AREA_SELFTEST)/$(LEVEL)_synth.txt; echo "area_report failed on $(OUT)/synth.v"; exit 1; }
 	@echo "area_report passed $(OUT)/synth.v"
+
+# Power of the level's sign-off run by class, unit and register bus, from the run's per-instance
+# table. It reads what make signoff left, or the folder that POWER_SIGNOFF names.
+.PHONY: power-report power-report-selftest power-report-fixture
+
+POWER := $(BUILD)/power
+POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_BLOCKS := $(foreach macro,$(DESIGN_MACROS),$(if $(wildcard flow/$(macro)/config.mk),$(macro)))
+
+# $(call power_report,INSTANCES,SIGNOFF_FOLDER)
+power_report = $(PYTHON) scripts/power_report.py $(1) --level $(LEVEL) \
+  $(foreach macro,$(DESIGN_MACROS),--macro $(macro)) $(foreach unit,$(AREA_UNITS),--unit '$(unit)') \
+  $(foreach block,$(POWER_BLOCKS),--block $(block)=$(2)/$(block)$(GRADE_SUFFIX)/report.json)
+
+power-report:
+	@mkdir -p $(POWER) && rm -f $(POWER)/$(LEVEL).txt
+	@$(call power_report,$(POWER_SIGNOFF)/$(LEVEL)/power/instances.tsv,$(POWER_SIGNOFF)) --out $(POWER)/$(LEVEL).txt
+
+# The sample under scripts/testdata is made from a real run's table by this target, and the
+# self-test breaks copies of it: the last line cut short, a value that is no number, the header
+# taken out, an empty file, a cell that no class takes and a table that is not there. Each must
+# fail on its fault, and the sample itself must pass.
+POWER_FIXTURE := scripts/testdata/power
+POWER_SELFTEST := $(POWER)/selftest
+POWER_SAMPLE := $(POWER_FIXTURE)/$(LEVEL)/power/instances.tsv
+
+power-report-fixture:
+	@mkdir -p $(dir $(POWER_SAMPLE))
+	$(call power_report,$(POWER_SIGNOFF)/$(LEVEL)/power/instances.tsv,$(POWER_SIGNOFF)) --sample 300 --out $(POWER_SAMPLE)
+
+power-report-selftest:
+	@test -s $(POWER_SAMPLE) || { echo "no sample $(POWER_SAMPLE)"; exit 1; }
+	@rm -rf $(POWER_SELFTEST)/$(LEVEL) && mkdir -p $(POWER_SELFTEST)/$(LEVEL)
+	awk -F'\t' 'NR > 1 { print last } { last = $$0 } END { print $$1 "\t" $$2 "\t" substr($$3, 1, 3) }' \
+	  $(POWER_SAMPLE) > $(POWER_SELFTEST)/$(LEVEL)/cut.tsv
+	awk -F'\t' -v OFS='\t' 'NR == 20 { $$4 = "n/a" } 1' $(POWER_SAMPLE) > $(POWER_SELFTEST)/$(LEVEL)/text.tsv
+	tail -n +2 $(POWER_SAMPLE) > $(POWER_SELFTEST)/$(LEVEL)/headless.tsv
+	: > $(POWER_SELFTEST)/$(LEVEL)/empty.tsv
+	awk -F'\t' -v OFS='\t' 'NR == 20 { $$2 = "NOCELLx1" } 1' $(POWER_SAMPLE) > $(POWER_SELFTEST)/$(LEVEL)/unknown.tsv
+	@for copy in cut:columns text:number headless:header empty:empty unknown:class missing:file; do \
+	  table=$(POWER_SELFTEST)/$(LEVEL)/$${copy%:*}.tsv; fault=$${copy##*:}; \
+	  ! cmp -s $(POWER_SAMPLE) $$table || { echo "$$table is the sample unchanged"; exit 1; }; \
+	  if $(call power_report,$$table,$(POWER_FIXTURE)) > $${table%.tsv}.log 2>&1; then \
+	    tail -n 5 $${table%.tsv}.log; echo "power_report passed $$table"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $${table%.tsv}.log || tail -n 5 $${table%.tsv}.log; \
+	  grep -q "^FAIL $$fault" $${table%.tsv}.log || { echo "power_report failed on $$table, but not on $$fault"; exit 1; }; \
+	  echo "power_report failed on $$table, as it must"; \
+	done
+	@$(call power_report,$(POWER_SAMPLE),$(POWER_FIXTURE)) --out $(POWER_SELFTEST)/$(LEVEL)/sample.txt || \
+	  { echo "power_report failed on $(POWER_SAMPLE)"; exit 1; }
+	@echo "power_report passed $(POWER_SAMPLE)"
 
 # Utilization of the top's own regions on the final layout, with the regions taken from the
 # tiles' placement. The same check on a copy without rows and on one with the tiles unplaced
