@@ -381,7 +381,7 @@ define timed
   echo "$(1) $$(( $$(date +%s) - start )) s" >> $(OUT)/times.txt
 endef
 
-.PHONY: synth floorplan place clock route eco gds views picture routed-picture layout flat-timing check-floorplan \
+.PHONY: synth floorplan place clock resize route eco gds views picture routed-picture layout flat-timing check-floorplan \
   check-floorplan-selftest check-floorplan-break
 
 # a level with layout scripts is built through its views, the others through synthesis
@@ -478,18 +478,32 @@ $(OUT)/clock.odb $(OUT)/clock.def &: $(OUT)/clock.md5
 	$(call timed,clock,INPUT_DB=$(OUT)/place.odb OUTPUT_DB=$(OUT)/clock.odb OUTPUT_DEF=$(OUT)/clock.def \
 	  LIB_FILES_FAST="$(LIBS_FF)" $(call run_layout,flow/$(FLOW_LEVEL)/clock.tcl))
 
+# size recovery on the global route
+
+resize: $(OUT)/resize.odb
+
+resize_inputs := $(OUT)/clock.odb $(setup_inputs) flow/$(FLOW_LEVEL)/resize.tcl flow/common/resize.tcl \
+  flow/common/reports.tcl
+
+$(OUT)/resize.md5: $(OUT)/clock.odb FORCE
+	$(call stamp,$(resize_inputs),$(LIBS_SS) $(LIBS_FF))
+
+$(OUT)/resize.odb $(OUT)/resize.def &: $(OUT)/resize.md5
+	$(call timed,resize,INPUT_DB=$(OUT)/clock.odb OUTPUT_DB=$(OUT)/resize.odb OUTPUT_DEF=$(OUT)/resize.def \
+	  CLOCK_TREE_BUILT=1 LIB_FILES_FAST="$(LIBS_FF)" $(call run_layout,flow/$(FLOW_LEVEL)/resize.tcl))
+
 # routing with fill, keeping the global route's database too
 
 route: $(OUT)/route.odb
 
-route_inputs := $(OUT)/clock.odb $(setup_inputs) flow/$(FLOW_LEVEL)/route.tcl flow/common/route.tcl \
+route_inputs := $(OUT)/resize.odb $(setup_inputs) flow/$(FLOW_LEVEL)/route.tcl flow/common/route.tcl \
   flow/common/reports.tcl
 
-$(OUT)/route.md5: $(OUT)/clock.odb FORCE
+$(OUT)/route.md5: $(OUT)/resize.odb FORCE
 	$(call stamp,$(route_inputs),$(LIBS_SS) $(LIBS_FF) $(RCX_RULES) $(FILL_CELLS))
 
 $(OUT)/route.odb $(OUT)/route.def $(OUT)/route.spef &: $(OUT)/route.md5
-	$(call timed,route,INPUT_DB=$(OUT)/clock.odb GLOBAL_ROUTE_DB=$(OUT)/global_route.odb \
+	$(call timed,route,INPUT_DB=$(OUT)/resize.odb GLOBAL_ROUTE_DB=$(OUT)/global_route.odb \
 	  OUTPUT_DB=$(OUT)/route.odb OUTPUT_DEF=$(OUT)/route.def OUTPUT_SPEF=$(OUT)/route.spef \
 	  CLOCK_TREE_BUILT=1 LIB_FILES_FAST="$(LIBS_FF)" $(call run_layout,flow/$(FLOW_LEVEL)/route.tcl))
 
@@ -576,6 +590,22 @@ flat-timing:
 	@mkdir -p $(REPORTS)
 	FLAT_BUILD=$(BUILD) FLAT_TOP=$(DESIGN_NAME) FLAT_REPORT=$(REPORTS)/flat_timing.rpt \
 	  LIB_FILES="$(LIBS_SS)" LIB_FILES_FAST="$(LIBS_FF)" $(call run_layout,scripts/flat_timing.tcl)
+
+# Power of a layout stage at TT on the activity of the level's last sign-off, to judge a layout
+# change before the next sign-off: $(REPORTS)/power_STAGE.tsv in the sign-off's columns.
+.PHONY: flow-power
+POWER_STAGE ?= final
+POWER_ACTIVITY ?= $(BUILD)/signoff/$(LEVEL)/activity/activity.tcl
+power_spef = $(if $(filter final,$(POWER_STAGE)),$(OUT)/final.spef,$(if $(filter route,$(POWER_STAGE)),$(OUT)/route.spef))
+
+flow-power:
+	@mkdir -p $(REPORTS)
+	POWER_DEF=$(OUT)/$(POWER_STAGE).def POWER_SPEF="$(power_spef)" POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  POWER_TABLE=$(REPORTS)/power_$(POWER_STAGE).tsv LIB_FILES_TT="$(LIBS_TT)" \
+	  BLOCK_LIBS_TT="$(if $(TILE_VIEWS),$(TILE_VIEWS)/nneq_tile_tt.lib)" \
+	  $(call run_openroad,scripts/flow_power.tcl) > $(REPORTS)/power_$(POWER_STAGE).log 2>&1 \
+	  || { tail -n 20 $(REPORTS)/power_$(POWER_STAGE).log; exit 1; }
+	@grep -A12 -i "^Group" $(REPORTS)/power_$(POWER_STAGE).log | head -n 14
 
 # Decision-state loop into every tile, one corner a session, and once more with both corners in one
 # session to compare. The document is written from the reports.

@@ -19,9 +19,10 @@ export VT_RECOVERY_SETUP_MARGIN = 3
 export VT_RECOVERY_HOLD_MARGIN = 5
 
 ifeq ($(FLOW_LEVEL),nneq_tile)
-# Drop-in outline: release 1.2's tile die, 49.788 x 94.500 um (346 rows), instead of the outline
-# that the synthesized area would give at CORE_UTILIZATION.
-export FIXED_DIE = 49.788 94.500
+# The decision prefix path (map_out out of the tile, pre_map back in) has a few ps across the
+# levels, so size recovery leaves its cones alone.
+export SIZE_RECOVERY_KEEP_FANIN = map_out*
+export SIZE_RECOVERY_KEEP_FANOUT = pre_map*
 endif
 
 ifeq ($(FLOW_LEVEL),nneq)
@@ -32,6 +33,13 @@ LAYOUT_STAGES = place clock route eco $(if $(wildcard $(TILE_OUT)/final.gds),gds
 # Drop-in outline: release 1.2's top die, 319.788 x 199.800 um. The spine's height and the west
 # column's width follow from it, the tiles and pins from the tile's width as before.
 export FIXED_DIE = 319.788 199.800
+# The tree reached the FEC register about 10 ps before the mean, later than the tiles' registers,
+# and hold repair put 421 chains on its inputs.
+export EARLY_CLOCK_REGISTERS = u_fec_out.llr*
+export EARLY_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export EARLY_CLOCK_LEAD = 28
+export SIZE_RECOVERY_KEEP_FANIN = u_tile*/pre_map*
+export SIZE_RECOVERY_KEEP_FANOUT = u_tile*/map_out*
 endif
 
 # compute clock period, for the checks that set their own clocks (the SDCs give it as well)

@@ -30,9 +30,10 @@ INVERTER_MASTER = re.compile(r"(INV|CKINV)")
 BUFFER_MASTER = re.compile(r"(BUF|HB)")
 
 # By the flat names that the layout steps give the cells they insert. The tile's clock script adds
-# late_clock buffers behind the last stage's gates and the top's adds sram_clock_buffer, both on
-# clock nets, so they count to the tree.
-CLOCK_TREE_NAME = re.compile(r"(clkbuf|clkload|late_clock\d|sram_clock_buffer\d)")
+# late_clock buffers behind the last stage's gates, and the top's adds sram_clock_buffer and, in
+# the 112G grade, early_clock buffers ahead of the FEC register's leaves, all on clock nets, so
+# they count to the tree.
+CLOCK_TREE_NAME = re.compile(r"(clkbuf|clkload|late_clock\d|early_clock\d|sram_clock_buffer\d)")
 HOLD_NAME = re.compile(r"hold\d+$")
 REPAIR_NAME = re.compile(r"(rebuffer|split|input|output|load_slew|max_length|wire)\d+$")
 SYNTHESIS_NAME = re.compile(r"_\d+_$")

@@ -83,6 +83,69 @@ detailed_placement
 insert_buffer -net [$sram_clock_net getName] -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
   -buffer_name sram_clock_buffer -net_name sram_clock
 
+# Early port registers
+# The tree reaches the listed registers about as late as the mean, later than the tiles' own
+# registers, so hold repair padded every path from the tiles into them. A leaf buffer that clocks
+# only such registers is fed from the level above its parent through a buffer of its own, which
+# skips the parent's long wire and load. A leaf whose registers would then lead the mean arrival by
+# more than EARLY_CLOCK_LEAD (ps) goes back, since port registers must stay within 5% of the period.
+proc register_arrivals {pins} {
+  lmap pin $pins {get_property $pin arrival_max_rise}
+}
+if {[info exists ::env(EARLY_CLOCK_REGISTERS)]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} continue
+    if {[lsearch -exact [get_property [get_property $pin clocks] name] clk] < 0} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set early 0
+  set back 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf* [$inst getName]]} continue
+    set sinks {}
+    set others 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [[$iterm getInst] getName]
+      lappend sinks [get_pins [string map {[ \\[ ] \\]} $sink]/CLK]
+      if {![string match $::env(EARLY_CLOCK_REGISTERS) $sink]} {
+        incr others
+      }
+    }
+    if {![llength $sinks] || $others} continue
+    set input [$inst findITerm A]
+    set leaf_net [$input getNet]
+    set parent [[$leaf_net getFirstOutput] getInst]
+    $input disconnect
+    $input connect [[$parent findITerm A] getNet]
+    set name early_clock$early
+    insert_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/A] \
+      -buffer_cell $::env(EARLY_CLOCK_BUFFER) -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+    set lead [expr {$mean - [tcl::mathfunc::min {*}[register_arrivals $sinks]]}]
+    if {$lead > $::env(EARLY_CLOCK_LEAD)} {
+      set buffer [$block findInst $name]
+      set buffer_net [[$buffer findITerm Y] getNet]
+      $input disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      $input connect $leaf_net
+      incr back
+    }
+    incr early
+  }
+  puts [format "leaf buffers of early registers moved up a level: %d, %d of them back (mean %.1f ps)" \
+    [expr {$early - $back}] $back $mean]
+  legalize
+}
+
 source [file join $::env(FLOW_COMMON) clock_repair.tcl]
 
 # clock latency and port register arrivals

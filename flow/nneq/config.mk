@@ -71,6 +71,13 @@ export SRAM_INSTANCE = u_regs.u_store.u_ram
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export PORT_REGISTERS = u_align.port_* u_fec_out.*
 
+# Size recovery on the global route. The top's global route reads the spine's paths well below the
+# routed figure, so these stay as they are.
+export SIZE_RECOVERY_SETUP_MARGIN = 15
+export SIZE_RECOVERY_HOLD_MARGIN = 5
+export SIZE_RECOVERY_KEEP_FANIN =
+export SIZE_RECOVERY_KEEP_FANOUT =
+
 # routing to M7, fill, and repair on the routed top
 # The reserved M7 tracks are routing obstructions from the floorplan on, so the router leaves
 # them empty with no setting here.

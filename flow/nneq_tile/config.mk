@@ -16,6 +16,9 @@ SYNTH_EFFORT = max
 # floorplan
 export CORE_UTILIZATION = 70
 export CORE_ASPECT_RATIO = 1.91
+# Drop-in outline: release 1.2's die, 49.788 x 94.500 um (346 rows), which the top's floorplan and
+# pins assume, instead of the outline that the synthesized area would give at CORE_UTILIZATION.
+export FIXED_DIE = 49.788 94.500
 export CORE_MARGIN = 0.54
 export PIN_LAYER = M5
 export PIN_SPACING = 0.096
@@ -46,6 +49,13 @@ export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5
 export LATE_CLOCK_GATES = g_stage[12].u_clock_gate.u_icg g_stage[13].u_clock_gate.u_icg
 export LATE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+
+# size recovery on the global route, with a setup margin of a few ps more than the detailed route
+# takes from the global route's estimate
+export SIZE_RECOVERY_SETUP_MARGIN = 10
+export SIZE_RECOVERY_HOLD_MARGIN = 5
+export SIZE_RECOVERY_KEEP_FANIN =
+export SIZE_RECOVERY_KEEP_FANOUT =
 
 # routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25

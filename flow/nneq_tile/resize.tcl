@@ -1,0 +1,4 @@
+# Tile size recovery
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $::env(FLOW_COMMON) resize.tcl]
