@@ -3,7 +3,9 @@
 // each field of which runs on its own gated clock. Only the fields of the implemented hidden units
 // are kept. A stage register beside the word takes the fields of the bank named by that word's
 // tag, one edge before the stage that reads them, so no bank selection lies in a datapath
-// stage. The three copies share these registers.
+// stage. The three copies share these registers. Each of them but w1 has its own clock gate,
+// which opens for a live word only when the word's tag names another bank than the one the
+// register holds, or when that bank has been written since the register took it.
 `include "nneq_defs.vh"
 
 module nneq_tile_bank #(
@@ -18,15 +20,15 @@ module nneq_tile_bank #(
   input                      wt_we,
   input                      w1_clk,
   input                      w1_tag,
-  input                      b1_clk,
+  input                      b1_enable,
   input                      b1_tag,
-  input                      shift_clk,
+  input                      shift_enable,
   input                      shift_tag,
-  input                      w2_clk,
+  input                      w2_enable,
   input                      w2_tag,
-  input                      b2_clk,
+  input                      b2_enable,
   input                      b2_tag,
-  input                      dfe_clk,
+  input                      dfe_enable,
   input                      dfe_tag,
   output reg [HIDDEN*28-1:0] w1,
   output reg [HIDDEN*8-1:0]  b1,
@@ -58,6 +60,9 @@ module nneq_tile_bank #(
     else
       beat_valid <= wt_we;
   end
+
+  // the bank that the beat writes at this edge
+  wire [1:0] bank_write = {beat_valid && beat_bank, beat_valid && !beat_bank};
 
   // beat decode, shared by both banks
   // Unit h arrives in beats 4h (w1 of samples 0..3), 4h + 1 (w1 of samples 4..6), 4h + 2 (b1)
@@ -104,8 +109,7 @@ module nneq_tile_bank #(
   genvar bank;
   generate
     for (bank = 0; bank < 2; bank = bank + 1) begin : g_bank
-      localparam [0:0] TAG = bank;
-      wire write = beat_valid && beat_bank == TAG;
+      wire write = bank_write[bank];
       reg [W1_BITS-1:0] w1_store;
       reg [B1_BITS-1:0] b1_store;
       reg [3:0]         shift_store;
@@ -224,24 +228,62 @@ module nneq_tile_bank #(
     end
   endgenerate
 
+  // Stage weight groups b1, shift, w2, b2 and dfe_difference, bits 0 to 4. A group reloads for a
+  // live word whose tag is not its held bank, or while it is stale: its held bank was written since
+  // the load, or it has had no load since reset. A write at the edge of a reload wins, since the
+  // group takes the bank's old fields.
+  wire [4:0] group_enable = {dfe_enable, b2_enable, w2_enable, shift_enable, b1_enable};
+  wire [4:0] group_tag = {dfe_tag, b2_tag, w2_tag, shift_tag, b1_tag};
+  reg  [4:0] held_tag;
+  reg  [4:0] stale;
+  wire [4:0] group_reload = group_enable & ((group_tag ^ held_tag) | stale);
+  wire [4:0] group_clk;
+
+  always @(posedge clk) begin : group_state
+    integer index;
+    for (index = 0; index < 5; index = index + 1) begin
+      if (!rst_n) begin
+        held_tag[index] <= 1'b0;
+        stale[index] <= 1'b1;
+      end else if (group_reload[index]) begin
+        held_tag[index] <= group_tag[index];
+        stale[index] <= bank_write[group_tag[index]];
+      end else if (bank_write[held_tag[index]]) begin
+        stale[index] <= 1'b1;
+      end
+    end
+  end
+
+  genvar group;
+  generate
+    for (group = 0; group < 5; group = group + 1) begin : g_group
+      nneq_clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (group_reload[group]),
+        .scan_en   (scan_en),
+        .clk_gated (group_clk[group])
+      );
+    end
+  endgenerate
+
   // stage weights, by the tag of the word entering each stage
   always @(posedge w1_clk) begin
     w1 <= w1_tag ? w1_banks[W1_BITS +: W1_BITS] : w1_banks[0 +: W1_BITS];
   end
 
-  always @(posedge b1_clk) begin
+  always @(posedge group_clk[0]) begin
     b1 <= b1_tag ? b1_banks[B1_BITS +: B1_BITS] : b1_banks[0 +: B1_BITS];
   end
 
-  always @(posedge shift_clk) begin
+  always @(posedge group_clk[1]) begin
     shift <= shift_tag ? shift_banks[7:4] : shift_banks[3:0];
   end
 
-  always @(posedge w2_clk) begin
+  always @(posedge group_clk[2]) begin
     w2 <= w2_tag ? w2_banks[W2_BITS +: W2_BITS] : w2_banks[0 +: W2_BITS];
   end
 
-  always @(posedge b2_clk) begin
+  always @(posedge group_clk[3]) begin
     b2 <= b2_tag ? b2_banks[63:32] : b2_banks[31:0];
   end
 
@@ -270,7 +312,7 @@ module nneq_tile_bank #(
     end
   end
 
-  always @(posedge dfe_clk) begin
+  always @(posedge group_clk[4]) begin
     dfe_difference <= dfe_difference_next;
   end
 
