@@ -211,7 +211,8 @@ module nneq (
     .rd_clear (compute_clear),
     .rd_pop   (cmd_pop),
     .rd_data  (cmd_data),
-    .rd_valid (cmd_valid)
+    .rd_valid (cmd_valid),
+    .scan_en  (scan_en)
   );
 
   nneq_regs u_regs (
@@ -246,7 +247,8 @@ module nneq (
     .rd_clear (fabric_clear),
     .rd_pop   (rsp_pop),
     .rd_data  (rsp_data),
-    .rd_valid (rsp_valid)
+    .rd_valid (rsp_valid),
+    .scan_en  (scan_en)
   );
 
   nneq_cfg_tx u_cfg_tx (

@@ -2,7 +2,8 @@
 // Each side keeps a binary pointer for its own slot and a Gray copy that crosses to the other
 // side through two-flop synchronizers, where it is compared with the local pointer for full or
 // empty. A clear returns one side's pointers to zero. The reset handshake clears both sides while
-// neither pushes nor pops, so the two pointers meet again at zero.
+// neither pushes nor pops, so the two pointers meet again at zero. Each slot has its own clock
+// gate, which opens only for the write into that slot, so the slots need no hold multiplexers.
 module nneq_cdc_fifo #(
   parameter WIDTH = 32
 ) (
@@ -15,7 +16,8 @@ module nneq_cdc_fifo #(
   input              rd_clear,
   input              rd_pop,
   output [WIDTH-1:0] rd_data,
-  output             rd_valid
+  output             rd_valid,
+  input              scan_en
 );
 
   reg  [WIDTH-1:0] slot [0:3];
@@ -64,10 +66,24 @@ module nneq_cdc_fifo #(
     end
   end
 
-  always @(posedge wr_clk) begin
-    if (wr_push && !full)
-      slot[wr_bin[1:0]] <= wr_data;
-  end
+  genvar index;
+  generate
+    for (index = 0; index < 4; index = index + 1) begin : g_slot
+      localparam [1:0] SLOT = index;
+      wire slot_clk;
+
+      nneq_clock_gate u_clock_gate (
+        .clk       (wr_clk),
+        .enable    (wr_push && !full && wr_bin[1:0] == SLOT),
+        .scan_en   (scan_en),
+        .clk_gated (slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        slot[index] <= wr_data;
+      end
+    end
+  endgenerate
 
   // read side
   assign rd_bin_next = rd_bin + 3'd1;
