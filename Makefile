@@ -227,6 +227,40 @@ rtl-equivalence: nneq_tile-rtl-equivalence
 
 rtl-equivalence-selftest: nneq_tile-rtl-equivalence-selftest
 
+# Gating proofs (formal/): the tile's gated stage weight groups and the configuration FIFO's gated
+# slots against release 1.3's registers, one PASS or FAIL line for each task. The self-test runs the
+# tile's proof on a copy of rtl/ whose groups a bank write no longer marks stale, and the FIFO's on a
+# copy whose slot 0 opens for the write of slot 1; each must fail with a counterexample.
+# gating-proof-reference writes release 1.3's modules anew from the history (formal/make_reference.sh).
+.PHONY: gating-proof gating-proof-selftest gating-proof-reference
+GATING_PROOFS := tile_gating fifo_gating
+GATING_SELFTEST := $(BUILD)/formal/selftest
+
+gating-proof:
+	formal/gating_proof.sh --work $(BUILD)/formal $(GATING_PROOFS)
+
+gating-proof-selftest:
+	@rm -rf $(GATING_SELFTEST) && mkdir -p $(GATING_SELFTEST)/no_write_rtl $(GATING_SELFTEST)/slot_rtl
+	cp rtl/* $(GATING_SELFTEST)/no_write_rtl/
+	sed -i -e 's/stale\[index\] <= bank_write\[group_tag\[index\]\];/stale[index] <= 1'\''b0;/' \
+	  -e 's/end else if (bank_write\[held_tag\[index\]\]) begin/end else if (1'\''b0) begin/' \
+	  $(GATING_SELFTEST)/no_write_rtl/nneq_tile_bank.v
+	@test $$(diff rtl/nneq_tile_bank.v $(GATING_SELFTEST)/no_write_rtl/nneq_tile_bank.v | grep -c '^>') -eq 2 || \
+	  { echo "the bank-written term was not removed"; exit 1; }
+	cp rtl/* $(GATING_SELFTEST)/slot_rtl/
+	sed -i 's/localparam \[1:0\] SLOT = index;/localparam [1:0] SLOT = index == 0 ? 2'\''d1 : index;/' \
+	  $(GATING_SELFTEST)/slot_rtl/nneq_cdc_fifo.v
+	@test $$(diff rtl/nneq_cdc_fifo.v $(GATING_SELFTEST)/slot_rtl/nneq_cdc_fifo.v | grep -c '^>') -eq 1 || \
+	  { echo "the enable of slot 0 was not changed"; exit 1; }
+	formal/gating_proof.sh --expect fail --rtl $(GATING_SELFTEST)/no_write_rtl --work $(GATING_SELFTEST)/no_write \
+	  tile_gating
+	formal/gating_proof.sh --expect fail --rtl $(GATING_SELFTEST)/slot_rtl --work $(GATING_SELFTEST)/slot fifo_gating
+	@echo "the gating proofs failed on a group not marked stale by a write and on a slot opened by another's write, as they must"
+
+gating-proof-reference:
+	formal/make_reference.sh
+	git diff --stat formal/reference
+
 # utilization of the top's own regions
 .PHONY: region-utilization region-utilization-selftest
 

@@ -1,0 +1,110 @@
+#!/bin/bash
+# Runs gating proofs of formal/ on a folder of RTL and prints one PASS or FAIL line for each.
+#   formal/gating_proof.sh [--rtl DIR] [--work DIR] [--expect pass|fail] PROOF...
+# PROOF is the name of a .sby file in formal/. With --expect fail a proof passes only when the
+# base case ends on a failed assertion with a counterexample trace. Anything else, such as a missing
+# tool, an error, an undecided proof or a time-out, is a FAIL. Exit status 1 if any line is a FAIL.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+RTL=rtl
+WORK=build/formal
+EXPECT=pass
+PROOF_TIMEOUT_S=${PROOF_TIMEOUT_S:-900}
+PROOFS=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --rtl) RTL=$2; shift 2 ;;
+    --work) WORK=$2; shift 2 ;;
+    --expect) EXPECT=$2; shift 2 ;;
+    *) PROOFS+=("$1"); shift ;;
+  esac
+done
+
+failed=0
+for tool in sby yosys yosys-smtbmc yices-smt2 timeout; do
+  if ! command -v $tool > /dev/null; then
+    echo "FAIL tools: $tool not found"
+    failed=1
+  fi
+done
+[ ${#PROOFS[@]} -gt 0 ] || { echo "FAIL no proof named"; failed=1; }
+[ -d "$RTL" ] || { echo "FAIL no RTL folder $RTL"; failed=1; }
+[ $failed -eq 0 ] || exit 1
+
+# Black boxes for the parts of the tile that the proofs cut out: each module's header up to its
+# port list, so that the ports follow the RTL.
+stub() {
+  sed -n "1,/^);/p" "$1"
+  echo "endmodule"
+}
+
+for proof in "${PROOFS[@]}"; do
+  start=$SECONDS
+  tree=$WORK/$proof
+  if [ ! -f formal/$proof.sby ]; then
+    echo "FAIL $proof: no formal/$proof.sby"
+    failed=1
+    continue
+  fi
+  rm -rf "$tree" && mkdir -p "$tree/rtl" "$tree/formal/stubs"
+  cp "$RTL"/* "$tree/rtl/"
+  cp -r formal/*.sv formal/*.sby formal/*.v formal/reference "$tree/formal/"
+  stub "$tree/rtl/nneq_copy.v" > "$tree/formal/stubs/nneq_copy.v"
+  stub "$tree/rtl/nneq_tile_resolve.v" > "$tree/formal/stubs/nneq_tile_resolve.v"
+  tasks=$(awk '/^\[/ { section = $0; next } section == "[tasks]" && NF { print $1 }' formal/$proof.sby)
+  if [ -n "$tasks" ]; then
+    workdir=(--prefix ../run)
+  else
+    workdir=(-d ../run)
+  fi
+  ( cd "$tree/formal" && timeout "$PROOF_TIMEOUT_S" sby -f -j 2 "${workdir[@]}" $proof.sby ) > "$tree/sby.log" 2>&1
+  rc=$?
+  seconds=$((SECONDS - start))
+  counterexamples=0
+  errors=0
+  for task in ${tasks:-""}; do
+    name=$proof${task:+ $task}
+    run=$tree/run${task:+_$task}
+    status=$(awk 'NR == 1 { print $1 }' "$run/status" 2>/dev/null)
+    [ $rc -eq 124 ] && status=TIMEOUT
+    mode=$(awk '$1 == "mode" { print $2 } $2 == "mode" && $1 == "'"$task"':" { print $3 }' formal/$proof.sby | tail -n 1)
+    if [ "$status" = PASS ]; then
+      if [ "$mode" = cover ]; then
+        detail="every cover reached"
+      elif grep -q 'successful proof by k-induction' "$run/logfile.txt"; then
+        detail="proved by k-induction"
+      else
+        status=UNDECIDED
+      fi
+    fi
+    trace=$(ls "$run"/engine_0/trace*.vcd 2>/dev/null | head -n 1)
+    assert=$(grep -m 1 'basecase: .*Assert failed' "$run/logfile.txt" 2>/dev/null | sed 's/.*Assert failed in //')
+    if [ "$status" = FAIL ] && [ -n "$trace" ] && [ -n "$assert" ]; then
+      counterexamples=$((counterexamples + 1))
+    elif [ "$status" != PASS ] && [ "$status" != FAIL ]; then
+      errors=$((errors + 1))
+    fi
+    if [ "$EXPECT" = pass ]; then
+      if [ "$status" = PASS ]; then
+        echo "PASS $name: $detail, $seconds s"
+      else
+        echo "FAIL $name: ${status:-no status}, exit $rc, $seconds s (see $tree/sby.log)"
+        failed=1
+      fi
+    elif [ "$status" = FAIL ] && [ -n "$assert" ]; then
+      echo "note $name: counterexample, $assert, $trace"
+    else
+      echo "note $name: ${status:-no status}"
+    fi
+  done
+  if [ "$EXPECT" = fail ]; then
+    if [ $counterexamples -gt 0 ] && [ $errors -eq 0 ]; then
+      echo "PASS $proof fails as it must, with a counterexample, $seconds s"
+    else
+      echo "FAIL $proof: expected a counterexample and no error, got $counterexamples counterexamples and $errors errors, $seconds s (see $tree/sby.log)"
+      failed=1
+    fi
+  fi
+done
+exit $failed
