@@ -61,7 +61,7 @@ top_bench() {
 }
 
 # the tile's, through the top's bench, the four-state run, the source rules, the power report's
-# self-test on its committed sample and the RTL against 1.1
+# self-test on its committed sample, release 1.3's RTL against 1.1 and the gating proofs from 1.3 on
 tile_bench() {
   step function-nneq_tile signoff run signoff/nneq_tile.toml --only lock,design,bench,coverage,mutants \
     -j $TILE_BENCH_JOBS --out "$OUT/function-nneq_tile"
@@ -71,6 +71,8 @@ tile_bench() {
   step power-report-selftest make power-report-selftest
   step rtl-equivalence make rtl-equivalence
   step rtl-equivalence-selftest make rtl-equivalence-selftest
+  step gating-proof make gating-proof
+  step gating-proof-selftest make gating-proof-selftest
 }
 
 # the flow at full size, and the checks on what it placed and routed
