@@ -53,21 +53,25 @@ for proof in "${PROOFS[@]}"; do
   stub "$tree/rtl/nneq_copy.v" > "$tree/formal/stubs/nneq_copy.v"
   stub "$tree/rtl/nneq_tile_resolve.v" > "$tree/formal/stubs/nneq_tile_resolve.v"
   tasks=$(awk '/^\[/ { section = $0; next } section == "[tasks]" && NF { print $1 }' formal/$proof.sby)
-  if [ -n "$tasks" ]; then
-    workdir=(--prefix ../run)
-  else
-    workdir=(-d ../run)
-  fi
-  ( cd "$tree/formal" && timeout "$PROOF_TIMEOUT_S" sby -f -j 2 "${workdir[@]}" $proof.sby ) > "$tree/sby.log" 2>&1
-  rc=$?
+
+  # One call of the tool for each task, side by side: tasks of one call share a status database,
+  # and a call with three tasks once hung after its last engine had ended.
+  for task in ${tasks:-""}; do
+    log=$tree/sby${task:+_$task}.log
+    ( cd "$tree/formal" && timeout "$PROOF_TIMEOUT_S" sby -f -d ../run${task:+_$task} $proof.sby $task
+      echo $? > "$log.rc" ) > "$log" 2>&1 &
+  done
+  wait
   seconds=$((SECONDS - start))
   counterexamples=0
   errors=0
   for task in ${tasks:-""}; do
     name=$proof${task:+ $task}
     run=$tree/run${task:+_$task}
+    log=$tree/sby${task:+_$task}.log
+    rc=$(cat "$log.rc" 2>/dev/null || echo none)
     status=$(awk 'NR == 1 { print $1 }' "$run/status" 2>/dev/null)
-    [ $rc -eq 124 ] && status=TIMEOUT
+    [ "$rc" = 124 ] && status=TIMEOUT
     mode=$(awk '$1 == "mode" { print $2 } $2 == "mode" && $1 == "'"$task"':" { print $3 }' formal/$proof.sby | tail -n 1)
     if [ "$status" = PASS ]; then
       if [ "$mode" = cover ]; then
@@ -89,7 +93,7 @@ for proof in "${PROOFS[@]}"; do
       if [ "$status" = PASS ]; then
         echo "PASS $name: $detail, $seconds s"
       else
-        echo "FAIL $name: ${status:-no status}, exit $rc, $seconds s (see $tree/sby.log)"
+        echo "FAIL $name: ${status:-no status}, exit $rc, $seconds s (see $log)"
         failed=1
       fi
     elif [ "$status" = FAIL ] && [ -n "$assert" ]; then
@@ -102,7 +106,7 @@ for proof in "${PROOFS[@]}"; do
     if [ $counterexamples -gt 0 ] && [ $errors -eq 0 ]; then
       echo "PASS $proof fails as it must, with a counterexample, $seconds s"
     else
-      echo "FAIL $proof: expected a counterexample and no error, got $counterexamples counterexamples and $errors errors, $seconds s (see $tree/sby.log)"
+      echo "FAIL $proof: expected a counterexample and no error, got $counterexamples counterexamples and $errors errors, $seconds s (see $tree/sby*.log)"
       failed=1
     fi
   fi
