@@ -33,11 +33,6 @@ LAYOUT_STAGES = place clock route eco $(if $(wildcard $(TILE_OUT)/final.gds),gds
 # Drop-in outline: release 1.2's top die, 319.788 x 199.800 um. The spine's height and the west
 # column's width follow from it, the tiles and pins from the tile's width as before.
 export FIXED_DIE = 319.788 199.800
-# The tree reached the FEC register about 10 ps before the mean, later than the tiles' registers,
-# and hold repair put 421 chains on its inputs.
-export EARLY_CLOCK_REGISTERS = u_fec_out.llr*
-export EARLY_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
-export EARLY_CLOCK_LEAD = 28
 export SIZE_RECOVERY_KEEP_FANIN = u_tile*/pre_map*
 export SIZE_RECOVERY_KEEP_FANOUT = u_tile*/map_out*
 endif

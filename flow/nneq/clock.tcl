@@ -122,7 +122,9 @@ if {[info exists ::env(EARLY_CLOCK_REGISTERS)]} {
     if {![llength $sinks] || $others} continue
     set input [$inst findITerm A]
     set leaf_net [$input getNet]
-    set parent [[$leaf_net getFirstOutput] getInst]
+    set driver [$leaf_net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+    set parent [$driver getInst]
     $input disconnect
     $input connect [[$parent findITerm A] getNet]
     set name early_clock$early
@@ -131,8 +133,8 @@ if {[info exists ::env(EARLY_CLOCK_REGISTERS)]} {
     estimate_parasitics -placement
     set lead [expr {$mean - [tcl::mathfunc::min {*}[register_arrivals $sinks]]}]
     if {$lead > $::env(EARLY_CLOCK_LEAD)} {
-      set buffer [$block findInst $name]
-      set buffer_net [[$buffer findITerm Y] getNet]
+      set buffer_net [$input getNet]
+      set buffer [[$buffer_net getFirstOutput] getInst]
       $input disconnect
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $buffer_net

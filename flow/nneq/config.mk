@@ -70,6 +70,12 @@ export HOLD_SLACK_MARGIN = 5
 export SRAM_INSTANCE = u_regs.u_store.u_ram
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export PORT_REGISTERS = u_align.port_* u_fec_out.*
+# The tree reached the FEC register about as late as the mean, later than the tiles' registers, and
+# hold repair put 421 chains on its inputs in release 1.3's 112G grade. Its leaves go a level up,
+# no further than 28 ps ahead of the mean (5% of the period is 32 ps at 112G).
+export EARLY_CLOCK_REGISTERS = u_fec_out.llr*
+export EARLY_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export EARLY_CLOCK_LEAD = 28
 
 # Size recovery on the global route. The top's global route reads the spine's paths well below the
 # routed figure, so these stay as they are.

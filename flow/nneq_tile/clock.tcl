@@ -11,7 +11,7 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # clock tree
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 
 # Late branches for the late inputs
 # dec_state and pre_map arrive late, by their budget from the mean clock arrival, at the registers

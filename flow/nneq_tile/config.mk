@@ -41,6 +41,10 @@ export SCAN_STRIP = 1.08
 export CTS_WIRE_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Leaves of up to 64 registers. With the stage weights on gates of their own the builder's default
+# clusters gave 222 buffers at 106G; clusters of 64 took 175 and 0.3 mW less by the flow's power
+# estimate, with the clock-pin slew inside sign-off's limit (runs/power_recovery.rst).
+export CTS_CLUSTER_SIZE = 64
 # The last two stages are clocked late, behind one buffer on their clock gates' outputs: stage 13
 # so that its outputs leave later, stage 12 so that the held LLR table (entry_llr_held) launches
 # late enough that hold repair need not pad its short path into llr_out on the mux that dec_state
