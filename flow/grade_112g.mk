@@ -35,6 +35,10 @@ LAYOUT_STAGES = place clock route eco $(if $(wildcard $(TILE_OUT)/final.gds),gds
 export FIXED_DIE = 319.788 199.800
 export SIZE_RECOVERY_KEEP_FANIN = u_tile*/pre_map*
 export SIZE_RECOVERY_KEEP_FANOUT = u_tile*/map_out*
+# Leaves of 16 registers, and early FEC leaves up to 28 ps ahead of the mean (5% is 32 ps): leaves
+# of 24 gave this top 2,890 hold buffers against 2,478 and no less power.
+export CTS_CLUSTER_SIZE = 16
+export EARLY_CLOCK_LEAD = 28
 endif
 
 # compute clock period, for the checks that set their own clocks (the SDCs give it as well)

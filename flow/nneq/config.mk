@@ -60,9 +60,11 @@ export CTS_WIRE_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_MAX_SKEW = 25
-# Leaves of 16 registers keep the clock-pin slew under sign-off's 60 ps at the typical corner;
-# the default clusters of 30 and more reached 65 ps there.
-export CTS_CLUSTER_SIZE = 16
+# Leaves of 24 registers. Clusters of 30 and more reached 65 ps of clock-pin slew at the typical
+# corner against sign-off's 60 ps in release 1.0. Against leaves of 16, those of 24 took the 106G
+# top from 1,889 to 1,451 hold buffers and its own cells from 9.45 to 8.98 mW by the flow's power
+# estimate, at about 30 ps of slew (runs/power_recovery.rst).
+export CTS_CLUSTER_SIZE = 24
 # The trees' default non-default rule (double spacing on half the levels) crowded the spine's west
 # end, where both trees and the column's logic meet: the router needed a second call and 400 s.
 export CTS_NDR = none
@@ -72,10 +74,10 @@ export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export PORT_REGISTERS = u_align.port_* u_fec_out.*
 # The tree reached the FEC register about as late as the mean, later than the tiles' registers, and
 # hold repair put 421 chains on its inputs in release 1.3's 112G grade. Its leaves go a level up,
-# no further than 28 ps ahead of the mean (5% of the period is 32 ps at 112G).
+# no further than 24 ps ahead of the mean on the placed tree (5% of the period is 33.9 ps).
 export EARLY_CLOCK_REGISTERS = u_fec_out.llr*
 export EARLY_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
-export EARLY_CLOCK_LEAD = 28
+export EARLY_CLOCK_LEAD = 24
 
 # Size recovery on the global route. The top's global route reads the spine's paths well below the
 # routed figure, so these stay as they are.
