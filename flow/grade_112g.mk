@@ -19,10 +19,18 @@ export VT_RECOVERY_SETUP_MARGIN = 3
 export VT_RECOVERY_HOLD_MARGIN = 5
 
 ifeq ($(FLOW_LEVEL),nneq_tile)
-# The decision prefix path (map_out out of the tile, pre_map back in) has a few ps across the
-# levels, so size recovery leaves its cones alone.
-export SIZE_RECOVERY_KEEP_FANIN = map_out*
-export SIZE_RECOVERY_KEEP_FANOUT = pre_map*
+# No size recovery: on release 1.3's RTL it took 674 of the tile's 794 candidates down and the
+# sign-off's power did not fall (16.301 against 16.284 mW).
+export SIZE_RECOVERY = 0
+# The tree builder's own leaf clusters: leaves of 64 gave no less power here (15.408 against 15.363
+# mW), and with the mean arrival later against the late branch of edge 13 they left dec_state into
+# llr_out at +4.7 ps at sign-off.
+export CTS_CLUSTER_SIZE =
+# The routed repair and the swap-back keep 4 ps of setup in the flow's count, which read the hidden
+# sum rows 2.1 ps under the sign-off's: with margins of 0 and 3 ps the sign-off left them at +4.6 ps,
+# under the +5 ps floor.
+export ECO_SETUP_MARGIN = 4
+export VT_RECOVERY_SETUP_MARGIN = 4
 endif
 
 ifeq ($(FLOW_LEVEL),nneq)

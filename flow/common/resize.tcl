@@ -103,10 +103,10 @@ proc recovery_slacks {pins} {
   list $setup $hold
 }
 
-# candidates, most setup slack first
+# candidates, most setup slack first; a level whose settings turn the recovery off keeps its sizes
 global_route -start_incremental
 set candidates {}
-foreach inst [$block getInsts] {
+foreach inst [expr {$::env(SIZE_RECOVERY) ? [$block getInsts] : {}}] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {[regexp {^(clkbuf|clkload|late_clock|early_clock|sram_clock)} $name] || [dict exists $kept $name]} continue
@@ -158,8 +158,15 @@ foreach row [lsort -integer -decreasing -index 0 $rows] {
 close $report
 puts "size recovery: $count of [llength $candidates] cells to a smaller drive"
 
-# Hold is left to the routed repair: padded here on the global route's wires, the top took 1,553
-# hold buffers, against 714 at the routed repair alone.
+# Slew and load limits again, since the swaps judge timing alone: smaller buffers on the scan
+# enable's tree left the tile's clock gate pins at 550 ps against 320. A level whose routed repair
+# mends them (ECO_SLEW_MARGIN) leaves them to it, because here on the global route's wires the top
+# took chains of up to nine buffers to its far tiles, and missed setup by 86 ps after routing.
+# Hold is left to the routed repair too: padded here, the top took 1,553 hold buffers, against 714
+# at the routed repair alone.
+if {![info exists ::env(ECO_SLEW_MARGIN)]} {
+  repair_design
+}
 legalize
 check_placement -verbose
 global_route -end_incremental

@@ -81,6 +81,7 @@ export EARLY_CLOCK_LEAD = 24
 
 # Size recovery on the global route. The top's global route reads the spine's paths well below the
 # routed figure, so these stay as they are.
+export SIZE_RECOVERY = 1
 export SIZE_RECOVERY_SETUP_MARGIN = 15
 export SIZE_RECOVERY_HOLD_MARGIN = 5
 export SIZE_RECOVERY_KEEP_FANIN =

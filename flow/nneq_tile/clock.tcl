@@ -10,8 +10,12 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 # clock tree
 estimate_parasitics -placement
+set cluster_args {}
+if {$::env(CTS_CLUSTER_SIZE) ne ""} {
+  set cluster_args [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
+}
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+  -sink_clustering_enable {*}$cluster_args
 
 # Late branches for the late inputs
 # dec_state and pre_map arrive late, by their budget from the mean clock arrival, at the registers

@@ -56,6 +56,7 @@ export LATE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 
 # size recovery on the global route, with a setup margin of a few ps more than the detailed route
 # takes from the global route's estimate
+export SIZE_RECOVERY = 1
 export SIZE_RECOVERY_SETUP_MARGIN = 10
 export SIZE_RECOVERY_HOLD_MARGIN = 5
 export SIZE_RECOVERY_KEEP_FANIN =
