@@ -6,7 +6,8 @@ through it. Each finding below is such a case that was shown to fail, with the f
 A second round on the plan added cases C1 to C3, and the review of the plan to recover area for the
 top's outline, in release 1.1, added A1 to A7. Reading the RTL of release 1.1 against the source
 rules added S1, which release 1.2 fixes without a change of the design. The review of the plan for
-the 112G speed grade of release 1.3 added G1 to G6. Section "Tests and runs" names the test or run
+the 112G speed grade of release 1.3 added G1 to G6, and that of the power recovery of release 1.4
+added P1 to P9. Section "Tests and runs" names the test or run
 that covers each finding now.
 
 ==== ======== ============================================ ============================================
@@ -109,6 +110,35 @@ G6   minor    sdc/nneq_func.sdc writes 677.6 in both       The 112G constraints 
               crossing bounds and on ``rst_n``; a 112G     tie every period figure to it; a check finds
               copy would allow the Gray pointers 677.6 ps  no 677.6 in them.
               of skew at a 640 ps step.
+P1   serious  A gate on ``w1`` needs an enable from the    ``w1`` stays on its stage gate; ``b1``,
+              ``win_bank`` port: a registered tag lags a   ``shift``, ``w2``, ``b2`` and
+              cycle, so a swap followed at once by a word  ``dfe_difference`` get gates on ``clk``
+              keeps the old weights, and the port-to-gate  beside the stage gates, enabled from
+              path (+7.3 ps routed at 112G) cannot take    registered state.
+              another select level.
+P2   serious  Tile targets of 15.0 mW give 12 x 15.0 +     The macro figure is the target; the tile
+              3.18 + 10.51 = 193.7 mW, above 192.5.        figures (14.90, 15.05 mW) are derived, and
+                                                           the top's FIFO slots are a means.
+P3   serious  Clocking the top earlier does not remove     Only the FEC register is clocked earlier,
+              the sample port registers' hold cells, which within 5% of the period of the mean
+              their input budget itself asks for.          arrival.
+P4   serious  Plain induction on a miter of the two tile   A per-group invariant is proved first, a
+              RTLs fails from unreachable states, and a    write wins over a reload, and each group
+              beat written into the bank in use between a  tracks its own bank, so the drain rule is
+              word's stages is excluded only by the        not needed.
+              loader's 16-cycle drain rule.
+P5   serious  A floor at each level does not protect the   Flat timing across the levels at SS and FF
+              112G prefix path, +4.1 ps flat against +11.1 at least +3 ps, and the prefix cones kept
+              ps in the top's sign-off.                    out of size recovery at 112G.
+P6   minor    The port-to-gate figure was +2.5 ps; the     Figure corrected in the plan.
+              routed figure is +7.3 ps.
+P7   minor    A tile leaks 0.03 mW at TT, so a threshold   Threshold-voltage changes dropped from the
+              swap does not show in the measure.           means.
+P8   minor    195.8 mW is 6.98% less than 210.5 mW; 7%     Target written as 195.7 mW.
+              is 195.7 mW.
+P9   minor    The locked bench has no directed case for    A case only if the locked bench could run
+              the bank-written term, and larger clock      it, else the proof covers it alone; clock
+              clusters raise the clock-pin energy.         changes judged on the whole tile figure.
 ==== ======== ============================================ ============================================
 
 Tests and runs
@@ -124,8 +154,9 @@ the release 1.1 layout, whose figures come from its release run ``release-5`` (`
 a clean clone of commit d40cc6a), or the release 1.2 layout, whose figures come from run
 ``release-8`` (commit cb72f06). The bench runs passed again at both levels in both runs. Rows G1 to
 G6 cite the release run ``release-10`` (``make signoff`` from a clean clone of commit 16bff97),
-whose bench check passed at all four levels, and the 112G grade's build of that commit. All twelve
-bench runs also passed on each of the two RTL changes of release 1.1 (b99dca1, 2af2863).
+whose bench check passed at all four levels, and the 112G grade's build of that commit. Rows P1 to
+P9 cite the release run ``release-12`` (``make signoff`` from a clean clone of commit 7cd40ed). All
+twelve bench runs also passed on each of the two RTL changes of release 1.1 (b99dca1, 2af2863).
 
 ==== ====================================================================== ============================
 Id   Test or run                                                            State
@@ -234,4 +265,34 @@ G6   ``make sdc-period-check`` in run release-10 and in ``make check``: no  pass
      ``sdc-period-check-selftest`` fails on a crossing bound set back to
      677.6 ps. Sign-off read sdc/nneq_112g_func.sdc in run release-10 (its
      sdc and crossings checks pass).
+P1   ``w1`` stays on ``stage_clk[3]`` (rtl/nneq_tile_bank.v). The 112G      passes
+     tile's sign-off in run release-12 reads setup +6.9 ps at SS, and no
+     path into a stage weight gate is among its worst.
+P2   runs/power_recovery.rst derives the tile figures from the macro target target missed, listed in the
+     and measures each means. In run release-12 the 106G macro reads 196.3  README
+     mW (goal 192.5) and the 112G macro 197.5 mW (goal 195.7); the FIFO
+     slots took 0.91 mW off the 106G top's registers.
+P3   Only ``u_fec_out.llr`` has early leaves (``EARLY_CLOCK_REGISTERS``).   passes; hold buffers counted
+     In run release-12 the port registers stand at most 24.0 ps from the
+     mean at SS (limits 33.9 and 32.0 ps), and the tops hold 1,916 and
+     2,110 hold buffers (release 1.3: 1,075 and 2,138), most of them at the
+     sample port registers.
+P4   ``make gating-proof`` in ``make check``: the per-group invariant and   passes
+     the equality with release 1.3's registers proved by k-induction
+     without the drain rule, the swap-load-swap cover reached, the FIFO
+     slots proved. ``gating-proof-selftest`` finds a counterexample on a
+     copy without the bank-written term and on one whose slot 0 opens for
+     slot 1's write.
+P5   Flat timing at SS and FF in run release-12: 76 paths a grade, the      flat timing passes; top
+     least +13.0 ps (106G) and +5.2 ps (112G), both on the prefix path from setup floor missed, listed
+     u_tile0's ``map_out``. The 112G top's size recovery keeps the prefix
+     cones (``SIZE_RECOVERY_KEEP_FANIN``, ``SIZE_RECOVERY_KEEP_FANOUT``).
+     The 112G top's own setup, +2.6 ps, misses the +5 ps floor.
+P6   none needed; doc/plan.rst gives the routed figure.                     closed
+P7   none needed; no means changes a threshold voltage for power.           closed
+P8   none needed; the target is 195.7 mW.                                   closed
+P9   The locked bench reads fixed case files and cannot take the swap-load- gap listed; clusters judged
+     swap sequence (formal/README.rst), so the proof's cover is its only    on the whole tile
+     cover, listed in the README. The tile's leaf clusters were chosen on
+     the whole tile's power (runs/power_recovery.rst).
 ==== ====================================================================== ============================

@@ -192,13 +192,13 @@ chip's own grid, up to the macro's M9 pins, is outside these shares:
 =========== ========== ============================================== ==============================
 Level       IR share   Counted from                                   Measured
 =========== ========== ============================================== ==============================
-top grid    2.5%       the M9 pins to each tile's M6 straps, the      1.77% (VDD), run release-8
+top grid    2.5%       the M9 pins to each tile's M6 straps, the      1.94% (VDD), run release-12
                        SRAM and the top's cells
-inside tile 0.5%       the tile's M6 supply pins to its cells         0.22% (VDD), run release-8
+inside tile 0.5%       the tile's M6 supply pins to its cells         0.21% (VDD), run release-12
 =========== ========== ============================================== ==============================
 
 The analysis is static, at 0.70 V with the TT activity of the ``workload`` run, each tile counted at
-the 16.11 mW of its own run (release-8) and the SRAM at 3.18 mW (section "Weight store SRAM"). The
+the 15.31 mW of its own run (release-12) and the SRAM at 3.19 mW (section "Weight store SRAM"). The
 supply was
 fed with ideal sources at all the M9 pin shapes of each net, not at the chip's bump positions,
 because the repository has no bump map. A chip that feeds the macro from fewer points sees more drop
@@ -369,17 +369,40 @@ resets. What differs:
   1.2), the largest group of them on the FEC port register's inputs from the tiles (421 chains,
   against 119).
 
-The 112G figures are those of run release-10 (runs/release.rst, runs/speed_grade.rst).
+The 112G figures are those of run release-10 (runs/release.rst, runs/speed_grade.rst), for release
+1.3; section "Power in release 1.4" gives what release 1.4 changes.
+
+Power in release 1.4
+--------------------
+
+Release 1.4 lowers the macro's power on the ``workload`` run at TT without a change of its ports,
+pins, outline, timing budgets or behaviour at the ports:
+
+=============== ============== ============== ==============================================
+Grade           Release 1.3    Release 1.4    Of which
+=============== ============== ============== ==============================================
+106G, 677.6 ps  207.0 mW       196.3 mW       12 tiles at 15.31 mW, the SRAM at 3.19 mW and
+                                              the top's own cells at 9.40 mW
+112G, 640.0 ps  210.5 mW       197.5 mW       12 tiles at 15.35 mW, the SRAM at 3.19 mW and
+                                              the top's own cells at 10.09 mW
+=============== ============== ============== ==============================================
+
+What changed for the chip: the tiles' stage weights and the configuration FIFO slots are clocked only
+when their values can change, and the tiles' and the top's trees are built anew, so the clock
+arrival figures of each grade's views differ from release 1.3's. The static drop is 1.94% at the top
+and 0.21% in the tile in the 106G grade, 1.97% and 0.23% in the 112G grade. The power goal of 7%
+less was missed in both grades (runs/power_recovery.rst). A chip that budgets eight macros should
+take the figures above, which are those of run release-12.
 
 Open items
 ----------
 
 The open items of signoff/pending, and the limits of the analysis, with their effect on the chip:
 
-- The top's own regions are used to 29.6% against 64% (``top_utilization``), although its
-  outline, 63,894 um2, meets the goal of 67,900 um2, and to 30.9% in the 112G grade, which keeps
+- The top's own regions are used to 28.5% against 64% (``top_utilization``), although its
+  outline, 63,894 um2, meets the goal of 67,900 um2, and to 28.8% in the 112G grade, which keeps
   the same outline (``top_utilization_112g``). Ludlamite-NNEQ plan, "Top floorplan", shows why.
-  This keeps both grades of release 1.3 from being signed off, and has no effect on the chip.
+  This keeps both grades of release 1.4 from being signed off, and has no effect on the chip.
 - The SRAM has no layout in the kit, and its LEF abstract stands in the GDS, with its supply straps
   cut back to 40 nm from the signal pins on M4, where the abstract leaves 24 nm (runs/sram_pin_drc.rst).
   The chip must merge the real layout and repeat the DRC at its pins.

@@ -303,6 +303,11 @@ tile bank fields, 62 in a tile  the beat that writes that field                 
 tile stages, edges 3 to 13      a valid and live word entering the stage         the 36 copies run only for words that
                                                                                  produce output, and a gap or a word that
                                                                                  is not live leaves every stage still
+tile stage weights b1, shift,   a live word whose tag is not the held bank, or   the weights change only when a word
+w2, b2, dfe_difference          a stale group (its bank written since the        selects other weights (from release
+(release 1.4)                   load, or no load since reset)                    1.4, section "Power recovery")
+configuration FIFO slots, four  the write of that slot                           the slots were clocked every cycle
+in each FIFO (release 1.4)                                                       without data (from release 1.4)
 register block                  a command pop and its execution                  the command and data registers load only
                                                                                  for a command
 loader                          a load, the drain count after a swap, and one    the loader is idle between loads
@@ -320,7 +325,7 @@ implemented hidden unit, the two halves of b2, the shift and each of the eight f
 in a bank. The beat that writes a field enables its gate, and the field loads the beat register
 directly. The 784 bank registers therefore have no hold multiplexer, which saved 92.7 um2 of the
 tile's synthesized area with scan twins, gates included (runs/area_recovery.rst). With the 11 stage
-gates a tile holds 73 clock gates.
+gates a tile holds 73 clock gates, and 78 from release 1.4 with the five stage weight gates.
 
 Stage budget
 ------------
@@ -793,6 +798,109 @@ and the fixed dies) sits in flow/grade_112g.mk and in sdc/nneq_112g_*.sdc and
 sdc/nneq_tile_112g_*.sdc. Release 1.2's levels read none of it, and their final DEFs keep the
 checksums of run release-8.
 
+Power recovery for release 1.4
+------------------------------
+
+The chip places eight macros, so release 1.4 lowers the macro's power in both grades without a
+change of its function, ports, latency, throughput, outline or pins. The measure is the sign-off
+command's own power figure: the final netlist with its extracted parasitics, on the bench's
+workload at TT and at the grade's period. Release 1.3 reads 207.0 mW (106G) and 210.5 mW (112G).
+The goal is 7% less, at most 192.5 mW and 195.7 mW.
+
+Budget
+~~~~~~
+
+``make power-report`` sums the sign-off's per-instance power by class, unit and register bus
+(runs/power_report.rst). On release 1.3's 106G grade the tile and the top's own cells read:
+
+=========================== ================ =================== ===========================================
+Class                       Tile, mW         Top's own cells, mW Note
+=========================== ================ =================== ===========================================
+registers                   5.56 (3,018)     4.06 (2,186)        1.55 uW a tile flop for the clock alone
+clock tree                  1.80 (175)       1.69 (214)          mostly the pin capacitance of the sinks
+clock gates                 0.06 (73)        0.00
+adders                      2.60             0.00
+other logic                 4.86             1.56
+repair buffers              1.15 (1,507)     2.78 (2,315)        ``rebuffer`` inverters counted as repair
+hold buffers                0.09 (311)       0.41 (1,075)
+all                         16.11            10.51
+=========================== ================ =================== ===========================================
+
+The top counts each tile at the tile's own figure and the SRAM at 3.18 mW, so
+207.0 = 12 x 16.11 + 3.18 + 10.51. With the top's own cells as they are, the goal needs each tile
+at (192.5 - 3.18 - 10.51) / 12 = 14.90 mW in the 106G grade and 15.05 mW in the 112G grade, 7.5%
+less, and every milliwatt saved in the top's own cells eases the tile by 1/12 mW. Leakage is
+0.03 mW a tile at TT, so a change of threshold voltage does not show in this figure.
+
+Stage weight gates
+~~~~~~~~~~~~~~~~~~
+
+The tile's stage weights ``b1``, ``shift``, ``w2``, ``b2`` and ``dfe_difference`` (324 flops) load
+their bank's fields for every live word, about 85% of the workload's cycles, but change only when a
+word selects other weights or a load rewrites the bank in use. At 1.55 uW a flop that is 0.50 mW a
+tile and 6.0 mW a macro. Each of the five groups g gets a clock gate of its own on ``clk``, beside
+the stage gates, and two registers, ``held_tag[g]`` (the bank of the held value) and ``stale[g]``
+(the held bank was written since the load, or no load since reset). With ``enable`` the stage gate's
+own enable for the group's edge (``stage_live`` of the edge before) and ``tag`` the word's tag at
+that edge (``stage_tag``), both registers:
+
+- the gate opens when ``enable & (tag != held_tag | stale)``, three gates from flops to the gate's
+  enable;
+- at a reload, ``held_tag`` takes ``tag`` and ``stale`` takes the write of bank ``tag`` at the same
+  edge, since the group takes the bank's old fields (a write wins over a reload);
+- otherwise a write of bank ``held_tag`` sets ``stale``, and reset sets ``stale`` and clears
+  ``held_tag``.
+
+For example, live words run on bank 0, a ``SWAP`` goes to bank 1, which holds no set, so the words
+are not live and the stage clocks stop, ``LOAD`` writes bank 0, now the inactive one, and a second
+``SWAP`` returns to it. The next live word carries tag 0, equal to the held tag, but bank 0 holds a
+new set: the writes have marked every group stale, so each reloads. ``w1`` stays on its stage gate,
+because its tag comes straight from the ``win_bank`` port, and an enable from that port would add a
+select level to a port path at 640 ps.
+
+Each group equals release 1.3's register after its first load since reset, whatever the words,
+tags, writes and resets. ``make gating-proof`` proves it by induction from the invariant that a
+group that is not stale holds the fields of its held bank (formal/README.rst). The proof does not
+need the loader's rule that a load waits 16 cycles after a swap, since each group tracks its own
+bank. The locked bench has no directed case for this sequence, and its cases cannot be extended
+without a change of its locked files, so the proof is its only cover.
+
+Configuration FIFO slots
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slots of ``u_rsp_fifo`` (392 flops) and ``u_cmd_fifo`` (348 flops) had hold multiplexers and
+were clocked in every cycle of their write clocks, 0.93 mW. Each slot now has a clock gate opened by
+its own write (``wr_push & !full`` at that slot's pointer), with ``scan_en`` as its test enable.
+``make gating-proof`` proves each slot, and the word read from it, equal to release 1.3's.
+
+Layout
+~~~~~~
+
+Three layout means follow, each judged with the flow's own power estimate (``make flow-power``,
+the stage's DEF on the activity of the level's last sign-off) and kept only where the sign-off's
+figure showed the gain (runs/power_recovery.rst):
+
+- Size recovery, a stage between the clock tree and the detailed route
+  (flow/common/resize.tcl). On the global route's wires every cell with a smaller drive of the same
+  function takes the smallest one at which every path through it and through its drivers keeps
+  10 ps of setup in the tile and 15 ps in the top, and 5 ps of hold or none lost. Slew and load
+  are then repaired in the tile, whose routed repair does not, and hold is left to the routed
+  repair. The 112G top leaves the cones of the decision prefix path alone (from the tiles'
+  ``map_out`` to their ``pre_map``), because flat timing across the levels has only a few ps there.
+  The 112G tile runs without it, since it gained nothing there on release 1.3's RTL.
+- Leaves of the 106G tile's clock tree take up to 64 registers. With the five new gates the tree
+  builder's default gave 222 buffers, and clusters of 64 gave 175. The 112G tile keeps the
+  builder's default, where 64 gave no gain and moved the mean arrival later against the late branch
+  of edge 13. Its routed repair and its SLVT swap-back keep 4 ps of setup in the flow's count.
+- The FEC register's leaves go a level up the top's tree, each through a buffer of its own, where
+  that leaves the register no more than 24 ps (106G) or 28 ps (112G) before the mean arrival on the
+  placed tree; 5% of the period is 33.9 ps and 32 ps. The tree otherwise reaches the FEC register
+  about as late as the mean, later than the tiles' own registers, and hold repair pads the paths
+  from the tiles into it. The sample port registers stay, since their hold cells come from the
+  input budget itself (runs/hold_buffers.rst). The 106G top's leaves take up to 24 registers, which
+  on power-2's tiles brought its sample port registers closer to the mean and cut its hold cells
+  from 1,889 to 1,451; on the final tiles the top again holds 1,916. The 112G top keeps 16.
+
 RTL freeze
 ----------
 
@@ -804,8 +912,10 @@ from a report, a review finding or a failing test, and is recorded in runs/.
 
 The freeze was lifted once, for the top's outline goal alone. Two tile commits made the tile small
 enough for the top to meet the goal: b99dca1 (the carry-save rows) and 2af2863 (the bank field
-clock gates). Both are recorded with their reason and figures in runs/area_recovery.rst. No other
-RTL change was made after the freeze.
+clock gates). Both are recorded with their reason and figures in runs/area_recovery.rst. It was
+lifted again for release 1.4, with the sign-off's per-instance power of release 1.3 as the reason
+(runs/power_report.rst): the stage weight gates (ae14509) and the FIFO slot gates (137b463) of
+section "Power recovery for release 1.4". No other RTL change was made after the freeze.
 
 Verification plan
 -----------------
