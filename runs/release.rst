@@ -305,3 +305,80 @@ the 112G grade (77) ran inside this run, and runs/flat_timing_112g.txt is its fl
 
 Not run: the DRC deck on the windows that it did not draw, an LVS with device extraction (the kit
 has no LVS deck), and a chip-level check of the hand-off views.
+
+release-11
+----------
+
+Commit 7c6861b. The build took 327 s, and the whole sign-off of the 106G tile then failed::
+
+  FAIL  nneq_tile  SIGNOFF FAIL, exit 1  949 s
+
+Its electrical check found 639 pins over the slew limit at SS, all on the scan enable's tree, the
+worst at ``g_stage[3].u_clock_gate.u_icg/SE`` with 535 ps against 320 ps. Every other check of the
+tile passed. The new size recovery stage judges timing alone, and it had put smaller buffers on that
+tree. The run was stopped there, so it is not a release. Commit 7cd40ed repairs slew and load after
+size recovery in the tile, and changes the 112G tile's settings (runs/power_recovery.rst).
+
+release-12
+----------
+
+Commit 7cd40ed, 82 minutes::
+
+  build: 349 s
+  PASS  nneq_tile  952 s
+  PASS  nneq  1283 s
+  PASS  nneq_tile_112g  949 s
+  PASS  nneq_112g  1256 s
+  PASS  flat_timing  9 s
+  PASS  scan_shift  8 s
+  PASS  xcheck  4 s
+  PASS  equivalence  11 s
+  PASS  check_floorplan  7 s
+  PASS  slvt_share  3 s
+  OPEN  top_utilization  pending: top_utilization  2 s
+  PASS  flat_timing_112g  10 s
+  PASS  scan_shift_112g  7 s
+  PASS  xcheck_112g  4 s
+  PASS  equivalence_112g  10 s
+  PASS  check_floorplan_112g  5 s
+  PASS  slvt_share_112g  3 s
+  OPEN  top_utilization_112g  pending: top_utilization_112g  2 s
+  PASS  sdc_period_112g  0 s
+  PASS  lef_compare_112g  14 s
+  PASS  handoff_112g  15 s
+  make signoff: OPEN, every miss is listed in signoff/pending
+
+This is release 1.4, with both grades. The sign-off passes at all four levels
+(runs/signoff/nneq_tile.txt, runs/signoff/nneq.txt, runs/signoff/nneq_tile_112g.txt,
+runs/signoff/nneq_112g.txt), and every own check passes but the top's utilization in each grade,
+which is listed, so neither grade is signed off. ``lef_compare_112g`` now compares both grades' top
+abstracts with release 1.2's pin table. The final DEFs equal those of the build of the same commit
+in the project's folder (c495fcb3... and fd405a13... for the 106G tile and top, c1b5d2e7... and
+9b7a6b0b... for the 112G levels). Its main figures:
+
+=============================== ====================== ====================== ====================== ======================
+Figure                          nneq_tile              nneq                   nneq_tile_112g         nneq_112g
+=============================== ====================== ====================== ====================== ======================
+setup slack at SS, func         +13.2 ps               +15.7 ps               +6.9 ps                +2.6 ps
+hold slack at FF, func          +3.7 ps                +3.8 ps                +3.6 ps                +4.1 ps
+die area                        4,705 um2              63,894 um2             4,705 um2              63,894 um2
+cell area                       3,356.0 um2            1,552.9 um2            3,208.0 um2            1,572.6 um2
+placed cells                    22,541                 10,602                 21,629                 11,066
+hold buffers                    263                    1,916                  263                    2,110
+static IR drop                  0.21%                  1.94%                  0.23%                  1.97%
+power (workload, TT)            15.31 mW               196.3 mW               15.35 mW               197.5 mW
+mutants caught                  29 of 30, 20 of 20     28 of 30, 19 of 20     29 of 30, 20 of 20     28 of 30, 19 of 20
+=============================== ====================== ====================== ====================== ======================
+
+The survivors are listed in the README's open items: at each tile the inverted clock of one bank
+field's clock gate, as before; at each top that mutant, ``win_live`` held at 1 in one tile's edge 3
+gate enable, and the control mutant ``start_owed`` stuck at 0 in the load of
+``u_cfg_tx.data_high``. Flat timing's least slack is +13.0 ps (106G) and +5.2 ps (112G), both on
+the prefix path from u_tile0's ``map_out``. The 112G top's setup, +2.6 ps on the weight bus into
+u_tile11, is under the +5 ps floor of release 1.4 (runs/power_recovery.rst). On the same layouts,
+in the project's folder, ``make loop-report`` and ``make loop-report-112g``
+(runs/decision_loop.rst, runs/decision_loop_112g.rst), ``make handoff handoff-check`` (77 checks),
+``make region-utilization`` and ``make vt-share`` of both grades were run.
+
+Not run: the DRC deck on the windows that it did not draw, an LVS with device extraction (the kit
+has no LVS deck), and a chip-level check of the hand-off views.

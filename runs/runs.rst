@@ -80,6 +80,26 @@ release-10              16bff97  nneq_tile      sign-off     +15.2    0        +
 release-10              16bff97  nneq           sign-off     +21.8    0        +5.4     -        0     1,629
 release-10              16bff97  nneq_tile_112g sign-off     +6.4     0        +4.9     -        0     3,220
 release-10              16bff97  nneq_112g      sign-off     +11.1    0        +6.8     -        0     1,716
+power-0                 7eea93f  nneq_tile      ECO          +9.6     0        -        -        0     -
+power-0                 7eea93f  nneq_tile_112g ECO          +2.9     0        -        -        0     -
+power-1                 2c06715+ nneq_tile      ECO          +5.7     0        -        -        0     -
+power-1                 2c06715+ nneq           ECO          +10.6    0        -        -        0     -
+power-1                 2c06715+ nneq_tile_112g ECO          +2.4     0        -        -        0     -
+power-1                 2c06715+ nneq_112g      ECO          +3.5     0        -        -        0     -
+power-2                 f31dfce  nneq_tile      ECO          +7.6     0        -        -        0     -
+power-2                 f31dfce  nneq           ECO          +16.0    0        -        -        0     -
+power-2                 f31dfce  nneq_tile_112g ECO          +2.7     0        -        -        0     -
+power-2                 f31dfce  nneq_112g      ECO          +3.3     0        -        -        0     -
+power-3                 7c6861b  nneq           ECO          +15.0    0        -        -        0     -
+release-11              7c6861b  nneq_tile      sign-off     -        -        -        -        -     -
+power-4                 7cd40ed  nneq_tile      ECO          +6.5     0        -        -        0     -
+power-4                 7cd40ed  nneq           ECO          +11.2    0        -        -        0     -
+power-4                 7cd40ed  nneq_tile_112g ECO          +3.3     0        -        -        0     -
+power-4                 7cd40ed  nneq_112g      ECO          +3.1     0        -        -        0     -
+release-12              7cd40ed  nneq_tile      sign-off     +13.2    0        +3.7     -        0     3,356
+release-12              7cd40ed  nneq           sign-off     +15.7    0        +3.8     -        0     1,553
+release-12              7cd40ed  nneq_tile_112g sign-off     +6.9     0        +3.6     -        0     3,208
+release-12              7cd40ed  nneq_112g      sign-off     +2.6     0        +4.1     -        0     1,573
 ======================= ======== ============== ============ ======== ======== ======== ======== ===== ============
 
 A commit marked with + had the top's layout scripts in the working tree, before they were committed
@@ -98,3 +118,10 @@ checks (runs/release.rst). The 112G tile's global route left 3 gcell edges one t
 adjusted capacity, with free tracks on each, and no overflow. Release-3 failed the tile's IR drop,
 and its other figures are not kept; its commit may also have been 4b67b7d, which builds the same
 layout. Release-6 failed the tile's coverage check, and its top was not run.
+
+The power runs are the attempts of runs/power_recovery.rst, ECO rows with the flow's own setup
+slack. Power-0 is release 1.3's RTL with the size recovery stage, power-1 the gated RTL merged in
+2c06715 with the early-clock fixes of f31dfce in the working tree, power-2 and power-3 the layouts
+of f31dfce and 7c6861b, and power-4 that of 7cd40ed, which release-12 rebuilt with the same final
+DEFs. Release-11 (7c6861b) failed the 106G tile's electrical check and was stopped, so it has no
+figures here (runs/release.rst).
