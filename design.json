@@ -13,6 +13,13 @@
     "rtl/nneq_align.v",
     "rtl/nneq_decide.v",
     "rtl/nneq_fec_out.v",
+    "rtl/nneq_monitor_slice.v",
+    "rtl/nneq_monitor_half.v",
+    "rtl/nneq_monitor_west.v",
+    "rtl/nneq_monitor_window.v",
+    "rtl/nneq_monitor_east.v",
+    "rtl/nneq_monitor.v",
+    "rtl/nneq_weight_stage.v",
     "rtl/nneq_copy.v",
     "rtl/nneq_dadda_tree.v",
     "rtl/nneq_hidden_reduce.v",
@@ -31,7 +38,7 @@
   "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "nneq_tb",
-    "files": ["model/nneq_model.sv", "tb/nneq_tb.sv"],
+    "files": ["model/nneq_model.sv", "tb/nneq_monitor_ref.sv", "tb/nneq_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
@@ -44,6 +51,7 @@
       "+test=rst_fabric",
       "+test=rst_both",
       "+test=rst_sweep",
+      "+test=monitor",
       "+test=cases",
       "+test=xcheck",
       "+test=mixed +seed=2",

@@ -27,9 +27,17 @@
       "rtl/nneq_align.v",
       "rtl/nneq_decide.v",
       "rtl/nneq_fec_out.v",
+      "rtl/nneq_monitor_slice.v",
+      "rtl/nneq_monitor_half.v",
+      "rtl/nneq_monitor_west.v",
+      "rtl/nneq_monitor_window.v",
+      "rtl/nneq_monitor_east.v",
+      "rtl/nneq_monitor.v",
+      "rtl/nneq_weight_stage.v",
       "rtl/nneq.v",
       "model/fakeram7_128x64.v",
       "model/nneq_model.sv",
+      "tb/nneq_monitor_ref.sv",
       "tb/nneq_tb.sv"
     ],
     "inc": ["rtl"],

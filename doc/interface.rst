@@ -153,13 +153,20 @@ malformed packet is answered in its place in the order, after every earlier pack
 Registers
 ---------
 
-====== ======= ====== ========================================================================
-Number Name    Access Contents
-====== ======= ====== ========================================================================
-0      ID      RO     32'h4E4E_4551
-1      STATUS  RO     see below
-2      SCRATCH RW     32 bits, read back as written
-====== ======= ====== ========================================================================
+====== ========== ====== ======================================================================================
+Number Name       Access Contents
+====== ========== ====== ======================================================================================
+0      ID         RO     32'h4E4E_4551
+1      STATUS     RO     see below
+2      SCRATCH    RW     32 bits, read back as written
+3      MON_CTRL   RW     bits 5..0 THRESHOLD of the link monitor, others read 0; every write starts a window
+4      MON_WORDS  RW     bits 23..0, the window's length in live words, others read 0
+5      MON_LEVEL0 RO     symbols at level 0 in the window
+6      MON_LEVEL1 RO     symbols at level 1 in the window
+7      MON_LEVEL2 RO     symbols at level 2 in the window
+8      MON_LEVEL3 RO     symbols at level 3 in the window
+9      MON_LOW    RO     low-margin symbols in the window
+====== ========== ====== ======================================================================================
 
 ======= ======== ==============================================
 Bits    Field    STATUS contents
@@ -169,13 +176,17 @@ Bits    Field    STATUS contents
 2       LOADED1  bank 1 holds a loaded set
 6..4    SET0     set last loaded into bank 0
 10..8   SET1     set last loaded into bank 1
+12      MON_BUSY the link monitor's window is counting
+13      MON_DONE the link monitor's last window has ended
 19..16  HIDDEN   hidden units implemented per copy
 others           0
 ======= ======== ==============================================
 
-A compute reset clears ACTIVE, LOADED0, LOADED1, SET0, SET1 and SCRATCH. HIDDEN is the number of
-hidden units that the tiles implement. A write to register 0 or 1, and any access to register 3 or
-above, is answered with BAD_ADDRESS.
+A compute reset clears ACTIVE, LOADED0, LOADED1, SET0, SET1, SCRATCH, MON_BUSY, MON_DONE and
+registers 3 to 9. HIDDEN is the number of hidden units that the tiles implement. A write to register
+0, 1 or 5 to 9, and any access to register 10 or above, is answered with BAD_ADDRESS. Registers 3 to
+9 belong to the link monitor (see Link monitor below); a ``REG_READ`` of registers 5 to 9 waits for
+the monitor's snapshot, and a ``REG_WRITE`` of MON_CTRL waits for the window to start.
 
 Weight store and weight sets
 ----------------------------
@@ -224,6 +235,61 @@ the ``LOAD`` packet.
 ``SWAP`` toggles ACTIVE and answers OK. The next word that enters the tiles uses the new bank. A swap
 to a bank that holds no loaded set is allowed: the words that follow are not live and produce no
 output, and the decision state stays where it was.
+
+Link monitor
+------------
+
+The link monitor counts, over a window of live words, the levels of the symbols that ``fec_llr``
+carries and the symbols of low margin, for bring-up and field diagnostics of the lane. It reads only
+what the FEC port carries, and has no effect on it.
+
+Symbols. Each of a live word's 36 LLR pairs is one symbol. Each of its two bits is read as 1 where
+the bit's LLR is negative, and as 0 where it is positive or zero. The two bits, the first (upper
+LLR) and the second (lower LLR), give the level by the Gray map: 00 is level 0, 01 level 1, 11
+level 2 and 10 level 3. A symbol is low-margin where the magnitude of either of its LLRs is at most
+THRESHOLD; an LLR of -32 has the magnitude 32. With THRESHOLD 0 only an LLR of zero is low-margin,
+and with THRESHOLD 32 or more every symbol is.
+
+Windows. Offsets count rising edges of ``clk`` from edge x, the edge at which the register block
+begins to execute the packet. A word is "on the port from edge e" when ``fec_valid`` is high after
+edge e with the word on ``fec_llr`` (a receiving register takes it at edge e + 1). A counted word
+lands in the counts at edge e + 4.
+
+- A ``REG_WRITE`` of MON_CTRL at edge x sets THRESHOLD, clears the five counts and MON_DONE and sets
+  MON_BUSY at edge x + 1. The window then takes the first MON_WORDS live words on the port from
+  edge x + 11 or later. The write's response follows once the window has started (the register
+  block waits 12 cycles). A window whose last word lands at edge e + 4 ends there: MON_BUSY falls and
+  MON_DONE rises at that edge, and the counts hold until the next start.
+- MON_WORDS of 0: the window takes no word and ends at edge x + 15, as if a word on the port from
+  edge x + 11 had been its last; the counts read 0.
+- MON_WORDS is read at the start. A write to MON_WORDS during a window changes the register at
+  edge x + 1 and the length of the next window only.
+- A write to MON_CTRL during a window abandons that window, with no MON_DONE, and starts a new one as
+  above. A word of any earlier window that has not landed by edge x + 1 is dropped: it is never
+  counted in the new window.
+- Words that are not live are not counted and do not end a window: after a swap to a bank that holds
+  no loaded set the window waits, with MON_BUSY high, until live words come again.
+- A ``REG_READ`` of STATUS at edge x returns MON_BUSY and MON_DONE as they stand after edge x, so
+  MON_DONE reads 1 when the window's last word landed at edge x or earlier.
+- A ``REG_READ`` of MON_LEVEL0 to MON_LOW at edge x returns the count as it stands after edge x + 10:
+  the words that landed at edge x + 10 or earlier. The register block waits 42 cycles for it. A read
+  during a window therefore returns the count as of one word boundary, and a count read after a
+  STATUS read that returned MON_DONE = 1, with no start between them, returns the final count.
+- A ``REG_READ`` of MON_CTRL or MON_WORDS returns the register as it stands after edge x, bits above
+  the field reading 0.
+- A count never exceeds 36 x (2^24 - 1) < 2^30, so no count wraps; bits 31 and 30 read 0.
+- Registers 10 and above answer BAD_ADDRESS, as does a write to registers 5 to 9; neither has any
+  effect on the monitor.
+
+Resets. A compute reset clears THRESHOLD, MON_WORDS, the counts, MON_BUSY and MON_DONE, and
+abandons a window in progress; the first access after the compute domain leaves reset finds the
+monitor idle with all registers 0. A fabric reset touches none of them: a window goes on counting,
+and a packet that the register block has already taken is finished, so that a MON_CTRL write
+starts its window, while its response is dropped as for every packet.
+
+The workload of the bench's ``workload`` run leaves the monitor idle, so the macro's power figure
+in that run is the power with the monitor idle. The counting mode's power and the monitor's
+structure are given in the Ludlamite-NNEQ plan, section "Link monitor".
 
 Resets
 ------

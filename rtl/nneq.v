@@ -71,6 +71,22 @@ module nneq (
   wire [5:0]   wt_addr;
   wire         wt_bank;
   wire         wt_we;
+  wire [15:0]  west_wt_data;
+  wire [5:0]   west_wt_addr;
+  wire         west_wt_bank;
+  wire         west_wt_we;
+  wire [15:0]  east_wt_data;
+  wire [5:0]   east_wt_addr;
+  wire         east_wt_bank;
+  wire         east_wt_we;
+  wire         monitor_request;
+  wire         monitor_write;
+  wire [3:0]   monitor_address;
+  wire [23:0]  monitor_write_data;
+  wire         monitor_ack;
+  wire [31:0]  monitor_read_data;
+  wire         monitor_busy;
+  wire         monitor_done;
 
   wire [647:0] win_data;
   wire         win_valid;
@@ -232,7 +248,15 @@ module nneq (
     .wt_data     (wt_data),
     .wt_addr     (wt_addr),
     .wt_bank     (wt_bank),
-    .wt_we       (wt_we)
+    .wt_we       (wt_we),
+    .monitor_request    (monitor_request),
+    .monitor_write      (monitor_write),
+    .monitor_address    (monitor_address),
+    .monitor_write_data (monitor_write_data),
+    .monitor_ack        (monitor_ack),
+    .monitor_read_data  (monitor_read_data),
+    .monitor_busy       (monitor_busy),
+    .monitor_done       (monitor_done)
   );
 
   nneq_cdc_fifo #(
@@ -280,6 +304,37 @@ module nneq (
     .win_bank    (win_bank)
   );
 
+  // weight beats, one register stage in each half of the spine
+  // The loader stands beside the weight store in the west column, so the beats take two cycles to
+  // the tiles: one to each half of the spine, and one to the half's tiles.
+  nneq_weight_stage u_weight_west (
+    .clk        (clk),
+    .rst_n      (compute_rst_n),
+    .scan_en    (scan_en),
+    .wt_data_in (wt_data),
+    .wt_addr_in (wt_addr),
+    .wt_bank_in (wt_bank),
+    .wt_we_in   (wt_we),
+    .wt_data   (west_wt_data),
+    .wt_addr   (west_wt_addr),
+    .wt_bank   (west_wt_bank),
+    .wt_we     (west_wt_we)
+  );
+
+  nneq_weight_stage u_weight_east (
+    .clk        (clk),
+    .rst_n      (compute_rst_n),
+    .scan_en    (scan_en),
+    .wt_data_in (wt_data),
+    .wt_addr_in (wt_addr),
+    .wt_bank_in (wt_bank),
+    .wt_we_in   (wt_we),
+    .wt_data   (east_wt_data),
+    .wt_addr   (east_wt_addr),
+    .wt_bank   (east_wt_bank),
+    .wt_we     (east_wt_we)
+  );
+
   // tiles, two per column
   nneq_tile u_tile0 (
     .clk       (clk),
@@ -288,10 +343,10 @@ module nneq (
     .win_valid (win_valid),
     .win_live  (win_live),
     .win_bank  (win_bank),
-    .wt_data   (wt_data),
-    .wt_addr   (wt_addr),
-    .wt_bank   (wt_bank),
-    .wt_we     (wt_we),
+    .wt_data   (west_wt_data),
+    .wt_addr   (west_wt_addr),
+    .wt_bank   (west_wt_bank),
+    .wt_we     (west_wt_we),
     .map_out   (map_all[7:0]),
     .pre_map   (pre_map_all[7:0]),
     .dec_state (dec_state_all[1:0]),
@@ -308,10 +363,10 @@ module nneq (
     .win_valid (win_valid),
     .win_live  (win_live),
     .win_bank  (win_bank),
-    .wt_data   (wt_data),
-    .wt_addr   (wt_addr),
-    .wt_bank   (wt_bank),
-    .wt_we     (wt_we),
+    .wt_data   (west_wt_data),
+    .wt_addr   (west_wt_addr),
+    .wt_bank   (west_wt_bank),
+    .wt_we     (west_wt_we),
     .map_out   (map_all[15:8]),
     .pre_map   (pre_map_all[15:8]),
     .dec_state (dec_state_all[3:2]),
@@ -328,10 +383,10 @@ module nneq (
     .win_valid (win_valid),
     .win_live  (win_live),
     .win_bank  (win_bank),
-    .wt_data   (wt_data),
-    .wt_addr   (wt_addr),
-    .wt_bank   (wt_bank),
-    .wt_we     (wt_we),
+    .wt_data   (west_wt_data),
+    .wt_addr   (west_wt_addr),
+    .wt_bank   (west_wt_bank),
+    .wt_we     (west_wt_we),
     .map_out   (map_all[23:16]),
     .pre_map   (pre_map_all[23:16]),
     .dec_state (dec_state_all[5:4]),
@@ -348,10 +403,10 @@ module nneq (
     .win_valid (win_valid),
     .win_live  (win_live),
     .win_bank  (win_bank),
-    .wt_data   (wt_data),
-    .wt_addr   (wt_addr),
-    .wt_bank   (wt_bank),
-    .wt_we     (wt_we),
+    .wt_data   (west_wt_data),
+    .wt_addr   (west_wt_addr),
+    .wt_bank   (west_wt_bank),
+    .wt_we     (west_wt_we),
     .map_out   (map_all[31:24]),
     .pre_map   (pre_map_all[31:24]),
     .dec_state (dec_state_all[7:6]),
@@ -368,10 +423,10 @@ module nneq (
     .win_valid (win_valid),
     .win_live  (win_live),
     .win_bank  (win_bank),
-    .wt_data   (wt_data),
-    .wt_addr   (wt_addr),
-    .wt_bank   (wt_bank),
-    .wt_we     (wt_we),
+    .wt_data   (west_wt_data),
+    .wt_addr   (west_wt_addr),
+    .wt_bank   (west_wt_bank),
+    .wt_we     (west_wt_we),
     .map_out   (map_all[39:32]),
     .pre_map   (pre_map_all[39:32]),
     .dec_state (dec_state_all[9:8]),
@@ -388,10 +443,10 @@ module nneq (
     .win_valid (win_valid),
     .win_live  (win_live),
     .win_bank  (win_bank),
-    .wt_data   (wt_data),
-    .wt_addr   (wt_addr),
-    .wt_bank   (wt_bank),
-    .wt_we     (wt_we),
+    .wt_data   (west_wt_data),
+    .wt_addr   (west_wt_addr),
+    .wt_bank   (west_wt_bank),
+    .wt_we     (west_wt_we),
     .map_out   (map_all[47:40]),
     .pre_map   (pre_map_all[47:40]),
     .dec_state (dec_state_all[11:10]),
@@ -408,10 +463,10 @@ module nneq (
     .win_valid (win_valid),
     .win_live  (win_live),
     .win_bank  (win_bank),
-    .wt_data   (wt_data),
-    .wt_addr   (wt_addr),
-    .wt_bank   (wt_bank),
-    .wt_we     (wt_we),
+    .wt_data   (east_wt_data),
+    .wt_addr   (east_wt_addr),
+    .wt_bank   (east_wt_bank),
+    .wt_we     (east_wt_we),
     .map_out   (map_all[55:48]),
     .pre_map   (pre_map_all[55:48]),
     .dec_state (dec_state_all[13:12]),
@@ -428,10 +483,10 @@ module nneq (
     .win_valid (win_valid),
     .win_live  (win_live),
     .win_bank  (win_bank),
-    .wt_data   (wt_data),
-    .wt_addr   (wt_addr),
-    .wt_bank   (wt_bank),
-    .wt_we     (wt_we),
+    .wt_data   (east_wt_data),
+    .wt_addr   (east_wt_addr),
+    .wt_bank   (east_wt_bank),
+    .wt_we     (east_wt_we),
     .map_out   (map_all[63:56]),
     .pre_map   (pre_map_all[63:56]),
     .dec_state (dec_state_all[15:14]),
@@ -448,10 +503,10 @@ module nneq (
     .win_valid (win_valid),
     .win_live  (win_live),
     .win_bank  (win_bank),
-    .wt_data   (wt_data),
-    .wt_addr   (wt_addr),
-    .wt_bank   (wt_bank),
-    .wt_we     (wt_we),
+    .wt_data   (east_wt_data),
+    .wt_addr   (east_wt_addr),
+    .wt_bank   (east_wt_bank),
+    .wt_we     (east_wt_we),
     .map_out   (map_all[71:64]),
     .pre_map   (pre_map_all[71:64]),
     .dec_state (dec_state_all[17:16]),
@@ -468,10 +523,10 @@ module nneq (
     .win_valid (win_valid),
     .win_live  (win_live),
     .win_bank  (win_bank),
-    .wt_data   (wt_data),
-    .wt_addr   (wt_addr),
-    .wt_bank   (wt_bank),
-    .wt_we     (wt_we),
+    .wt_data   (east_wt_data),
+    .wt_addr   (east_wt_addr),
+    .wt_bank   (east_wt_bank),
+    .wt_we     (east_wt_we),
     .map_out   (map_all[79:72]),
     .pre_map   (pre_map_all[79:72]),
     .dec_state (dec_state_all[19:18]),
@@ -488,10 +543,10 @@ module nneq (
     .win_valid (win_valid),
     .win_live  (win_live),
     .win_bank  (win_bank),
-    .wt_data   (wt_data),
-    .wt_addr   (wt_addr),
-    .wt_bank   (wt_bank),
-    .wt_we     (wt_we),
+    .wt_data   (east_wt_data),
+    .wt_addr   (east_wt_addr),
+    .wt_bank   (east_wt_bank),
+    .wt_we     (east_wt_we),
     .map_out   (map_all[87:80]),
     .pre_map   (pre_map_all[87:80]),
     .dec_state (dec_state_all[21:20]),
@@ -508,10 +563,10 @@ module nneq (
     .win_valid (win_valid),
     .win_live  (win_live),
     .win_bank  (win_bank),
-    .wt_data   (wt_data),
-    .wt_addr   (wt_addr),
-    .wt_bank   (wt_bank),
-    .wt_we     (wt_we),
+    .wt_data   (east_wt_data),
+    .wt_addr   (east_wt_addr),
+    .wt_bank   (east_wt_bank),
+    .wt_we     (east_wt_we),
     .map_out   (map_all[95:88]),
     .pre_map   (pre_map_all[95:88]),
     .dec_state (dec_state_all[23:22]),
@@ -539,6 +594,22 @@ module nneq (
     .out_valid (out_valid),
     .fec_llr   (fec_llr),
     .fec_valid (fec_valid)
+  );
+
+  nneq_monitor u_monitor (
+    .clk             (clk),
+    .rst_n           (compute_rst_n),
+    .scan_en         (scan_en),
+    .fec_llr         (fec_llr),
+    .fec_valid       (fec_valid),
+    .request         (monitor_request),
+    .request_write   (monitor_write),
+    .request_address (monitor_address),
+    .write_data      (monitor_write_data),
+    .ack             (monitor_ack),
+    .read_data       (monitor_read_data),
+    .busy            (monitor_busy),
+    .done            (monitor_done)
   );
 
   // scan

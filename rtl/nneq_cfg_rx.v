@@ -105,10 +105,10 @@ module nneq_cfg_rx (
     case (opcode)
       OP_REG_WRITE: begin
         expected = 2'd1;
-        address_ok = (address == 16'd2);
+        address_ok = (address >= 16'd2 && address <= 16'd4);
       end
       OP_REG_READ:
-        address_ok = (address <= 16'd2);
+        address_ok = (address <= 16'd9);
       OP_MEM_WRITE: begin
         expected = 2'd2;
         address_ok = (address <= 16'd127);

@@ -20,7 +20,15 @@ module nneq_regs (
   output [15:0] wt_data,
   output [5:0]  wt_addr,
   output        wt_bank,
-  output        wt_we
+  output        wt_we,
+  output        monitor_request,
+  output        monitor_write,
+  output [3:0]  monitor_address,
+  output [23:0] monitor_write_data,
+  input         monitor_ack,
+  input  [31:0] monitor_read_data,
+  input         monitor_busy,
+  input         monitor_done
 );
 
 `include "nneq_defs.vh"
@@ -33,6 +41,7 @@ module nneq_regs (
   localparam READ = 3'd2;
   localparam LOAD = 3'd3;
   localparam REPLY = 3'd4;
+  localparam MONITOR = 3'd5;
 
   localparam OP_REG_WRITE = 4'd1;
   localparam OP_REG_READ = 4'd2;
@@ -55,6 +64,7 @@ module nneq_regs (
   wire [31:0] status_register;
   reg  [31:0] read_value;
   reg  [1:0]  count;
+  reg         monitor_ready;
   wire        enable;
   wire        clk_command;
   wire        load_start;
@@ -87,12 +97,17 @@ module nneq_regs (
             state <= READ;
           else if (execute && opcode == OP_LOAD)
             state <= LOAD;
+          else if (monitor_request)
+            state <= MONITOR;
           else
             state <= REPLY;
         READ:
           state <= REPLY;
         LOAD:
           if (load_done)
+            state <= REPLY;
+        MONITOR:
+          if (monitor_ready)
             state <= REPLY;
         // REPLY, and the unused codes. While the link is held the response FIFO is cleared and
         // refuses the push, so the response of a command finished under a fabric reset is dropped.
@@ -104,7 +119,7 @@ module nneq_regs (
   end
 
   // command and data registers, gated
-  assign enable = !rst_n || cmd_pop || (state == EXEC) || (state == READ);
+  assign enable = !rst_n || cmd_pop || (state == EXEC) || (state == READ) || (state == MONITOR && monitor_ready);
 
   nneq_clock_gate u_clock_gate (
     .clk       (clk),
@@ -128,17 +143,20 @@ module nneq_regs (
       data[31:0] <= read_value;
     else if (state == READ)
       data <= store_data;
+    else if (state == MONITOR && monitor_ready && opcode == OP_REG_READ)
+      data[31:0] <= monitor_read_data;
   end
 
   always @(posedge clk_command) begin
     if (!rst_n)
       scratch <= 32'd0;
-    else if (execute && opcode == OP_REG_WRITE)
+    else if (execute && opcode == OP_REG_WRITE && address == 16'd2)
       scratch <= data[31:0];
   end
 
   // register reads
-  assign status_register = {12'd0, HIDDEN, 5'd0, set1, 1'b0, set0, 1'b0, loaded, bank_active};
+  assign status_register = {12'd0, HIDDEN, 2'd0, monitor_done, monitor_busy, 1'b0, set1, 1'b0, set0, 1'b0,
+                            loaded, bank_active};
 
   always @(*) begin
     case (address[1:0])
@@ -146,6 +164,19 @@ module nneq_regs (
       2'd1: read_value = status_register;
       default: read_value = scratch;
     endcase
+  end
+
+  // link monitor, registers 3 to 9
+  // The address checks have passed, so any register access above SCRATCH is the monitor's.
+  assign monitor_request = execute && (opcode == OP_REG_WRITE || opcode == OP_REG_READ) && address >= 16'd3;
+  assign monitor_write = opcode == OP_REG_WRITE;
+  assign monitor_address = address[3:0];
+  assign monitor_write_data = data[23:0];
+
+  // The monitor's acknowledge comes from mid-spine, so it is registered here before it steers
+  // the state and the data register.
+  always @(posedge clk) begin
+    monitor_ready <= rst_n && state == MONITOR && monitor_ack;
   end
 
   // banks

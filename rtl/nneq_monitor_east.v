@@ -1,0 +1,133 @@
+// Link monitor control, east of mid-spine. We decode the frames from the west half (a start with
+// THRESHOLD and the window tag, or a snapshot of one count), run the east half's valid and tag
+// pipeline from the take and tag wires, and send a snapshot west one bit a cycle, lowest first.
+module nneq_monitor_east (
+  input         clk,
+  input         rst_n,
+  input         scan_en,
+  input         command,
+  input         take,
+  input         tag,
+  output [5:0]  threshold,
+  output        column_enable,
+  output        half_enable,
+  output        count,
+  output        clear,
+  output [2:0]  index,
+  input  [28:0] selected,
+  output        east_data
+);
+
+  wire        frame_seen;
+  wire        start;
+  wire        snapshot;
+  wire        clk_receive;
+  wire        clk_window;
+  wire        clk_pipeline;
+  wire        clk_send;
+
+  reg  [8:0]  frame;
+  reg  [5:0]  threshold_value;
+  reg         window_tag;
+  reg         valid1;
+  reg         tag1;
+  reg         valid2;
+  reg         tag2;
+  reg         valid3;
+  reg         tag3;
+  reg  [28:0] east_bits;
+  reg  [4:0]  bits;
+
+  // frames
+  assign frame_seen = frame[0];
+  assign start = frame_seen && !frame[1];
+  assign snapshot = frame_seen && frame[1];
+
+  nneq_clock_gate u_receive_gate (
+    .clk       (clk),
+    .enable    (!rst_n || command || frame != 9'd0),
+    .scan_en   (scan_en),
+    .clk_gated (clk_receive)
+  );
+
+  always @(posedge clk_receive) begin
+    if (!rst_n || frame_seen)
+      frame <= 9'd0;
+    else
+      frame <= {command, frame[8:1]};
+  end
+
+  // THRESHOLD and the window tag
+  nneq_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (!rst_n || start),
+    .scan_en   (scan_en),
+    .clk_gated (clk_window)
+  );
+
+  always @(posedge clk_window) begin
+    if (!rst_n) begin
+      threshold_value <= 6'd0;
+      window_tag <= 1'b0;
+    end else begin
+      threshold_value <= frame[7:2];
+      window_tag <= frame[8];
+    end
+  end
+
+  // valid and tag pipeline
+  nneq_clock_gate u_pipeline_gate (
+    .clk       (clk),
+    .enable    (!rst_n || take || valid1 || valid2 || valid3),
+    .scan_en   (scan_en),
+    .clk_gated (clk_pipeline)
+  );
+
+  always @(posedge clk_pipeline) begin
+    if (!rst_n) begin
+      valid1 <= 1'b0;
+      tag1 <= 1'b0;
+      valid2 <= 1'b0;
+      tag2 <= 1'b0;
+      valid3 <= 1'b0;
+      tag3 <= 1'b0;
+    end else begin
+      valid1 <= take;
+      tag1 <= tag;
+      valid2 <= valid1;
+      tag2 <= tag1;
+      valid3 <= valid2;
+      tag3 <= tag2;
+    end
+  end
+
+  // snapshot to the west
+  nneq_clock_gate u_send_gate (
+    .clk       (clk),
+    .enable    (!rst_n || snapshot || bits != 5'd0),
+    .scan_en   (scan_en),
+    .clk_gated (clk_send)
+  );
+
+  always @(posedge clk_send) begin
+    if (!rst_n) begin
+      east_bits <= 29'd0;
+      bits <= 5'd0;
+    end else if (snapshot) begin
+      east_bits <= selected;
+      bits <= 5'd29;
+    end else begin
+      east_bits <= {1'b0, east_bits[28:1]};
+      bits <= bits - 5'd1;
+    end
+  end
+
+  assign threshold = threshold_value;
+  assign column_enable = valid1;
+  assign half_enable = valid2;
+  assign count = valid3 && tag3 == window_tag;
+  assign clear = start;
+  assign index = frame[4:2];
+  assign east_data = east_bits[0];
+
+endmodule

@@ -1,0 +1,53 @@
+// Link monitor, one half of the spine: the half's sums of three columns, and its five 29-bit
+// totals, of which one is selected for a snapshot.
+module nneq_monitor_half (
+  input         clk,
+  input         rst_n,
+  input         scan_en,
+  input  [44:0] column_sums,
+  input         sum_enable,
+  input         count,
+  input         clear,
+  input  [2:0]  index,
+  output [28:0] selected
+);
+
+  wire         clk_sums;
+  wire         clk_totals;
+  reg  [24:0]  half_sums;
+  reg  [144:0] totals;
+  integer      kind;
+
+  // half sums
+  nneq_clock_gate u_sums_gate (
+    .clk       (clk),
+    .enable    (sum_enable),
+    .scan_en   (scan_en),
+    .clk_gated (clk_sums)
+  );
+
+  always @(posedge clk_sums) begin
+    for (kind = 0; kind < 5; kind = kind + 1)
+      half_sums[5 * kind +: 5] <= {2'd0, column_sums[3 * kind +: 3]} + {2'd0, column_sums[15 + 3 * kind +: 3]}
+                                  + {2'd0, column_sums[30 + 3 * kind +: 3]};
+  end
+
+  // totals
+  nneq_clock_gate u_totals_gate (
+    .clk       (clk),
+    .enable    (!rst_n || clear || count),
+    .scan_en   (scan_en),
+    .clk_gated (clk_totals)
+  );
+
+  always @(posedge clk_totals) begin
+    if (!rst_n || clear)
+      totals <= 145'd0;
+    else
+      for (kind = 0; kind < 5; kind = kind + 1)
+        totals[29 * kind +: 29] <= totals[29 * kind +: 29] + {24'd0, half_sums[5 * kind +: 5]};
+  end
+
+  assign selected = (index <= 3'd4) ? totals[29 * index +: 29] : 29'd0;
+
+endmodule

@@ -1,0 +1,120 @@
+// Link monitor registers, in the west column beside the register block. We hold MON_CTRL and
+// MON_WORDS, pass starts and snapshot requests to the window, and answer reads. A count is the
+// west half's snapshot plus the east half's, which arrives bit-serially and is added on the way in.
+module nneq_monitor_west (
+  input         clk,
+  input         rst_n,
+  input         scan_en,
+  input         request,
+  input         request_write,
+  input  [3:0]  request_address,
+  input  [23:0] write_data,
+  output        ack,
+  output [31:0] read_data,
+  output        start,
+  output        snapshot,
+  output [2:0]  snapshot_index,
+  output [5:0]  threshold,
+  output [23:0] words,
+  output [2:0]  index,
+  input         started,
+  input         capture,
+  input  [28:0] selected,
+  input         east_data
+);
+
+  localparam [4:0] RESULT_BITS = 5'd30;
+
+  wire        write_control;
+  wire        write_words;
+  wire        read_register;
+  wire        read_count;
+  wire        clk_registers;
+  wire        clk_read;
+  wire        sum;
+  wire        carry_next;
+
+  reg  [5:0]  threshold_value;
+  reg  [23:0] words_value;
+  reg         ack_flag;
+  reg  [2:0]  count_index;
+  reg  [4:0]  bits;
+  reg  [28:0] west_bits;
+  reg  [29:0] result;
+  reg         carry;
+
+  assign write_control = request && request_write && request_address == 4'd3;
+  assign write_words = request && request_write && request_address == 4'd4;
+  assign read_register = request && !request_write && request_address <= 4'd4;
+  assign read_count = request && !request_write && request_address >= 4'd5;
+
+  // MON_CTRL and MON_WORDS
+  nneq_clock_gate u_registers_gate (
+    .clk       (clk),
+    .enable    (!rst_n || write_control || write_words),
+    .scan_en   (scan_en),
+    .clk_gated (clk_registers)
+  );
+
+  always @(posedge clk_registers) begin
+    if (!rst_n) begin
+      threshold_value <= 6'd0;
+      words_value <= 24'd0;
+    end else begin
+      if (write_control)
+        threshold_value <= write_data[5:0];
+      if (write_words)
+        words_value <= write_data;
+    end
+  end
+
+  // acknowledge and read result: a register, or the west snapshot plus the east one, bit by bit
+  assign {carry_next, sum} = {1'b0, west_bits[0]} + {1'b0, east_data} + {1'b0, carry};
+
+  nneq_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (!rst_n || request || started || capture || bits != 5'd0 || ack_flag),
+    .scan_en   (scan_en),
+    .clk_gated (clk_read)
+  );
+
+  always @(posedge clk_read) begin
+    if (!rst_n) begin
+      ack_flag <= 1'b0;
+      count_index <= 3'd0;
+      bits <= 5'd0;
+      west_bits <= 29'd0;
+      result <= 30'd0;
+      carry <= 1'b0;
+    end else begin
+      ack_flag <= write_words || read_register || started || bits == 5'd1;
+      if (read_count)
+        count_index <= request_address[2:0] - 3'd5;
+      if (read_register) begin
+        result <= request_address[2:0] == 3'd3 ? {24'd0, threshold_value} : {6'd0, words_value};
+      end else if (capture) begin
+        bits <= RESULT_BITS;
+        west_bits <= selected;
+        carry <= 1'b0;
+      end else if (bits > 5'd1) begin
+        bits <= bits - 5'd1;
+        west_bits <= {1'b0, west_bits[28:1]};
+        result <= {sum, result[29:1]};
+        carry <= carry_next;
+      end else if (bits == 5'd1) begin
+        bits <= 5'd0;
+        result <= {carry, result[29:1]};
+      end
+    end
+  end
+
+  assign ack = ack_flag;
+  assign read_data = {2'd0, result};
+  assign start = write_control;
+  assign snapshot = read_count;
+  assign snapshot_index = request_address[2:0] - 3'd5;
+  assign threshold = threshold_value;
+  assign words = words_value;
+  assign index = count_index;
+
+endmodule
