@@ -1,7 +1,7 @@
 // Link monitor: counts, over a window of live words, the symbol levels and the low-margin symbols
-// that the FEC port carries. Each half counts its own 18 symbols on its own side of mid-spine, the
-// west half's totals in the west column beside the register block; only the take, the tag, a
-// serial command wire and a serial snapshot wire cross mid-spine.
+// that the FEC port carries. Each half of the spine counts its own 18 symbols on its own side of
+// mid-spine; only the window's open flag, the tag, a serial command wire and a serial snapshot wire
+// cross it, beside the FEC port's valid bit.
 module nneq_monitor (
   input          clk,
   input          rst_n,
@@ -18,7 +18,7 @@ module nneq_monitor (
   output         done
 );
 
-  wire        take;
+  wire        open;
   wire        tag;
   wire        command;
   wire        east_data;
@@ -33,8 +33,8 @@ module nneq_monitor (
   wire        east_clear;
   wire [2:0]  west_index;
   wire [2:0]  east_index;
-  wire [28:0] west_selected;
-  wire [28:0] east_selected;
+  wire        west_data;
+  wire        east_snapshot;
   wire [89:0] column_sums;
   wire        start;
   wire        snapshot;
@@ -56,12 +56,11 @@ module nneq_monitor (
     .start           (start),
     .snapshot        (snapshot),
     .snapshot_index  (snapshot_index),
-    .threshold       (west_threshold),
     .words           (words),
     .index           (west_index),
     .started         (started),
     .capture         (capture),
-    .selected        (west_selected),
+    .west_data       (west_data),
     .east_data       (east_data)
   );
 
@@ -75,8 +74,9 @@ module nneq_monitor (
     .snapshot_index  (snapshot_index),
     .words           (words),
     .fec_valid       (fec_valid),
-    .take            (take),
+    .open_flag       (open),
     .tag             (tag),
+    .threshold       (west_threshold),
     .column_enable   (west_column_enable),
     .half_enable     (west_half_enable),
     .count           (west_count),
@@ -92,7 +92,8 @@ module nneq_monitor (
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .command       (command),
-    .take          (take),
+    .fec_valid     (fec_valid),
+    .open          (open),
     .tag           (tag),
     .threshold     (east_threshold),
     .column_enable (east_column_enable),
@@ -100,8 +101,7 @@ module nneq_monitor (
     .count         (east_count),
     .clear         (east_clear),
     .index         (east_index),
-    .selected      (east_selected),
-    .east_data     (east_data)
+    .snapshot      (east_snapshot)
   );
 
   // columns 0 to 2 west of mid-spine, 3 to 5 east
@@ -109,7 +109,8 @@ module nneq_monitor (
     .clk        (clk),
     .scan_en    (scan_en),
     .llr        (fec_llr[71:0]),
-    .take       (take),
+    .fec_valid  (fec_valid),
+    .open       (open),
     .threshold  (west_threshold),
     .sum_enable (west_column_enable),
     .sums       (column_sums[14:0])
@@ -119,7 +120,8 @@ module nneq_monitor (
     .clk        (clk),
     .scan_en    (scan_en),
     .llr        (fec_llr[143:72]),
-    .take       (take),
+    .fec_valid  (fec_valid),
+    .open       (open),
     .threshold  (west_threshold),
     .sum_enable (west_column_enable),
     .sums       (column_sums[29:15])
@@ -129,7 +131,8 @@ module nneq_monitor (
     .clk        (clk),
     .scan_en    (scan_en),
     .llr        (fec_llr[215:144]),
-    .take       (take),
+    .fec_valid  (fec_valid),
+    .open       (open),
     .threshold  (west_threshold),
     .sum_enable (west_column_enable),
     .sums       (column_sums[44:30])
@@ -139,7 +142,8 @@ module nneq_monitor (
     .clk        (clk),
     .scan_en    (scan_en),
     .llr        (fec_llr[287:216]),
-    .take       (take),
+    .fec_valid  (fec_valid),
+    .open       (open),
     .threshold  (east_threshold),
     .sum_enable (east_column_enable),
     .sums       (column_sums[59:45])
@@ -149,7 +153,8 @@ module nneq_monitor (
     .clk        (clk),
     .scan_en    (scan_en),
     .llr        (fec_llr[359:288]),
-    .take       (take),
+    .fec_valid  (fec_valid),
+    .open       (open),
     .threshold  (east_threshold),
     .sum_enable (east_column_enable),
     .sums       (column_sums[74:60])
@@ -159,7 +164,8 @@ module nneq_monitor (
     .clk        (clk),
     .scan_en    (scan_en),
     .llr        (fec_llr[431:360]),
-    .take       (take),
+    .fec_valid  (fec_valid),
+    .open       (open),
     .threshold  (east_threshold),
     .sum_enable (east_column_enable),
     .sums       (column_sums[89:75])
@@ -174,7 +180,8 @@ module nneq_monitor (
     .count       (west_count),
     .clear       (start),
     .index       (west_index),
-    .selected    (west_selected)
+    .snapshot    (capture),
+    .serial      (west_data)
   );
 
   nneq_monitor_half u_east_half (
@@ -186,7 +193,8 @@ module nneq_monitor (
     .count       (east_count),
     .clear       (east_clear),
     .index       (east_index),
-    .selected    (east_selected)
+    .snapshot    (east_snapshot),
+    .serial      (east_data)
   );
 
 endmodule

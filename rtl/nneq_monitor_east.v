@@ -1,12 +1,13 @@
 // Link monitor control, east of mid-spine. We decode the frames from the west half (a start with
 // THRESHOLD and the window tag, or a snapshot of one count), run the east half's valid and tag
-// pipeline from the take and tag wires, and send a snapshot west one bit a cycle, lowest first.
+// pipeline from the window's open flag and tag, and have the east half take a snapshot.
 module nneq_monitor_east (
   input         clk,
   input         rst_n,
   input         scan_en,
   input         command,
-  input         take,
+  input         fec_valid,
+  input         open,
   input         tag,
   output [5:0]  threshold,
   output        column_enable,
@@ -14,17 +15,15 @@ module nneq_monitor_east (
   output        count,
   output        clear,
   output [2:0]  index,
-  input  [28:0] selected,
-  output        east_data
+  output        snapshot
 );
 
+  wire        take;
   wire        frame_seen;
   wire        start;
-  wire        snapshot;
   wire        clk_receive;
   wire        clk_window;
   wire        clk_pipeline;
-  wire        clk_send;
 
   reg  [8:0]  frame;
   reg  [5:0]  threshold_value;
@@ -35,8 +34,8 @@ module nneq_monitor_east (
   reg         tag2;
   reg         valid3;
   reg         tag3;
-  reg  [28:0] east_bits;
-  reg  [4:0]  bits;
+
+  assign take = open && fec_valid;
 
   // frames
   assign frame_seen = frame[0];
@@ -101,33 +100,11 @@ module nneq_monitor_east (
     end
   end
 
-  // snapshot to the west
-  nneq_clock_gate u_send_gate (
-    .clk       (clk),
-    .enable    (!rst_n || snapshot || bits != 5'd0),
-    .scan_en   (scan_en),
-    .clk_gated (clk_send)
-  );
-
-  always @(posedge clk_send) begin
-    if (!rst_n) begin
-      east_bits <= 29'd0;
-      bits <= 5'd0;
-    end else if (snapshot) begin
-      east_bits <= selected;
-      bits <= 5'd29;
-    end else begin
-      east_bits <= {1'b0, east_bits[28:1]};
-      bits <= bits - 5'd1;
-    end
-  end
-
   assign threshold = threshold_value;
   assign column_enable = valid1;
   assign half_enable = valid2;
   assign count = valid3 && tag3 == window_tag;
   assign clear = start;
   assign index = frame[4:2];
-  assign east_data = east_bits[0];
 
 endmodule

@@ -1,5 +1,5 @@
-// Link monitor, one half of the spine: the half's sums of three columns, and its five 29-bit
-// totals, of which one is selected for a snapshot.
+// Link monitor, one half of the spine: the half's sums of three columns, its five 29-bit totals,
+// and a snapshot of one total, sent out one bit a cycle, lowest first.
 module nneq_monitor_half (
   input         clk,
   input         rst_n,
@@ -9,11 +9,16 @@ module nneq_monitor_half (
   input         count,
   input         clear,
   input  [2:0]  index,
-  output [28:0] selected
+  input         snapshot,
+  output        serial
 );
 
   wire         clk_sums;
   wire         clk_totals;
+  wire         clk_snapshot;
+  wire [28:0]  selected;
+  reg  [28:0]  snapshot_bits;
+  reg  [4:0]   bits;
   reg  [24:0]  half_sums;
   reg  [144:0] totals;
   integer      kind;
@@ -48,6 +53,29 @@ module nneq_monitor_half (
         totals[29 * kind +: 29] <= totals[29 * kind +: 29] + {24'd0, half_sums[5 * kind +: 5]};
   end
 
+  // snapshot
   assign selected = (index <= 3'd4) ? totals[29 * index +: 29] : 29'd0;
+
+  nneq_clock_gate u_snapshot_gate (
+    .clk       (clk),
+    .enable    (!rst_n || snapshot || bits != 5'd0),
+    .scan_en   (scan_en),
+    .clk_gated (clk_snapshot)
+  );
+
+  always @(posedge clk_snapshot) begin
+    if (!rst_n) begin
+      snapshot_bits <= 29'd0;
+      bits <= 5'd0;
+    end else if (snapshot) begin
+      snapshot_bits <= selected;
+      bits <= 5'd29;
+    end else begin
+      snapshot_bits <= {1'b0, snapshot_bits[28:1]};
+      bits <= bits - 5'd1;
+    end
+  end
+
+  assign serial = snapshot_bits[0];
 
 endmodule

@@ -1,15 +1,18 @@
 // Link monitor, one tile column: the column's six symbols from the FEC register, isolated unless
-// the word is taken, registered as level and margin flags, then summed over the column.
+// the window is open for a live word, registered as level and margin flags, then summed over the
+// column.
 module nneq_monitor_slice (
   input         clk,
   input         scan_en,
   input  [71:0] llr,
-  input         take,
+  input         fec_valid,
+  input         open,
   input  [5:0]  threshold,
   input         sum_enable,
   output [14:0] sums
 );
 
+  wire        take;
   wire [71:0] llr_taken;
   wire        clk_flags;
   wire        clk_sums;
@@ -19,7 +22,9 @@ module nneq_monitor_slice (
   integer     symbol;
   integer     kind;
 
-  // Only a taken word reaches the decoders, so the idle monitor does not toggle with the port.
+  // Only a taken word reaches the decoders, so the idle monitor does not toggle with the port. Each
+  // column forms the take from the window's open flag, so that no gated net spans the spine.
+  assign take = open && fec_valid;
   assign llr_taken = llr & {72{take}};
 
   function automatic [6:0] magnitude(input [5:0] value);

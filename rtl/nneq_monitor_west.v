@@ -1,6 +1,6 @@
 // Link monitor registers, in the west column beside the register block. We hold MON_CTRL and
 // MON_WORDS, pass starts and snapshot requests to the window, and answer reads. A count is the
-// west half's snapshot plus the east half's, which arrives bit-serially and is added on the way in.
+// west half's snapshot plus the east half's; both arrive one bit a cycle and are added on the way in.
 module nneq_monitor_west (
   input         clk,
   input         rst_n,
@@ -14,12 +14,11 @@ module nneq_monitor_west (
   output        start,
   output        snapshot,
   output [2:0]  snapshot_index,
-  output [5:0]  threshold,
   output [23:0] words,
   output [2:0]  index,
   input         started,
   input         capture,
-  input  [28:0] selected,
+  input         west_data,
   input         east_data
 );
 
@@ -39,7 +38,6 @@ module nneq_monitor_west (
   reg         ack_flag;
   reg  [2:0]  count_index;
   reg  [4:0]  bits;
-  reg  [28:0] west_bits;
   reg  [29:0] result;
   reg         carry;
 
@@ -69,7 +67,7 @@ module nneq_monitor_west (
   end
 
   // acknowledge and read result: a register, or the west snapshot plus the east one, bit by bit
-  assign {carry_next, sum} = {1'b0, west_bits[0]} + {1'b0, east_data} + {1'b0, carry};
+  assign {carry_next, sum} = {1'b0, west_data} + {1'b0, east_data} + {1'b0, carry};
 
   nneq_clock_gate u_read_gate (
     .clk       (clk),
@@ -83,7 +81,6 @@ module nneq_monitor_west (
       ack_flag <= 1'b0;
       count_index <= 3'd0;
       bits <= 5'd0;
-      west_bits <= 29'd0;
       result <= 30'd0;
       carry <= 1'b0;
     end else begin
@@ -94,11 +91,9 @@ module nneq_monitor_west (
         result <= request_address[2:0] == 3'd3 ? {24'd0, threshold_value} : {6'd0, words_value};
       end else if (capture) begin
         bits <= RESULT_BITS;
-        west_bits <= selected;
         carry <= 1'b0;
       end else if (bits > 5'd1) begin
         bits <= bits - 5'd1;
-        west_bits <= {1'b0, west_bits[28:1]};
         result <= {sum, result[29:1]};
         carry <= carry_next;
       end else if (bits == 5'd1) begin
@@ -113,7 +108,6 @@ module nneq_monitor_west (
   assign start = write_control;
   assign snapshot = read_count;
   assign snapshot_index = request_address[2:0] - 3'd5;
-  assign threshold = threshold_value;
   assign words = words_value;
   assign index = count_index;
 

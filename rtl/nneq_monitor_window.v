@@ -1,7 +1,8 @@
-// Link monitor window, west of mid-spine beside the FEC register's valid bit. We decide which live
+// Link monitor window, in the west column beside the monitor's registers. We decide which live
 // words the window takes and run the west half's count pipeline with a valid bit, a last bit and
-// the window tag, so that MON_BUSY and MON_DONE change where the counts land. The east half gets
-// the take and the tag on two wires, and starts and snapshot requests as frames on a serial wire.
+// the window tag, so that MON_BUSY and MON_DONE change where the counts land. The columns and the
+// east half get the open flag and the tag, and the east half gets starts and snapshot requests as
+// frames on a serial wire.
 module nneq_monitor_window (
   input         clk,
   input         rst_n,
@@ -12,8 +13,9 @@ module nneq_monitor_window (
   input  [2:0]  snapshot_index,
   input  [23:0] words,
   input         fec_valid,
-  output        take,
+  output        open_flag,
   output        tag,
+  output [5:0]  threshold,
   output        column_enable,
   output        half_enable,
   output        count,
@@ -28,6 +30,7 @@ module nneq_monitor_window (
   // on the next edge; the window's first take and both snapshots wait for that edge.
   localparam [3:0] LINK_DELAY = 4'd10;
 
+  wire        take;
   wire        last;
   wire        landed;
   wire        clk_control;
@@ -39,6 +42,7 @@ module nneq_monitor_window (
   reg         open;
   reg         empty;
   reg  [23:0] remaining;
+  reg  [5:0]  threshold_copy;
   reg         valid1;
   reg         last1;
   reg         tag1;
@@ -84,6 +88,7 @@ module nneq_monitor_window (
       busy_flag <= 1'b0;
       done_flag <= 1'b0;
       frame <= 9'd0;
+      threshold_copy <= 6'd0;
     end else begin
       valid1 <= take;
       last1 <= last;
@@ -110,6 +115,7 @@ module nneq_monitor_window (
         delay <= LINK_DELAY;
         delay_read <= 1'b0;
         frame <= {!window_tag, start_threshold, 1'b0, 1'b1};
+        threshold_copy <= start_threshold;
       end else if (snapshot) begin
         delay <= LINK_DELAY;
         delay_read <= 1'b1;
@@ -145,7 +151,9 @@ module nneq_monitor_window (
       remaining <= words;
   end
 
+  assign open_flag = open;
   assign tag = window_tag;
+  assign threshold = threshold_copy;
   assign column_enable = valid1;
   assign half_enable = valid2;
   assign count = valid3 && landed;
