@@ -3,6 +3,7 @@
 
 module nneq_tb;
   import nneq_model_pkg::*;
+  import nneq_monitor_pkg::*;
 
   // Interface figures
   localparam int LATENCY = 14;
@@ -894,6 +895,11 @@ module nneq_tb;
   logic [31:0] scratch_other = '0;
   int scratch_state = UNKNOWN;
   int scratch_version = 0;
+  logic [5:0] monitor_threshold = '0;
+  logic [23:0] monitor_words = '0;
+  bit monitor_registers_known = 1'b1;
+  bit monitor_cleared = 1'b1;
+  bit monitor_finished = 1'b0;
   int bank_active = 0;
   bit bank_loaded [2];
   int bank_slot [2];
@@ -922,8 +928,8 @@ module nneq_tb;
   end
 
   function automatic logic [31:0] status_value();
-    return {12'h000, 4'(hidden), 5'h00, 3'(bank_slot[1]), 1'b0, 3'(bank_slot[0]), 1'b0,
-            bank_loaded[1], bank_loaded[0], 1'(bank_active)};
+    return {12'h000, 4'(hidden), 2'b00, monitor_finished, 1'b0, 1'b0, 3'(bank_slot[1]), 1'b0,
+            3'(bank_slot[0]), 1'b0, bank_loaded[1], bank_loaded[0], 1'(bank_active)};
   endfunction
 
   function automatic int packet_length(logic [3:0] opcode);
@@ -944,8 +950,8 @@ module nneq_tb;
     if (length != packet_length(opcode))
       return CODE_BAD_LENGTH;
     case (opcode)
-      OP_REG_WRITE: if (address != 16'd2) return CODE_BAD_ADDRESS;
-      OP_REG_READ: if (address > 16'd2) return CODE_BAD_ADDRESS;
+      OP_REG_WRITE: if (address < 16'd2 || address > 16'd4) return CODE_BAD_ADDRESS;
+      OP_REG_READ: if (address > 16'd9) return CODE_BAD_ADDRESS;
       OP_MEM_WRITE, OP_MEM_READ: if (address > 16'd127) return CODE_BAD_ADDRESS;
       OP_LOAD: if (address > 16'd7) return CODE_BAD_ADDRESS;
       default: ;
@@ -987,6 +993,20 @@ module nneq_tb;
     return fabric_sees_compute_reset || fab_edge <= compute_fall_fab_edge + 3;
   endfunction
 
+  // MON_CTRL starts a window, which leaves the counts and MON_BUSY and MON_DONE to the monitor run
+  function automatic void monitor_register_write(logic [15:0] address, logic [31:0] value,
+                                                 bit window);
+    if (address == 16'd3) begin
+      monitor_threshold = value[5:0];
+      monitor_cleared = 1'b0;
+      monitor_finished = 1'b0;
+    end else begin
+      monitor_words = value[23:0];
+    end
+    if (window)
+      monitor_registers_known = 1'b0;
+  endfunction
+
   // Expected response and effects of a packet whose header has just been taken
   function automatic expected_response expect_packet(packet p);
     expected_response e;
@@ -1015,7 +1035,9 @@ module nneq_tb;
       e.reset_deadline = compute_fall_fab_edge + 3;
     end
 
-    if (e.code == CODE_OK) begin
+    if (e.code == CODE_OK && opcode == OP_REG_WRITE && address != 16'd2) begin
+      monitor_register_write(address, p.beats[1], window);
+    end else if (e.code == CODE_OK) begin
       case (opcode)
         OP_REG_WRITE: begin
           e.scratch_write = 1'b1;
@@ -1041,10 +1063,27 @@ module nneq_tb;
               e.data[1] = status_value();
               if (hidden == 0)
                 e.mask[1][19:16] = 4'h0;
+              if (!monitor_cleared && !monitor_finished)
+                e.mask[1][13:12] = 2'b00;
               if (load_uncertain) begin
                 e.mask[1] = e.mask[1] & ~(uncertain_bank == 1 ? 32'h0000_0704 : 32'h0000_0072);
                 e.adopt_status = 1'b1;
               end
+            end
+            16'd3: begin
+              e.data[1] = 32'(monitor_threshold);
+              if (!monitor_registers_known)
+                e.mask[1] = '0;
+            end
+            16'd4: begin
+              e.data[1] = 32'(monitor_words);
+              if (!monitor_registers_known)
+                e.mask[1] = '0;
+            end
+            16'd5, 16'd6, 16'd7, 16'd8, 16'd9: begin
+              e.data[1] = '0;
+              if (!monitor_cleared)
+                e.mask[1] = '0;
             end
             default: begin
               e.read_scratch = 1'b1;
@@ -1148,6 +1187,11 @@ module nneq_tb;
     scratch_value = '0;
     scratch_state = KNOWN;
     scratch_version++;
+    monitor_threshold = '0;
+    monitor_words = '0;
+    monitor_registers_known = 1'b1;
+    monitor_cleared = 1'b1;
+    monitor_finished = 1'b0;
   endfunction
 
   // A fabric reset forgets every packet; executed ones have landed
@@ -1179,6 +1223,8 @@ module nneq_tb;
         end
         scratch_version++;
       end
+      if (e.opcode == OP_REG_WRITE && e.code == CODE_OK && e.address != 16'd2)
+        monitor_registers_known = 1'b0;
       if (e.is_load) begin
         load_uncertain = 1'b1;
         uncertain_bank = e.load_bank;
@@ -1786,6 +1832,258 @@ module nneq_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Link monitor
+
+  // Sweep sets: unit h ramps from 0 to 15 while the own sample x goes from 15h - 32 to 15h - 17,
+  // so the five units add up to x + 32 for every x from -32 to 31. Logit rising takes that sum
+  // less 16 and logit steady a constant 16, which puts one LLR of every symbol at x. The two other
+  // logits sit at -128, which holds the other LLR at 31 or -32. Needs HIDDEN >= 5.
+  function automatic weight_set_t sweep_set(int rising, int steady);
+    weight_set_t words;
+    words = '0;
+    for (int h = 0; h < 5; h++) begin
+      words[h][15:12] = 4'sd1;
+      words[h][39:32] = 8'(32 - 15*h);
+      words[h][48 + 4*rising +: 4] = 4'sd1;
+    end
+    for (int k = 0; k < 4; k++)
+      words[8][8*k +: 8] = (k == rising) ? 8'(-16) : (k == steady) ? 8'sd16 : 8'h80;
+    return words;
+  endfunction
+
+  // Own samples run through -32..31 in turn, so any two words in a row hold every value
+  int sweep_phase = 0;
+
+  function automatic logic [215:0] sweep_word();
+    logic [215:0] word;
+    for (int i = 0; i < 36; i++)
+      word[6*i +: 6] = 6'((sweep_phase + i) % 64 - 32);
+    sweep_phase = (sweep_phase + 36) % 64;
+    return word;
+  endfunction
+
+  // Live words on the FEC port, with the edge after which each was there
+  monitor_port_log port_log;
+  bit port_logging = 1'b0;
+
+  always @(posedge clk)
+    if (port_logging && fec_valid === 1'b1)
+      port_log.record(fec_llr, clk_edge - 1);
+
+  // Edges at which each watched packet's last beat was taken and its answer came back
+  packet watched_packets [$];
+  monitor_access watched_accesses [$];
+
+  always @(posedge clk) begin
+    bit finished;
+
+    finished = 1'b0;
+    foreach (watched_packets[i]) begin
+      packet p;
+      monitor_access access;
+
+      p = watched_packets[i];
+      access = watched_accesses[i];
+      if (p.response != null && p.response.last_taken && access.last_edge < 0)
+        access.last_edge = clk_edge;
+      if (p.response != null && p.response.done) begin
+        if (!p.response.answered_reset && p.response.received[0][23:16] === CODE_OK) begin
+          access.answered = 1'b1;
+          access.answer_edge = clk_edge;
+          access.value = p.response.received[1];
+        end else begin
+          access.lost = 1'b1;
+        end
+        finished = 1'b1;
+      end else if (p.aborted) begin
+        access.lost = 1'b1;
+        finished = 1'b1;
+      end
+    end
+    if (finished) begin
+      packet kept_packets [$];
+      monitor_access kept_accesses [$];
+
+      // static in an always block, so emptied first
+      kept_packets.delete();
+      kept_accesses.delete();
+      foreach (watched_packets[i]) begin
+        if (!watched_accesses[i].answered && !watched_accesses[i].lost) begin
+          kept_packets.push_back(watched_packets[i]);
+          kept_accesses.push_back(watched_accesses[i]);
+        end
+      end
+      watched_packets = kept_packets;
+      watched_accesses = kept_accesses;
+    end
+  end
+
+  function automatic monitor_access watch(packet p, int kind, int number);
+    monitor_access access;
+    access = new(kind, number);
+    watched_packets.push_back(p);
+    watched_accesses.push_back(access);
+    return access;
+  endfunction
+
+  // A fabric reset drops every answer still owed
+  function automatic void drop_watched();
+    foreach (watched_accesses[i])
+      watched_accesses[i].lost = 1'b1;
+    watched_packets.delete();
+    watched_accesses.delete();
+  endfunction
+
+  monitor_window window_now;
+  int window_count = 0;
+  int window_length = 0;
+  int windows_checked = 0;
+  int windows_failed = 0;
+  int single_starts = 0;
+  int reads_checked = 0;
+
+  // MON_WORDS for the windows started from now on, with noise in the bits above the field
+  task automatic set_window_length(int words);
+    window_length = words;
+    post(reg_write(4, {8'(random32()), 24'(words)}));
+  endtask
+
+  task automatic start_window(int threshold, string label);
+    packet p;
+    monitor_access access;
+
+    p = reg_write(3, {26'(random32()), 6'(threshold)});
+    access = watch(p, ACCESS_START, 3);
+    window_count++;
+    window_now = new(window_count, threshold, window_length, access, label);
+    post(p);
+  endtask
+
+  task automatic read_monitor(int number);
+    packet p;
+
+    p = reg_read(number);
+    if (window_now != null)
+      window_now.add_read(watch(p, (number == 1) ? ACCESS_STATUS : ACCESS_COUNT, number));
+    post(p);
+  endtask
+
+  task automatic wait_window_started(int limit = 2000);
+    int waited;
+
+    waited = 0;
+    while (window_now != null && !window_now.start.answered && !window_now.start.lost
+           && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: the MON_CTRL write unanswered after %0d cycles", window_now.name(), limit));
+  endtask
+
+  function automatic void check_window(monitor_window window);
+    windows_checked++;
+    if (!window.check(port_log)) begin
+      windows_failed++;
+      fail(window.problem);
+      return;
+    end
+    if (window.reads_checked == 0)
+      fail($sformatf("%s: no read of the window was answered", window.name()));
+    reads_checked += window.reads_checked;
+    if (window.candidates == 1)
+      single_starts++;
+    note($sformatf("%s: word %0d of %0d candidates first (%0d agree), %0d reads, %s", window.name(),
+                   window.first_word, window.candidates, window.agreeing, window.reads_checked,
+                   $sformatf("counts %0d %0d %0d %0d, %0d low after %0d words",
+                             window.final_counts[0], window.final_counts[1],
+                             window.final_counts[2], window.final_counts[3],
+                             window.final_counts[4], window.available)));
+  endfunction
+
+  // Polls STATUS until MON_DONE, reads every count and STATUS, and checks the window
+  task automatic finish_window(int limit = 4000);
+    packet p;
+    int started;
+
+    started = clk_edge;
+    forever begin
+      p = reg_read(1);
+      window_now.add_read(watch(p, ACCESS_STATUS, 1));
+      post(p);
+      settle();
+      if (p.response != null && p.response.done && p.response.received[1][13] === 1'b1)
+        break;
+      if (clk_edge - started > limit) begin
+        fail($sformatf("%s: MON_DONE still 0 after %0d cycles", window_now.name(), limit));
+        break;
+      end
+      wait_clk(8);
+    end
+    for (int number = 5; number <= 9; number++)
+      read_monitor(number);
+    read_monitor(1);
+    settle();
+    check_window(window_now);
+    monitor_finished = (p.response != null && p.response.done
+                        && window_now.reads[window_now.reads.size() - 1].value[13] === 1'b1);
+  endtask
+
+  // Every LLR value in both halves of the pair at each threshold of the sweep
+  logic [63:0] sweep_first [64];
+  logic [63:0] sweep_second [64];
+
+  function automatic void note_sweep(monitor_window window);
+    logic [63:0] first_values;
+    logic [63:0] second_values;
+    int margins [33];
+    int low;
+
+    window.coverage(port_log, first_values, second_values, margins);
+    sweep_first[window.threshold] |= first_values;
+    sweep_second[window.threshold] |= second_values;
+    low = 0;
+    for (int m = 0; m <= 32 && m <= window.threshold; m++)
+      low += margins[m];
+    note($sformatf("THRESHOLD %0d: %0d of 64 values in the first LLR, %0d in the second, %s",
+                   window.threshold, $countones(first_values), $countones(second_values),
+                   $sformatf("smaller magnitude %0d in %0d symbols and %0d in %0d, %0d of %0d low",
+                             window.threshold,
+                             (window.threshold <= 32) ? margins[window.threshold] : 0,
+                             window.threshold + 1,
+                             (window.threshold < 32) ? margins[window.threshold + 1] : 0,
+                             low, 36 * window.available)));
+  endfunction
+
+  function automatic string missing_values(logic [63:0] seen);
+    string text;
+    text = "";
+    for (int v = 0; v < 64; v++)
+      if (!seen[v])
+        text = {text, $sformatf(" %0d", v - 32)};
+    return text;
+  endfunction
+
+  // One window per threshold: words under the first set, a swap, words under the second
+  task automatic sweep_window(int threshold);
+    start_window(threshold, "sweep");
+    settle();
+    for (int i = 0; i < 3; i++)
+      script_word(sweep_word());
+    wait_script();
+    post(swap_packet());
+    settle();
+    for (int i = 0; i < 2; i++)
+      script_word(sweep_word());
+    wait_script();
+    wait_clk(LATENCY + 4);
+    finish_window();
+    note_sweep(window_now);
+    post(swap_packet());
+    settle();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Runs
 
   function automatic void step(string text);
@@ -2159,6 +2457,11 @@ module nneq_tb;
     finish_checks();
   endtask
 
+  // Registers 0 to 2 as they were, and 10 for the unmapped register that 3 used to be
+  function automatic int probe_register(int number);
+    return (number == 3) ? 10 : number;
+  endfunction
+
   task automatic run_config();
     packet p;
 
@@ -2173,9 +2476,12 @@ module nneq_tb;
     end
     post(reg_write(0, random32()));
     post(reg_write(1, random32()));
-    post(reg_write(3, random32()));
+    post(reg_write(10, random32()));
+    post(reg_write(11, random32()));
     post(reg_write(16'hFFFF, random32()));
-    post(reg_read(3));
+    post(reg_read(10));
+    post(reg_read(11));
+    post(reg_read(16'hFFFF));
     post(reg_read(16'h8002));
     post(reg_read(0));
     post(reg_read(1));
@@ -2279,7 +2585,7 @@ module nneq_tb;
       if (i % 3 == 0)
         post(mem_read(random_range(0, 127)));
       else
-        post(reg_read(random_range(0, 3)));
+        post(reg_read(probe_register(random_range(0, 3))));
     end
     begin
       int low;
@@ -2822,6 +3128,300 @@ module nneq_tb;
     finish_checks();
   endtask
 
+  // The link monitor's windows against the reference, counted from the live words on the FEC port
+  task automatic run_monitor();
+    int bad_writes [$] = '{0, 1, 5, 6, 7, 8, 9, 10, 11, 15, 16'h0103, 16'h8004, 16'hFFFF};
+    int sweep_thresholds [$];
+    int check_thresholds [$] = '{0, 1, 16, 30, 31, 32, 33};
+    monitor_window earlier;
+    packet p;
+    int done_pairs;
+    int busy_pairs;
+    int held_from;
+    int held_to;
+    monitor_access first_status;
+
+    start();
+    port_log = new;
+    port_logging = 1'b1;
+
+    step("an idle monitor reads 0, and every register number and a few aliases");
+    for (int number = 0; number < 16; number++)
+      post(reg_read(number));
+    post(reg_read(16'h8003));
+    post(reg_read(16'h0105));
+    post(reg_read(16'hFFFF));
+    foreach (bad_writes[i])
+      post(reg_write(bad_writes[i], random32()));
+    for (int number = 1; number <= 9; number++)
+      post(reg_read(number));
+    settle();
+
+    step("MON_CTRL and MON_WORDS keep their fields alone");
+    post(reg_write(4, 32'hFFFF_FFFF));
+    post(reg_read(4));
+    post(reg_write(4, {8'h5A, 24'(random32())}));
+    post(reg_read(4));
+    settle();
+
+    step("sets for the stream and the LLR sweeps");
+    write_set(0, random_set());
+    write_set(1, random_set());
+    write_set(2, sweep_set(0, 3));
+    write_set(3, sweep_set(3, 2));
+    write_set(4, sweep_set(1, 2));
+    write_set(5, sweep_set(0, 1));
+    post(load_packet(0));
+    post(swap_packet());
+    post(load_packet(1));
+    settle();
+
+    step("windows of 2 and 1 words started on an idle stream");
+    set_window_length(2);
+    start_window(random_range(0, 63), "idle start");
+    post(reg_read(3));
+    post(reg_read(4));
+    read_monitor(1);
+    read_monitor(5);
+    settle();
+    stream_mode = STREAM_SCRIPT;
+    for (int i = 0; i < 4; i++)
+      script_word(random_word());
+    wait_script();
+    wait_clk(LATENCY + 4);
+    finish_window();
+    set_window_length(1);
+    start_window(random_range(0, 63), "idle start");
+    settle();
+    script_word(random_word());
+    script_word(random_word());
+    wait_script();
+    wait_clk(LATENCY + 4);
+    finish_window();
+
+    step("windows started with traffic in flight, with reads of the counts during them");
+    stream_mode = STREAM_ON;
+    wait_clk(30);
+    for (int i = 0; i < 4; i++) begin
+      set_window_length(random_range(60, 250));
+      settle();
+      wait_clk(random_range(0, 20));
+      start_window(random_range(0, 63), "traffic");
+      for (int r = 0; r < 3; r++) begin
+        wait_fab(random_range(4, 30));
+        read_monitor(random_range(5, 9));
+      end
+      read_monitor(1);
+      finish_window();
+    end
+
+    step("MON_WORDS of 0 and of 1 with traffic in flight");
+    set_window_length(0);
+    start_window(random_range(0, 63), "empty");
+    read_monitor(1);
+    read_monitor(9);
+    read_monitor(5);
+    finish_window();
+    set_window_length(1);
+    start_window(random_range(0, 63), "one word");
+    read_monitor(1);
+    finish_window();
+
+    step("M3: STATUS and a count read back to back as a window ends");
+    done_pairs = 0;
+    busy_pairs = 0;
+    set_window_length(36);
+    for (int i = 0; i < 12; i++) begin
+      start_window(random_range(0, 40), "M3");
+      wait_window_started();
+      wait_clk(2 * i);
+      p = reg_read(1);
+      window_now.add_read(watch(p, ACCESS_STATUS, 1));
+      post(p);
+      read_monitor(5 + i % 5);
+      settle();
+      if (p.response != null && p.response.done && p.response.received[1][13] === 1'b1)
+        done_pairs++;
+      else
+        busy_pairs++;
+      finish_window();
+    end
+    note($sformatf("M3: %0d pairs read MON_DONE = 1 and %0d read MON_BUSY = 1", done_pairs,
+                   busy_pairs));
+    if (done_pairs == 0 || busy_pairs == 0)
+      fail("M3: the STATUS reads did not straddle the end of the window");
+
+    step("a MON_WORDS write during a window changes the next window's length only");
+    set_window_length(120);
+    start_window(random_range(0, 63), "length kept");
+    wait_fab(10);
+    set_window_length(70);
+    post(reg_read(4));
+    read_monitor(1);
+    read_monitor(6);
+    finish_window();
+    start_window(random_range(0, 63), "new length");
+    read_monitor(8);
+    finish_window();
+
+    step("a MON_CTRL write during a window abandons it, and no MON_DONE follows");
+    set_window_length(160);
+    start_window(random_range(0, 63), "abandoned");
+    wait_window_started();
+    read_monitor(5);
+    read_monitor(9);
+    read_monitor(1);
+    wait_clk(40);
+    earlier = window_now;
+    set_window_length(320);
+    start_window(random_range(0, 63), "restarted");
+    for (int i = 0; i < 8; i++) begin
+      wait_fab(20);
+      read_monitor(1);
+      read_monitor(5 + i % 5);
+    end
+    finish_window();
+    check_window(earlier);
+
+    step("writes to registers 5 to 9 and above 9 during a window, reads of MON_CTRL and MON_WORDS");
+    set_window_length(150);
+    start_window(random_range(0, 63), "bad writes");
+    for (int number = 5; number <= 12; number++)
+      post(reg_write(number, random32()));
+    post(reg_write(16'h8003, random32()));
+    post(reg_write(16'hFFFF, random32()));
+    post(reg_read(3));
+    post(reg_read(4));
+    read_monitor(7);
+    read_monitor(1);
+    finish_window();
+
+    step("a window across swaps and gaps");
+    stream_mode = STREAM_GAPS;
+    gap_percent = 30;
+    long_gap_percent = 20;
+    set_window_length(200);
+    start_window(random_range(0, 63), "swaps and gaps");
+    for (int i = 0; i < 3; i++) begin
+      wait_clk(random_range(40, 80));
+      post(swap_packet());
+      read_monitor(random_range(5, 9));
+    end
+    finish_window();
+
+    step("a fabric reset in mid-window, with STATUS read first after it");
+    stream_mode = STREAM_ON;
+    set_window_length(400);
+    start_window(random_range(0, 63), "fabric reset");
+    read_monitor(6);
+    settle();
+    wait_clk(10);
+    pulse_fabric_reset();
+    drop_watched();
+    read_monitor(1);
+    first_status = window_now.reads[window_now.reads.size() - 1];
+    read_monitor(9);
+    post(reg_read(3));
+    post(reg_read(4));
+    settle();
+    if (!first_status.answered || first_status.value[12] !== 1'b1)
+      fail("the first STATUS read after the fabric reset does not show MON_BUSY");
+    finish_window();
+
+    step("a compute reset in mid-window, with MON_LOW read first after it");
+    set_window_length(300);
+    start_window(random_range(0, 63), "compute reset");
+    read_monitor(8);
+    read_monitor(1);
+    read_monitor(5);
+    settle();
+    wait_clk(20);
+    earlier = window_now;
+    window_now = null;
+    p = reg_read(9);
+    fork
+      pulse_compute_reset();
+      begin
+        while (cfg_in_tready !== 1'b0)
+          @(posedge fab_clk);
+        post(p);
+      end
+    join
+    for (int number = 1; number <= 9; number++)
+      post(reg_read(number));
+    settle();
+    if (p.response == null || p.response.may_reset)
+      fail("the MON_LOW read presented during the compute reset was not taken after it");
+    check_window(earlier);
+
+    step("a swap to an unloaded bank holds the window until a loaded bank comes back");
+    post(load_packet(0));
+    post(swap_packet());
+    settle();
+    wait_clk(30);
+    set_window_length(120);
+    start_window(random_range(0, 63), "unloaded bank");
+    wait_window_started();
+    wait_clk(40);
+    post(swap_packet());
+    settle();
+    held_from = port_log.words();
+    for (int i = 0; i < 4; i++) begin
+      wait_fab(25);
+      read_monitor(1);
+      read_monitor(5 + i);
+    end
+    settle();
+    held_to = port_log.words();
+    foreach (window_now.reads[i])
+      if (window_now.reads[i].kind == ACCESS_STATUS && window_now.reads[i].value[12] !== 1'b1)
+        fail("STATUS does not show MON_BUSY while the active bank is unloaded");
+    post(swap_packet());
+    finish_window();
+    if (held_to != held_from)
+      fail($sformatf("%0d live words while the active bank was unloaded", held_to - held_from));
+    if (window_now.first_word < 0 || held_from <= window_now.first_word
+        || held_from >= window_now.first_word + window_now.length)
+      fail("the window did not span the swap to the unloaded bank");
+    else
+      note($sformatf("the window held after %0d of its %0d words", held_from - window_now.first_word,
+                     window_now.length));
+
+    step("THRESHOLD 0 to 33 and 63 on LLR sweeps, each window across a swap");
+    stop_stream();
+    wait_clk(LATENCY + 4);
+    post(load_packet(2));
+    post(swap_packet());
+    post(load_packet(3));
+    settle();
+    set_window_length(5);
+    stream_mode = STREAM_SCRIPT;
+    for (int t = 0; t <= 33; t++)
+      sweep_thresholds.push_back(t);
+    sweep_thresholds.push_back(63);
+    foreach (sweep_thresholds[i])
+      sweep_window(sweep_thresholds[i]);
+
+    step("the other LLR at -32 and 31 the other way round");
+    post(load_packet(4));
+    post(swap_packet());
+    post(load_packet(5));
+    settle();
+    foreach (check_thresholds[i])
+      sweep_window(check_thresholds[i]);
+
+    for (int t = 0; t <= 32; t++) begin
+      if (sweep_first[t] !== '1 || sweep_second[t] !== '1)
+        fail($sformatf("THRESHOLD %0d: LLR values never seen, first:%s, second:%s", t,
+                       missing_values(sweep_first[t]), missing_values(sweep_second[t])));
+    end
+    note($sformatf("monitor: %0d windows checked, %0d failed, %0d with one first word, %0d reads",
+                   windows_checked, windows_failed, single_starts, reads_checked));
+    if (windows_checked < 50)
+      fail($sformatf("only %0d windows were checked", windows_checked));
+    finish_checks();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
 
@@ -2852,6 +3452,7 @@ module nneq_tb;
       "cases": run_cases();
       "xcheck": run_xcheck();
       "mixed": run_mixed();
+      "monitor": run_monitor();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
