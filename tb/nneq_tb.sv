@@ -3144,6 +3144,10 @@ module nneq_tb;
     start();
     port_log = new;
     port_logging = 1'b1;
+    foreach (sweep_first[t]) begin
+      sweep_first[t] = '0;
+      sweep_second[t] = '0;
+    end
 
     step("an idle monitor reads 0, and every register number and a few aliases");
     for (int number = 0; number < 16; number++)
