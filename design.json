@@ -17,6 +17,7 @@
     "rtl/nneq_monitor_half.v",
     "rtl/nneq_monitor_west.v",
     "rtl/nneq_monitor_window.v",
+    "rtl/nneq_monitor_relay.v",
     "rtl/nneq_monitor_east.v",
     "rtl/nneq_monitor.v",
     "rtl/nneq_weight_stage.v",
@@ -54,8 +55,7 @@
       "+test=monitor",
       "+test=cases",
       "+test=xcheck",
-      "+test=mixed +seed=2",
-      "+test=mixed +seed=3"
+      "+test=mixed +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -31,6 +31,7 @@
       "rtl/nneq_monitor_half.v",
       "rtl/nneq_monitor_west.v",
       "rtl/nneq_monitor_window.v",
+      "rtl/nneq_monitor_relay.v",
       "rtl/nneq_monitor_east.v",
       "rtl/nneq_monitor.v",
       "rtl/nneq_weight_stage.v",

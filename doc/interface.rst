@@ -255,24 +255,24 @@ begins to execute the packet. A word is "on the port from edge e" when ``fec_val
 edge e with the word on ``fec_llr`` (a receiving register takes it at edge e + 1). A counted word
 lands in the counts at edge e + 4.
 
-- A ``REG_WRITE`` of MON_CTRL at edge x sets THRESHOLD, clears the five counts and MON_DONE and sets
-  MON_BUSY at edge x + 1. The window then takes the first MON_WORDS live words on the port from
-  edge x + 11 or later. The write's response follows once the window has started (the register
-  block waits 12 cycles). A window whose last word lands at edge e + 4 ends there: MON_BUSY falls and
+- A ``REG_WRITE`` of MON_CTRL at edge x sets THRESHOLD at edge x + 1, clears MON_DONE and sets
+  MON_BUSY at edge x + 2, and clears the five counts at edge x + 3. The window then takes the first
+  MON_WORDS live words on the port from edge x + 12 or later. The write's response follows once the window has
+  started (the register block waits 13 cycles). A window whose last word lands at edge e + 4 ends there: MON_BUSY falls and
   MON_DONE rises at that edge, and the counts hold until the next start.
-- MON_WORDS of 0: the window takes no word and ends at edge x + 15, as if a word on the port from
-  edge x + 11 had been its last; the counts read 0.
+- MON_WORDS of 0: the window takes no word and ends at edge x + 16, as if a word on the port from
+  edge x + 12 had been its last; the counts read 0.
 - MON_WORDS is read at the start. A write to MON_WORDS during a window changes the register at
   edge x + 1 and the length of the next window only.
 - A write to MON_CTRL during a window abandons that window, with no MON_DONE, and starts a new one as
-  above. A word of any earlier window that has not landed by edge x + 1 is dropped: it is never
+  above. A word of any earlier window that is still in the count pipeline is dropped: it is never
   counted in the new window.
 - Words that are not live are not counted and do not end a window: after a swap to a bank that holds
   no loaded set the window waits, with MON_BUSY high, until live words come again.
 - A ``REG_READ`` of STATUS at edge x returns MON_BUSY and MON_DONE as they stand after edge x, so
   MON_DONE reads 1 when the window's last word landed at edge x or earlier.
-- A ``REG_READ`` of MON_LEVEL0 to MON_LOW at edge x returns the count as it stands after edge x + 10:
-  the words that landed at edge x + 10 or earlier. The register block waits 42 cycles for it. A read
+- A ``REG_READ`` of MON_LEVEL0 to MON_LOW at edge x returns the count as it stands after edge x + 11:
+  the words that landed at edge x + 11 or earlier. The register block waits 44 cycles for it. A read
   during a window therefore returns the count as of one word boundary, and a count read after a
   STATUS read that returned MON_DONE = 1, with no start between them, returns the final count.
 - A ``REG_READ`` of MON_CTRL or MON_WORDS returns the register as it stands after edge x, bits above

@@ -67,6 +67,8 @@ module nneq (
 
   wire         bank_active;
   wire         bank_live;
+  wire         bank_active_east;
+  wire         bank_live_east;
   wire [15:0]  wt_data;
   wire [5:0]   wt_addr;
   wire         wt_bank;
@@ -90,6 +92,7 @@ module nneq (
 
   wire [647:0] win_data;
   wire         win_valid;
+  wire         win_valid_east;
   wire         win_live;
   wire         win_bank;
   wire [95:0]  map_all;
@@ -245,6 +248,8 @@ module nneq (
     .rsp_data    (rsp_push_data),
     .bank_active (bank_active),
     .bank_live   (bank_live),
+    .bank_active_east (bank_active_east),
+    .bank_live_east   (bank_live_east),
     .wt_data     (wt_data),
     .wt_addr     (wt_addr),
     .wt_bank     (wt_bank),
@@ -300,13 +305,15 @@ module nneq (
     .bank_live   (bank_live),
     .win_data    (win_data),
     .win_valid   (win_valid),
+    .win_valid_east (win_valid_east),
     .win_live    (win_live),
     .win_bank    (win_bank)
   );
 
   // weight beats, one register stage in each half of the spine
-  // The loader stands beside the weight store in the west column, so the beats take two cycles to
-  // the tiles: one to each half of the spine, and one to the half's tiles.
+  // The loader stands beside the weight store in the west column. The west stage feeds the west
+  // tiles and the east stage, which feeds the east tiles, so that no wire crosses more than half of
+  // the spine in a cycle.
   nneq_weight_stage u_weight_west (
     .clk        (clk),
     .rst_n      (compute_rst_n),
@@ -325,10 +332,10 @@ module nneq (
     .clk        (clk),
     .rst_n      (compute_rst_n),
     .scan_en    (scan_en),
-    .wt_data_in (wt_data),
-    .wt_addr_in (wt_addr),
-    .wt_bank_in (wt_bank),
-    .wt_we_in   (wt_we),
+    .wt_data_in (west_wt_data),
+    .wt_addr_in (west_wt_addr),
+    .wt_bank_in (west_wt_bank),
+    .wt_we_in   (west_wt_we),
     .wt_data   (east_wt_data),
     .wt_addr   (east_wt_addr),
     .wt_bank   (east_wt_bank),
@@ -460,9 +467,9 @@ module nneq (
     .clk       (clk),
     .rst_n     (tile_rst_n[3]),
     .win_data  (win_data[377:324]),
-    .win_valid (win_valid),
-    .win_live  (win_live),
-    .win_bank  (win_bank),
+    .win_valid (win_valid_east),
+    .win_live  (bank_live_east),
+    .win_bank  (bank_active_east),
     .wt_data   (east_wt_data),
     .wt_addr   (east_wt_addr),
     .wt_bank   (east_wt_bank),
@@ -480,9 +487,9 @@ module nneq (
     .clk       (clk),
     .rst_n     (tile_rst_n[3]),
     .win_data  (win_data[431:378]),
-    .win_valid (win_valid),
-    .win_live  (win_live),
-    .win_bank  (win_bank),
+    .win_valid (win_valid_east),
+    .win_live  (bank_live_east),
+    .win_bank  (bank_active_east),
     .wt_data   (east_wt_data),
     .wt_addr   (east_wt_addr),
     .wt_bank   (east_wt_bank),
@@ -500,9 +507,9 @@ module nneq (
     .clk       (clk),
     .rst_n     (tile_rst_n[4]),
     .win_data  (win_data[485:432]),
-    .win_valid (win_valid),
-    .win_live  (win_live),
-    .win_bank  (win_bank),
+    .win_valid (win_valid_east),
+    .win_live  (bank_live_east),
+    .win_bank  (bank_active_east),
     .wt_data   (east_wt_data),
     .wt_addr   (east_wt_addr),
     .wt_bank   (east_wt_bank),
@@ -520,9 +527,9 @@ module nneq (
     .clk       (clk),
     .rst_n     (tile_rst_n[4]),
     .win_data  (win_data[539:486]),
-    .win_valid (win_valid),
-    .win_live  (win_live),
-    .win_bank  (win_bank),
+    .win_valid (win_valid_east),
+    .win_live  (bank_live_east),
+    .win_bank  (bank_active_east),
     .wt_data   (east_wt_data),
     .wt_addr   (east_wt_addr),
     .wt_bank   (east_wt_bank),
@@ -540,9 +547,9 @@ module nneq (
     .clk       (clk),
     .rst_n     (tile_rst_n[5]),
     .win_data  (win_data[593:540]),
-    .win_valid (win_valid),
-    .win_live  (win_live),
-    .win_bank  (win_bank),
+    .win_valid (win_valid_east),
+    .win_live  (bank_live_east),
+    .win_bank  (bank_active_east),
     .wt_data   (east_wt_data),
     .wt_addr   (east_wt_addr),
     .wt_bank   (east_wt_bank),
@@ -560,9 +567,9 @@ module nneq (
     .clk       (clk),
     .rst_n     (tile_rst_n[5]),
     .win_data  (win_data[647:594]),
-    .win_valid (win_valid),
-    .win_live  (win_live),
-    .win_bank  (win_bank),
+    .win_valid (win_valid_east),
+    .win_live  (bank_live_east),
+    .win_bank  (bank_active_east),
     .wt_data   (east_wt_data),
     .wt_addr   (east_wt_addr),
     .wt_bank   (east_wt_bank),

@@ -12,6 +12,7 @@ module nneq_align (
   input          bank_live,
   output [647:0] win_data,
   output         win_valid,
+  output         win_valid_east,
   output         win_live,
   output         win_bank
 );
@@ -20,15 +21,22 @@ module nneq_align (
   reg          port_valid;
   reg  [215:0] hold_data;
   reg          hold_valid;
+  reg          port_valid_east;
+  reg          hold_valid_east;
   reg  [17:0]  history;
   wire [251:0] extended;
 
   // port register
+  // The valid bits have a copy for the east tiles, so that each copy drives only its own half of
+  // the spine's width within the cycle.
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       port_valid <= 1'b0;
-    else
+      port_valid_east <= 1'b0;
+    end else begin
       port_valid <= smp_valid;
+      port_valid_east <= smp_valid;
+    end
   end
 
   // The word register loads every cycle, because it is read only while port_valid is high. An
@@ -40,10 +48,13 @@ module nneq_align (
   // hold register
   // Once loaded, the hold register always holds the newest word that is not yet released.
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       hold_valid <= 1'b0;
-    else if (port_valid)
+      hold_valid_east <= 1'b0;
+    end else if (port_valid) begin
       hold_valid <= 1'b1;
+      hold_valid_east <= 1'b1;
+    end
   end
 
   always @(posedge clk) begin
@@ -53,6 +64,7 @@ module nneq_align (
 
   // release
   assign win_valid = hold_valid & port_valid;
+  assign win_valid_east = hold_valid_east & port_valid_east;
   assign win_live = bank_live;
   assign win_bank = bank_active;
 

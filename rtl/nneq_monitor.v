@@ -1,7 +1,8 @@
 // Link monitor: counts, over a window of live words, the symbol levels and the low-margin symbols
 // that the FEC port carries. Each half of the spine counts its own 18 symbols on its own side of
 // mid-spine; only the window's open flag, the tag, a serial command wire and a serial snapshot wire
-// cross it, beside the FEC port's valid bit.
+// cross it, beside the FEC port's valid bit. The east snapshot's wire passes a register on its way
+// to the west column.
 module nneq_monitor (
   input          clk,
   input          rst_n,
@@ -22,8 +23,10 @@ module nneq_monitor (
   wire        tag;
   wire        command;
   wire        east_data;
+  wire        east_relayed;
   wire [5:0]  west_threshold;
   wire [5:0]  east_threshold;
+  wire [5:0]  east_start_threshold;
   wire        west_column_enable;
   wire        east_column_enable;
   wire        west_half_enable;
@@ -31,6 +34,7 @@ module nneq_monitor (
   wire        west_count;
   wire        east_count;
   wire        east_clear;
+  wire        west_clear;
   wire [2:0]  west_index;
   wire [2:0]  east_index;
   wire        west_data;
@@ -41,6 +45,7 @@ module nneq_monitor (
   wire [2:0]  snapshot_index;
   wire [23:0] words;
   wire        started;
+  wire [5:0]  start_threshold;
   wire        capture;
 
   nneq_monitor_west u_west (
@@ -56,12 +61,21 @@ module nneq_monitor (
     .start           (start),
     .snapshot        (snapshot),
     .snapshot_index  (snapshot_index),
+    .threshold       (start_threshold),
     .words           (words),
     .index           (west_index),
     .started         (started),
     .capture         (capture),
     .west_data       (west_data),
-    .east_data       (east_data)
+    .east_data       (east_relayed)
+  );
+
+  nneq_monitor_relay u_relay (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .in      (east_data),
+    .out     (east_relayed)
   );
 
   nneq_monitor_window u_window (
@@ -69,17 +83,17 @@ module nneq_monitor (
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .start           (start),
-    .start_threshold (write_data[5:0]),
+    .start_threshold (start_threshold),
     .snapshot        (snapshot),
     .snapshot_index  (snapshot_index),
     .words           (words),
     .fec_valid       (fec_valid),
     .open_flag       (open),
     .tag             (tag),
-    .threshold       (west_threshold),
     .column_enable   (west_column_enable),
     .half_enable     (west_half_enable),
     .count           (west_count),
+    .clear           (west_clear),
     .busy            (busy),
     .done            (done),
     .started         (started),
@@ -95,7 +109,7 @@ module nneq_monitor (
     .fec_valid     (fec_valid),
     .open          (open),
     .tag           (tag),
-    .threshold     (east_threshold),
+    .start_threshold (east_start_threshold),
     .column_enable (east_column_enable),
     .half_enable   (east_half_enable),
     .count         (east_count),
@@ -178,8 +192,10 @@ module nneq_monitor (
     .column_sums (column_sums[44:0]),
     .sum_enable  (west_half_enable),
     .count       (west_count),
-    .clear       (start),
+    .clear       (west_clear),
     .index       (west_index),
+    .threshold_in (start_threshold),
+    .threshold   (west_threshold),
     .snapshot    (capture),
     .serial      (west_data)
   );
@@ -193,6 +209,8 @@ module nneq_monitor (
     .count       (east_count),
     .clear       (east_clear),
     .index       (east_index),
+    .threshold_in (east_start_threshold),
+    .threshold   (east_threshold),
     .snapshot    (east_snapshot),
     .serial      (east_data)
   );

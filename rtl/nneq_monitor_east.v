@@ -1,4 +1,4 @@
-// Link monitor control, east of mid-spine. We decode the frames from the west half (a start with
+// Link monitor control, east of mid-spine. We decode the frames from the window (a start with
 // THRESHOLD and the window tag, or a snapshot of one count), run the east half's valid and tag
 // pipeline from the window's open flag and tag, and have the east half take a snapshot.
 module nneq_monitor_east (
@@ -9,7 +9,7 @@ module nneq_monitor_east (
   input         fec_valid,
   input         open,
   input         tag,
-  output [5:0]  threshold,
+  output [5:0]  start_threshold,
   output        column_enable,
   output        half_enable,
   output        count,
@@ -26,7 +26,6 @@ module nneq_monitor_east (
   wire        clk_pipeline;
 
   reg  [8:0]  frame;
-  reg  [5:0]  threshold_value;
   reg         window_tag;
   reg         valid1;
   reg         tag1;
@@ -56,7 +55,7 @@ module nneq_monitor_east (
       frame <= {command, frame[8:1]};
   end
 
-  // THRESHOLD and the window tag
+  // window tag
   nneq_clock_gate u_window_gate (
     .clk       (clk),
     .enable    (!rst_n || start),
@@ -65,13 +64,10 @@ module nneq_monitor_east (
   );
 
   always @(posedge clk_window) begin
-    if (!rst_n) begin
-      threshold_value <= 6'd0;
+    if (!rst_n)
       window_tag <= 1'b0;
-    end else begin
-      threshold_value <= frame[7:2];
+    else
       window_tag <= frame[8];
-    end
   end
 
   // valid and tag pipeline
@@ -100,7 +96,7 @@ module nneq_monitor_east (
     end
   end
 
-  assign threshold = threshold_value;
+  assign start_threshold = frame[7:2];
   assign column_enable = valid1;
   assign half_enable = valid2;
   assign count = valid3 && tag3 == window_tag;

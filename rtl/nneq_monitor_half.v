@@ -9,11 +9,12 @@ module nneq_monitor_half (
   input         count,
   input         clear,
   input  [2:0]  index,
+  input  [5:0]  threshold_in,
+  output [5:0]  threshold,
   input         snapshot,
   output        serial
 );
 
-  wire         clk_sums;
   wire         clk_totals;
   wire         clk_snapshot;
   wire [28:0]  selected;
@@ -21,34 +22,38 @@ module nneq_monitor_half (
   reg  [4:0]   bits;
   reg  [24:0]  half_sums;
   reg  [144:0] totals;
+  reg  [5:0]   threshold_copy;
   integer      kind;
 
-  // half sums
-  nneq_clock_gate u_sums_gate (
-    .clk       (clk),
-    .enable    (sum_enable),
-    .scan_en   (scan_en),
-    .clk_gated (clk_sums)
-  );
-
-  always @(posedge clk_sums) begin
-    for (kind = 0; kind < 5; kind = kind + 1)
-      half_sums[5 * kind +: 5] <= {2'd0, column_sums[3 * kind +: 3]} + {2'd0, column_sums[15 + 3 * kind +: 3]}
-                                  + {2'd0, column_sums[30 + 3 * kind +: 3]};
-  end
-
-  // totals
+  // half sums and totals
+  // Both stages share one gate, so that the totals' adder, the half's longest path, runs between
+  // registers on the same branch of the clock tree.
   nneq_clock_gate u_totals_gate (
     .clk       (clk),
-    .enable    (!rst_n || clear || count),
+    .enable    (!rst_n || sum_enable || clear || count),
     .scan_en   (scan_en),
     .clk_gated (clk_totals)
   );
 
   always @(posedge clk_totals) begin
+    if (sum_enable)
+      for (kind = 0; kind < 5; kind = kind + 1)
+        half_sums[5 * kind +: 5] <= {2'd0, column_sums[3 * kind +: 3]} + {2'd0, column_sums[15 + 3 * kind +: 3]}
+                                    + {2'd0, column_sums[30 + 3 * kind +: 3]};
+  end
+
+  // THRESHOLD for the half's columns, taken at a start
+  always @(posedge clk_totals) begin
+    if (!rst_n)
+      threshold_copy <= 6'd0;
+    else if (clear)
+      threshold_copy <= threshold_in;
+  end
+
+  always @(posedge clk_totals) begin
     if (!rst_n || clear)
       totals <= 145'd0;
-    else
+    else if (count)
       for (kind = 0; kind < 5; kind = kind + 1)
         totals[29 * kind +: 29] <= totals[29 * kind +: 29] + {24'd0, half_sums[5 * kind +: 5]};
   end
@@ -77,5 +82,6 @@ module nneq_monitor_half (
   end
 
   assign serial = snapshot_bits[0];
+  assign threshold = threshold_copy;
 
 endmodule

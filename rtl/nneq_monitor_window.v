@@ -15,10 +15,10 @@ module nneq_monitor_window (
   input         fec_valid,
   output        open_flag,
   output        tag,
-  output [5:0]  threshold,
   output        column_enable,
   output        half_enable,
   output        count,
+  output        clear,
   output        busy,
   output        done,
   output        started,
@@ -42,7 +42,6 @@ module nneq_monitor_window (
   reg         open;
   reg         empty;
   reg  [23:0] remaining;
-  reg  [5:0]  threshold_copy;
   reg         valid1;
   reg         last1;
   reg         tag1;
@@ -55,6 +54,8 @@ module nneq_monitor_window (
   reg         busy_flag;
   reg         done_flag;
   reg  [8:0]  frame;
+  reg         count_flag;
+  reg         clear_flag;
 
   // take and window pipeline
   assign take = open && fec_valid;
@@ -64,7 +65,7 @@ module nneq_monitor_window (
   nneq_clock_gate u_control_gate (
     .clk       (clk),
     .enable    (!rst_n || start || snapshot || delay != 4'd0 || open || empty || valid1 || last1 || valid2
-                || last2 || valid3 || last3 || frame != 9'd0),
+                || last2 || valid3 || last3 || frame != 9'd0 || count_flag || clear_flag),
     .scan_en   (scan_en),
     .clk_gated (clk_control)
   );
@@ -88,8 +89,11 @@ module nneq_monitor_window (
       busy_flag <= 1'b0;
       done_flag <= 1'b0;
       frame <= 9'd0;
-      threshold_copy <= 6'd0;
+      count_flag <= 1'b0;
+      clear_flag <= 1'b0;
     end else begin
+      count_flag <= valid2 && tag2 == window_tag;
+      clear_flag <= start;
       valid1 <= take;
       last1 <= last;
       tag1 <= window_tag;
@@ -115,7 +119,6 @@ module nneq_monitor_window (
         delay <= LINK_DELAY;
         delay_read <= 1'b0;
         frame <= {!window_tag, start_threshold, 1'b0, 1'b1};
-        threshold_copy <= start_threshold;
       end else if (snapshot) begin
         delay <= LINK_DELAY;
         delay_read <= 1'b1;
@@ -153,10 +156,12 @@ module nneq_monitor_window (
 
   assign open_flag = open;
   assign tag = window_tag;
-  assign threshold = threshold_copy;
   assign column_enable = valid1;
   assign half_enable = valid2;
-  assign count = valid3 && landed;
+  // The totals' gate enables come from registers here, since their gates sit early on the tree.
+  // A word counted on the edge after a start lands with the clear, which wins.
+  assign count = count_flag;
+  assign clear = clear_flag;
   assign busy = busy_flag;
   assign done = done_flag;
   assign started = delay == 4'd1 && !delay_read;

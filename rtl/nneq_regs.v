@@ -17,6 +17,8 @@ module nneq_regs (
   output [97:0] rsp_data,
   output reg    bank_active,
   output reg    bank_live,
+  output reg    bank_active_east,
+  output reg    bank_live_east,
   output [15:0] wt_data,
   output [5:0]  wt_addr,
   output        wt_bank,
@@ -181,7 +183,8 @@ module nneq_regs (
 
   // banks
   // The live bit is kept beside ACTIVE rather than decoded from it, so that both reach the tiles
-  // from flops and change on the same edge.
+  // from flops and change on the same edge. Both have a copy for the east tiles, so that each copy
+  // drives only its own half of the spine's width within the cycle.
   assign swap = execute && (opcode == OP_SWAP);
   assign load_start = execute && (opcode == OP_LOAD);
 
@@ -189,12 +192,16 @@ module nneq_regs (
     if (!rst_n) begin
       bank_active <= 1'b0;
       bank_live <= 1'b0;
+      bank_active_east <= 1'b0;
+      bank_live_east <= 1'b0;
       loaded <= 2'b00;
       set0 <= 3'd0;
       set1 <= 3'd0;
     end else if (swap) begin
       bank_active <= !bank_active;
       bank_live <= bank_active ? loaded[0] : loaded[1];
+      bank_active_east <= !bank_active;
+      bank_live_east <= bank_active ? loaded[0] : loaded[1];
     end else if (load_start) begin
       if (bank_active)
         loaded[0] <= 1'b0;

@@ -1,5 +1,6 @@
 // Weight beats registered again in one half of the spine, on their way from the loader beside the
-// weight store to the half's six tiles.
+// weight store to the half's six tiles. The stage runs on the free clock: a gate here would take
+// its enable across half of the spine, and its clock pin sits early on the tree.
 module nneq_weight_stage (
   input         clk,
   input         rst_n,
@@ -14,30 +15,24 @@ module nneq_weight_stage (
   output        wt_we
 );
 
-  wire        clk_stage;
   reg  [15:0] data;
   reg  [5:0]  address;
   reg         bank;
   reg         write;
 
-  nneq_clock_gate u_clock_gate (
-    .clk       (clk),
-    .enable    (!rst_n || wt_we_in || write),
-    .scan_en   (scan_en),
-    .clk_gated (clk_stage)
-  );
-
-  always @(posedge clk_stage) begin
+  always @(posedge clk) begin
     if (!rst_n)
       write <= 1'b0;
     else
       write <= wt_we_in;
   end
 
-  always @(posedge clk_stage) begin
-    data <= wt_data_in;
-    address <= wt_addr_in;
-    bank <= wt_bank_in;
+  always @(posedge clk) begin
+    if (wt_we_in) begin
+      data <= wt_data_in;
+      address <= wt_addr_in;
+      bank <= wt_bank_in;
+    end
   end
 
   assign wt_data = data;

@@ -11,11 +11,11 @@ package nneq_monitor_pkg;
   localparam int MONITOR_NEVER = 1 << 30;
 
   // Edges after x, the edge at which the register block begins a packet
-  localparam int START_OFFSET = 11;
-  localparam int START_WAIT = 12;
+  localparam int START_OFFSET = 12;
+  localparam int START_WAIT = 13;
   localparam int LAND_OFFSET = 4;
-  localparam int SNAPSHOT_OFFSET = 10;
-  localparam int COUNT_READ_WAIT = 42;
+  localparam int SNAPSHOT_OFFSET = 11;
+  localparam int COUNT_READ_WAIT = 44;
 
   // Kinds of access
   localparam int ACCESS_START = 0;
