@@ -38,15 +38,21 @@ ifeq ($(FLOW_LEVEL),nneq)
 TILE_VIEWS = $(TILE_OUT)/views
 export MACRO_GDS = $(TILE_OUT)/final.gds
 LAYOUT_STAGES = place clock route eco $(if $(wildcard $(TILE_OUT)/final.gds),gds) picture
-# Drop-in outline: release 1.2's top die, 319.788 x 199.800 um. The spine's height and the west
-# column's width follow from it, the tiles and pins from the tile's width as before.
-export FIXED_DIE = 319.788 199.800
 export SIZE_RECOVERY_KEEP_FANIN = u_tile*/pre_map*
 export SIZE_RECOVERY_KEEP_FANOUT = u_tile*/map_out*
 # Leaves of 16 registers, and early FEC leaves up to 28 ps ahead of the mean (5% is 32 ps): leaves
 # of 24 gave this top 2,890 hold buffers against 2,478 and no less power.
 export CTS_CLUSTER_SIZE = 16
 export EARLY_CLOCK_LEAD = 28
+# Placement density of 60%: the monitor's half counters crowded the second tile column's tracks at
+# 70%, and at 65% the full-width inputs of the end tiles kept less than 5 ps of setup
+# (runs/link_monitor.rst).
+export PLACE_DENSITY = 0.60
+# With the monitor, the sign-off read the full-width inputs of the end tiles (win_valid, the
+# wrapped samples) 3 ps below the flow's count, and the weight store's data pins 2 ps below: the
+# routed repair keeps 20 ps of setup and 7 ps of hold here.
+export ECO_SETUP_MARGIN = 20
+export HOLD_SLACK_MARGIN = 7
 endif
 
 # compute clock period, for the checks that set their own clocks (the SDCs give it as well)

@@ -25,6 +25,10 @@ LAYOUT_INPUTS = $(MACRO_LEFS) $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
 export MACRO_GDS = $(BUILD)/nneq_tile/final.gds
 
 # floorplan
+# Release 1.2's outline, 319.788 x 199.800 um, so that the macro keeps its slot: the spine's height
+# and the west column's width follow from it. The estimate of east-west nets that sized the spine
+# then only reports the cuts.
+export FIXED_DIE = 319.788 199.800
 export CORE_UTILIZATION = 64
 export TILE_CHANNEL = 0
 # The strip east of the SRAM holds only its pin access (M4 line ends and the vias up to M5 beside
@@ -47,9 +51,16 @@ export MID_SPINE_WIDTH = 5.4
 export MID_SPINE_REGISTERS = u_decide.word_map* u_decide.dec_last_*
 export SPINE_WEST_WIDTH = 5.4
 export SPINE_WEST_REGISTERS = u_align.history*
+export MONITOR_BOX_WIDTH = 5.4
+export MONITOR_EAST_REGISTERS = u_monitor.u_east.*
 
 # placement, with chain 0 on the fabric clock and chain 1 on the compute clock
-export PLACE_DENSITY = 0.70
+# 62%: at 70% the link monitor's half counters crowded the tracks of the second tile column past
+# what the global route could fill, and at 60% and 64% the routed tree left a port register or a
+# fabric hold path just outside the sign-off's limits (runs/link_monitor.rst).
+export PLACE_DENSITY = 0.62
+export PADDED_REGISTERS = u_monitor.*
+export PADDING_SITES = 2
 export SCAN_STRIP = 1.08
 export SCAN_CHAIN_CLOCKS = fab_clk clk
 export SCAN_ASYNC_INPUTS = rst_n fab_rst_n
@@ -79,9 +90,10 @@ export EARLY_CLOCK_REGISTERS = u_fec_out.llr*
 export EARLY_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export EARLY_CLOCK_LEAD = 24
 
-# Size recovery on the global route. The top's global route reads the spine's paths well below the
-# routed figure, so these stay as they are.
-export SIZE_RECOVERY = 1
+# Size recovery on the global route is off from release 1.5: with the monitor in the spine, the
+# routed repair could not mend the weak drivers that it left on the spine's long nets
+# (runs/link_monitor.rst). The margins stay for a level that turns it on.
+export SIZE_RECOVERY = 0
 export SIZE_RECOVERY_SETUP_MARGIN = 15
 export SIZE_RECOVERY_HOLD_MARGIN = 5
 export SIZE_RECOVERY_KEEP_FANIN =
@@ -95,15 +107,16 @@ export ROUTING_LAYER_ADJUSTMENT = 0.10
 # count, with the pre_map registers at the edge, and +16.9 ps with the margin (run A3m in
 # runs/top_floorplan.rst).
 export ECO_SETUP_MARGIN = 15
+export ECO_ROUNDS = 3
 # Slew and load repair in the ECO as well, since a routed data net reached 358 ps at SS against
 # the 320 ps limit.
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
-# The mid-spine and history boxes hold their registers through placement and every repair, and are
-# released in the final database. The sign-off's placement check rejected every member of these
-# two boxes (DPL-0008) although each lies inside its box, and the flow's own check passes them; the
-# floorplan check measures the boxes on the placed layout.
-export FINAL_RELEASED_REGIONS = mid_spine history
+# The mid-spine, history and monitor boxes hold their registers through placement and every
+# repair, and are released in the final database. The sign-off's placement check rejected every
+# member of the first two boxes (DPL-0008) although each lies inside its box, and the flow's own
+# check passes them; the floorplan check measures the boxes on the placed layout.
+export FINAL_RELEASED_REGIONS = mid_spine history monitor_east
 
 # The top has no views of its own yet, and its GDS waits for the tile's.
 LAYOUT_STAGES = place clock route eco $(if $(wildcard $(BUILD)/nneq_tile/final.gds),gds) picture

@@ -1,7 +1,13 @@
 # Timing repair on the routed top
 
 source [file join [file dirname [info script]] setup.tcl]
-source [file join $::env(FLOW_COMMON) eco.tcl]
+# The monitor fills half of the spine's rows, and the cells that the repair adds there move others as
+# they are legalized, so the top takes further rounds on its own result: the first adds about 600
+# buffers and 1,900 hold cells, the third a few dozen.
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  puts "eco round $round"
+  source [file join $::env(FLOW_COMMON) eco.tcl]
+}
 
 # clock latency and port register arrivals
 report_clock_latency -include_internal_latency >> [file join $::env(REPORTS_DIR) final_clock_skew.rpt]

@@ -30,7 +30,8 @@ set sram_height [um [$sram_master getHeight]]
 
 # Every register and macro of the top belongs to the spine or to the west column by its name. A
 # gate belongs to the spine when every register it feeds does, and otherwise to the column.
-set spine_patterns {u_align.* u_decide.* u_fec_out.* tile_rst_n* u_regs.u_loader.wt_* u_regs.bank_*}
+set spine_patterns {u_align.* u_decide.* u_fec_out.* u_monitor.u_slice* u_monitor.u_west_half.* u_monitor.u_east*
+  u_monitor.u_relay.* u_weight_* tile_rst_n* u_regs.bank_*}
 proc region_of_name {name} {
   foreach pattern $::spine_patterns {
     if {[string match $pattern $name]} {
@@ -117,6 +118,21 @@ proc place_of_register {name} {
   }
   if {[regexp {^tile_rst_n\[(\d+)\]} $name -> column]} {
     return [expr {$column + 0.5}]
+  }
+  if {[regexp {^u_monitor\.u_slice(\d)\.} $name -> column]} {
+    return [expr {$column + 0.5}]
+  }
+  if {[regexp {^u_weight_west\.} $name]} {
+    return 1.5
+  }
+  if {[regexp {^u_weight_east\.} $name]} {
+    return 4.5
+  }
+  if {[regexp {^u_monitor\.u_west_half\.} $name]} {
+    return 1.5
+  }
+  if {[regexp {^u_monitor\.u_east_half\.} $name]} {
+    return 4.5
   }
   if {[region_of_name $name] eq "spine"} {
     return 3.0
@@ -680,8 +696,14 @@ proc spine_box {name center least_width patterns} {
     $group addInst $inst
   }
   puts [format "%s box: %d registers, %.1f um2, x %.3f to %.3f um" $name [llength $insts] $area $left [expr {$left + $width}]]
+  return [list $left [expr {$left + $width}]]
 }
-spine_box mid_spine $middle $::env(MID_SPINE_WIDTH) $::env(MID_SPINE_REGISTERS)
+lassign [spine_box mid_spine $middle $::env(MID_SPINE_WIDTH) $::env(MID_SPINE_REGISTERS)] mid_left mid_right
 spine_box history $column_start $::env(SPINE_WEST_WIDTH) $::env(SPINE_WEST_REGISTERS)
+
+# The link monitor's east control stands just east of the mid-spine box, the nearest place in the
+# east half to the window in the west column, since the window's wires drive its gate enables.
+set monitor_width $::env(MONITOR_BOX_WIDTH)
+spine_box monitor_east [expr {$mid_right + $monitor_width / 2}] $monitor_width $::env(MONITOR_EAST_REGISTERS)
 
 write_db $::env(OUTPUT_DB)

@@ -6,6 +6,13 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# The link monitor's registers keep free sites beside them through placement. Packed at the spine's
+# density, its west half crowded the tracks of the spine's second column past what the global route
+# could fill.
+set padded [get_cells $::env(PADDED_REGISTERS)]
+set_placement_padding -instances $padded -left $::env(PADDING_SITES) -right $::env(PADDING_SITES)
+puts "[llength $padded] registers with [expr {2 * $::env(PADDING_SITES)}] free sites beside them"
+
 # first placement, to stitch the chains by location
 global_placement -density $::env(PLACE_DENSITY)
 source [file join $::env(FLOW_COMMON) scan_stitch.tcl]
