@@ -182,6 +182,17 @@ xcheck:
 xcheck-112g:
 	$(call xcheck,$(BUILD)/xcheck_112g,0.640)
 
+# Bench runs of release 1.4 that design.json's list no longer holds, since the sign-off takes twelve
+# runs at most and the link monitor's run took the last place: the mixed run's second seed.
+.PHONY: bench-extra
+
+bench-extra:
+	mkdir -p $(BUILD)/bench_extra
+	$(PYTHON) -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + ["model/fakeram7_128x64.v"] + d["bench"]["files"] + ["+incdir+rtl"]))' > $(BUILD)/bench_extra/files.f
+	echo $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $(BUILD)/bench_extra/files.f
+	$(call run_fourstate,$(BUILD)/bench_extra/files.f,+test=mixed +seed=3 +period_ns=0.6776) > $(BUILD)/bench_extra/mixed_3.log 2>&1
+	tail -n 1 $(BUILD)/bench_extra/mixed_3.log | grep -qx 'BENCH PASS'
+
 # the landing checks
 check:
 	scripts/ci_checks.sh

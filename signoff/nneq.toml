@@ -14,6 +14,14 @@ sdc = ["sdc/nneq_func.sdc"]
 name = "shift"
 sdc = ["sdc/nneq_shift.sdc"]
 
+# Power of the workload run, which leaves the link monitor idle; with
+# -D workload="test=workload +counting" the power and IR drop are those of the monitor counting.
+[vars]
+workload = "test=workload"
+
+[power]
+workload = "$workload"
+
 [files]
 synth = "build/nneq/synth.v"
 def = "build/nneq/final.def"

@@ -15,9 +15,13 @@ sdc = ["sdc/nneq_112g_func.sdc"]
 name = "shift"
 sdc = ["sdc/nneq_112g_shift.sdc"]
 
-# Power of the workload run at the grade's period
+# Power of the workload run at the grade's period. The run leaves the link monitor idle; with
+# -D workload="test=workload +counting" the power and IR drop are those of the monitor counting.
+[vars]
+workload = "test=workload"
+
 [power]
-workload = "test=workload +period_ns=0.640"
+workload = "$workload +period_ns=0.640"
 
 [files]
 synth = "build/nneq_112g/synth.v"

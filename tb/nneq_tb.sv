@@ -2099,6 +2099,13 @@ module nneq_tb;
     install_set(0, random_set());
     wait_clk(LATENCY + 8);
 
+    // With +counting the link monitor counts through the whole run, for the power of that mode.
+    if ($test$plusargs("counting")) begin
+      post(reg_write(4, 32'h00FF_FFFF));
+      post(reg_write(3, 32'd8));
+      settle();
+    end
+
     window = 2000;
     measuring = 1'b1;
     post(reg_read(1));
