@@ -139,6 +139,17 @@ P8   minor    195.8 mW is 6.98% less than 210.5 mW; 7%     Target written as 195
 P9   minor    The locked bench has no directed case for    A case only if the locked bench could run
               the bank-written term, and larger clock      it, else the proof covers it alone; clock
               clusters raise the clock-pin energy.         changes judged on the whole tile figure.
+M1   serious  Counters on one side of mid-spine take 20    Each half counts on its own side; only the
+              partial-count nets, THRESHOLD and an enable  open flag, the tag, a serial command, a
+              across its busiest cut, 406 nets against     serial snapshot and the FEC valid bit cross
+              the 385 that the spine holds.                mid-spine; the flow stops on overflow.
+M2   serious  About 360 monitor flops on a free clock and  Every monitor register on a gate of the
+              the isolation take 0.90 mW of the 1.0 mW     clock-gate wrapper with the scan enable,
+              bound with the monitor idle.                 open during a compute reset.
+M3   serious  MON_DONE can rise, and a start can clear,    A valid bit, a last bit and the window tag
+              before the count pipeline has drained.       run through the pipeline; MON_BUSY and
+                                                           MON_DONE change where the counts land.
+M4   minor    The counting mode gets no IR drop analysis.  Static IR drop on a counting run's activity.
 ==== ======== ============================================ ============================================
 
 Tests and runs
@@ -155,7 +166,8 @@ a clean clone of commit d40cc6a), or the release 1.2 layout, whose figures come 
 ``release-8`` (commit cb72f06). The bench runs passed again at both levels in both runs. Rows G1 to
 G6 cite the release run ``release-10`` (``make signoff`` from a clean clone of commit 16bff97),
 whose bench check passed at all four levels, and the 112G grade's build of that commit. Rows P1 to
-P9 cite the release run ``release-12`` (``make signoff`` from a clean clone of commit 7cd40ed). All
+P9 cite the release run ``release-12`` (``make signoff`` from a clean clone of commit 7cd40ed), and rows
+M1 to M4 the layouts of release 1.5 (runs/link_monitor.rst and runs/release.rst). All
 twelve bench runs also passed on each of the two RTL changes of release 1.1 (b99dca1, 2af2863).
 
 ==== ====================================================================== ============================
@@ -295,4 +307,23 @@ P9   The locked bench reads fixed case files and cannot take the swap-load- gap 
      swap sequence (formal/README.rst), so the proof's cover is its only    on the whole tile
      cover, listed in the README. The tile's leaf clusters were chosen on
      the whole tile's power (runs/power_recovery.rst).
+M1   The routed spine of both tops, counted by scripts/spine_tracks.py on   passes; routed counts in
+     the final DEF (runs/link_monitor.rst): mid-spine carries 241 and 233   runs/link_monitor.rst
+     wires (106G, 112G; release 1.4: 255 and 216), the busiest cut 335 and
+     325 of 606 tracks. Global route stopped the flow on overflow in
+     attempt A3 (454 nets against 374 tracks at the west end). The 112G
+     top's setup at SS reads +6.6 ps.
+M2   The sign-off's power with the monitor idle, and the monitor's own      bound missed, listed in the
+     cells' share of it (runs/link_monitor.rst): 17 uW at 106G, 18 uW at    README
+     112G. The macro's figure misses the 1.0 mW bound by the layout's other
+     growth, given there by class.
+M3   The bench's monitor run: 12 windows read STATUS and a count back to    passes
+     back as they end, and each count read after MON_DONE = 1 must be
+     final; windows are started with traffic in flight, and words of an old
+     window are dropped by tag. A mutant that sets MON_DONE one edge early
+     survives the port-only bench (listed).
+M4   The sign-off's power and static IR drop on the counting workload (the  passes (estimate)
+     workload run with +counting, through the configuration's workload
+     variable) on each top (runs/link_monitor.rst), against the top's 2.5%
+     share.
 ==== ====================================================================== ============================

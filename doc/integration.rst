@@ -372,6 +372,37 @@ resets. What differs:
 The 112G figures are those of run release-10 (runs/release.rst, runs/speed_grade.rst), for release
 1.3; section "Power in release 1.4" gives what release 1.4 changes.
 
+Link monitor
+------------
+
+From release 1.5 the macro counts, over a window of live words, the levels of the symbols on
+``fec_llr`` and the symbols of low margin, an estimate of the lane's error rate before the FEC
+decoder. The monitor only reads the FEC port; it changes neither the port's timing nor its data.
+Its registers are reached by ``REG_WRITE`` and ``REG_READ`` like the others:
+
+====== ========== ====== =====================================================================
+Number Name       Access Contents
+====== ========== ====== =====================================================================
+3      MON_CTRL   RW     bits 5..0 THRESHOLD; every write starts a window
+4      MON_WORDS  RW     bits 23..0, the window's length in live words
+5..8   MON_LEVEL  RO     symbols at level 0 to 3 in the window
+9      MON_LOW    RO     symbols with an LLR of magnitude at most THRESHOLD
+1      STATUS     RO     bit 12 MON_BUSY, bit 13 MON_DONE
+====== ========== ====== =====================================================================
+
+A bring-up or field measurement sends:
+
+#. ``REG_WRITE`` 4 with the window's length, for example 1,000,000 words (about 0.7 ms of a
+   continuous stream at 1.4757 GHz)
+#. ``REG_WRITE`` 3 with THRESHOLD, for example 4, which starts the window on the next live words
+#. ``REG_READ`` 1 until STATUS shows MON_DONE
+#. ``REG_READ`` 5 to 9, the five counts
+
+The four level counts add up to 36 times the window's length. A window waits while no word is live,
+for example after a swap to a bank without a set. A read of a count takes 44 cycles of ``clk`` in
+the macro, well under the time of a packet on ``cfg_in``. Every case (a start during a window, a
+length of 0, resets) is given in Ludlamite-NNEQ interface, section "Link monitor".
+
 Power in release 1.4
 --------------------
 

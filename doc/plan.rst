@@ -313,6 +313,8 @@ register block                  a command pop and its execution                 
 loader                          a load, the drain count after a swap, and one    the loader is idle between loads
                                 cycle after the last beat so that ``wt_we``
                                 falls
+link monitor, 24 gates          see section "Link monitor"                       the monitor is idle in normal operation
+(release 1.5)
 =============================== ================================================ ==========================================
 
 One stage gate serves the three copies of a tile. Note that a gate's clock pin sits early in the
@@ -900,6 +902,173 @@ figure showed the gain (runs/power_recovery.rst):
   input budget itself (runs/hold_buffers.rst). The 106G top's leaves take up to 24 registers, which
   on power-2's tiles brought its sample port registers closer to the mean and cut its hold cells
   from 1,889 to 1,451; on the final tiles the top again holds 1,916. The 112G top keeps 16.
+
+Link monitor
+------------
+
+Release 1.5 adds a link monitor at the top (Ludlamite-NNEQ interface, section "Link monitor"): over a
+window of live words it counts the levels of the symbols on the FEC port and the symbols of low
+margin. The tiles stay as released. The top keeps its outline, pins, power grid and SRAM, and is
+laid out again from the new netlist.
+
+Structure
+~~~~~~~~~
+
+The monitor takes the FEC register's outputs after the register, so the port's output budget and
+the register's hold fixing stay as they were. The spine's busiest cut is at mid-spine, so each half
+of the spine counts its own 18 symbols on its own side of it. The registers that the register block
+reads and writes, and the window's control, stand in the west column beside the register block,
+because every net between the column and the spine passes the spine's west end:
+
+=============================== ============ ====== ===== ==================================================
+Unit                            Place        Flops  Gates Contents
+=============================== ============ ====== ===== ==================================================
+``u_monitor.u_slice0`` .. ``5`` tile column  270    12    the column's take (open flag and FEC valid bit),
+                                                          isolation of its 72 FEC bits, one register of
+                                                          level one-hot and low-margin flag for each of its
+                                                          6 symbols, the column's five sums
+``u_monitor.u_west``            west column  77     2     MON_CTRL, MON_WORDS, start and snapshot flags,
+                                                          acknowledge, read result and the serial add of
+                                                          the two snapshots
+``u_monitor.u_window``          west column  54     2     open flag, MON_WORDS count, valid, last and tag
+                                                          pipeline, count and clear flags, MON_BUSY and
+                                                          MON_DONE, frames east
+``u_monitor.u_west_half``       west half    210    2     THRESHOLD for its columns, sums of three columns,
+                                                          five 29-bit totals, a 29-bit snapshot sent out
+                                                          one bit a cycle
+``u_monitor.u_east``            beside       16     3     frame decoder, tag, valid and tag pipeline
+                                mid-spine
+``u_monitor.u_east_half``       east half    210    2     as the west half, with THRESHOLD from the start
+                                                          frame
+``u_monitor.u_relay``           spine        1      1     a register on the east snapshot's wire
+``u_weight_west``, ``_east``    each half    48     0     the weight beats to the half's six tiles
+=============================== ============ ====== ===== ==================================================
+
+Flops and gates are synthesis counts: the monitor has 838 flops and 24 gates, and the top grows
+from 6,294 to 11,191 synthesized cells (runs/link_monitor.rst gives the placed figures). A count never exceeds 18 x (2^24 - 1) < 2^29 in a half,
+so the half totals are 29 bits wide and a sum of two is 30.
+
+Pipeline
+~~~~~~~~
+
+A word on the FEC port from edge e is taken when the window is open. Its flags are registered at
+e + 1, the column sums at e + 2, the half sums at e + 3, and it lands in the totals at e + 4. A valid
+bit, a last bit and the window's tag run beside it in the window's pipeline. The east half forms
+the take from the open flag and takes the tag on two wires, and runs its own copy. A word lands
+only if its tag equals the window's present tag, and a start flips the tag, so a word of an earlier
+window that is still in the pipeline at a start is dropped. MON_BUSY falls and MON_DONE rises on the
+edge at which the window's last word lands, so a read of STATUS and a read of a count never see the
+flags ahead of the counts (review finding M3).
+
+Mid-spine is crossed by five wires: the open flag and the tag going east, a serial command wire
+going east, the east snapshot's serial wire coming west, and the FEC port's valid bit, which each
+column reads. A command is a frame of nine bits (start bit, a kind bit, six payload bits and the
+tag), which reaches the east half's decoder 10 edges after it is loaded. The register unit turns a
+start or a snapshot request into a flag, the window loads the frame on the next edge, and a start
+carries THRESHOLD and the new tag: the window opens on the edge at which the east half takes them,
+12 edges after the register block executes the write. A snapshot request carries the count's
+index. Both halves take their total on the same edge and send it west one bit a cycle, lowest
+first; the east bits pass the relay register, the west bits wait a cycle in the register unit to
+stay in step, and the two are added on the way in. The register block waits 13 cycles for a start
+and 44 for a count, and registers the monitor's acknowledge before it acts on it.
+
+Every gate enable comes from a register near its gate, because a gate's clock pin sits about
+170 ps early on the tree: the totals' gates take the window's count and clear flags, the window
+takes the register unit's flags, and each column forms its take from the open flag and the FEC
+valid bit. The clear therefore lands one edge after MON_BUSY rises, and wins over a word that lands
+with it. A half's sums and totals share one gate, so that the adder runs between registers on one
+branch of the tree.
+
+Clock gates
+~~~~~~~~~~~
+
+Every register of the monitor is on a gate of its own unit, with ``scan_en`` on the test enable, and
+every gate with a reset register is open during a compute reset so that the clear lands:
+
+============================= ================================================================
+Gate                          Open for
+============================= ================================================================
+slice flags                   a taken word (its FEC bits are isolated otherwise)
+slice sums                    a valid word at the stage before
+half sums, totals, THRESHOLD  a valid word at the stage before, a landing word of the present
+                              window, a start, or reset
+half snapshot                 a snapshot request and its 29 serial steps
+window control, MON_WORDS     a start, a snapshot request, the start's and snapshot's delay, an
+count                         open window, a word in the pipeline, a frame being sent
+MON_CTRL, MON_WORDS           their write
+read result                   a register access, the snapshot and its 30 serial steps, the
+                              acknowledge
+east frame decoder            a frame bit on the wire
+east tag                      a start frame
+east pipeline                 the take, or a valid word in the pipeline
+relay                         a change of its input bit
+============================= ================================================================
+
+With the monitor idle none of its registers is clocked, and its isolation keeps the FEC bits from
+its decoders, so it costs its gates' clock pins and its leakage (review finding M2).
+
+New east-west nets
+~~~~~~~~~~~~~~~~~~
+
+The released spine holds 385 nets at 70% of the M2, M4 and M6 tracks, and its busiest cut, mid-spine
+(cut 3), carries 379. Column c of the tiles spans cuts c to c + 1, and cut 0 is the west column's
+edge. With the halves in columns 1 and 4, the monitor adds, as designed:
+
+===== ======================================================================= =====
+Cut   Nets                                                                    New
+===== ======================================================================= =====
+0     open flag, tag, THRESHOLD (6), valid bits and count (3), command,       20
+      start, snapshot index (3) and request, FEC valid bit, two snapshot
+      wires
+1     column 0's sums (15), open flag, THRESHOLD and valid to columns 1 and 2 35
+      (8), tag, command, FEC valid bit, the west half's control (7), two
+      snapshot wires
+2     column 2's sums (15), open flag, THRESHOLD and valid to column 2 (8),   27
+      tag, command, FEC valid bit, east snapshot wire
+3     open flag, tag, command, east snapshot wire, FEC valid bit              5
+4     the five above, column 3's sums (15), THRESHOLD and valid to column 3   27
+      (7)
+5     column 5's sums (15), THRESHOLD and valid (7), open flag, FEC valid bit 24
+===== ======================================================================= =====
+
+Mid-spine keeps one of its 6 free nets. The weight beats, which crossed every cut from one
+register, now run from the loader to the two stages and from each stage to its own tiles. The
+floorplan's own estimate of the cuts (flow/nneq/floorplan.tcl, which counts every net to a
+unit at both of the cuts beside it) went from 88, 213, 247, 379, 171 and 137 nets in release 1.4 to
+67, 208, 226, 312, 222 and 161. The routed count of every cut, and the global route's congestion,
+are recorded for both grades in runs/link_monitor.rst; the global route stops the flow on any
+overflow.
+
+Weight beats
+~~~~~~~~~~~~
+
+The 112G top of release 1.4 met its sign-off with +2.6 ps on the weight bus, from the loader's
+``wt_addr`` register to the far tile ``u_tile11``. One register stage drove all 12 tiles across the
+whole width from a register that the placer pulled between the weight store in the west column and
+the tiles. With the monitor in the spine, the same register moved further east, and the store's
+read into it missed by 85 ps. The beats now take a register in each half of the spine
+(``nneq_weight_stage``): the store feeds the loader beside it, the loader the west stage, the west
+stage its six tiles and the east stage, and the east stage its own six tiles. A beat reaches the
+west tiles one cycle and the east tiles two cycles later than before, well inside the 16 cycles that
+a load waits after a swap, and LOADED still rises before any packet can follow. The stages run on
+the free clock (0.09 mW): a gate would take its enable across half of the spine. For the same
+reason the sample valid bits and the bank bits have a second register for the east tiles, so that
+each copy drives only half of the spine's width; in attempt A15 the 112G top read +1.3 ps from
+``u_align.hold_valid`` into ``u_tile1`` and +4.2 ps from ``u_regs.bank_active`` into ``u_tile11``
+with one register each.
+
+Power
+~~~~~
+
+The sign-off's power figure uses the workload run, which leaves the monitor idle. Idle, the
+monitor's 24 gates keep its 838 registers still, and the estimate of the review left room in the
+release 1.4 bound of 1.0 mW over 196.3 and 197.5 mW for its gates, its leakage and the load of the
+isolation on the FEC nets. The monitor's own cells take 17 uW idle in the sign-off's figure of the
+106G top. The layout around it grew more: the bound is missed by 0.9 mW (106G) and 0.6 mW (112G),
+which runs/link_monitor.rst splits by class. A counting window clocks the registers and switches
+the decoders and adders, 2.5 mW more on the 106G top by the sign-off's power on the workload run
+with ``+counting`` and by the flow's estimate on the same activity, and raises the static IR drop
+from 2.09% to 2.23% against the top's 2.5% share (review finding M4).
 
 RTL freeze
 ----------

@@ -100,6 +100,18 @@ release-12              7cd40ed  nneq_tile      sign-off     +13.2    0        +
 release-12              7cd40ed  nneq           sign-off     +15.7    0        +3.8     -        0     1,553
 release-12              7cd40ed  nneq_tile_112g sign-off     +6.9     0        +3.6     -        0     3,208
 release-12              7cd40ed  nneq_112g      sign-off     +2.6     0        +4.1     -        0     1,573
+monitor-a7              e393175+ nneq           sign-off     +14.5    0        +7.7     -        -     2,444
+                                                timing
+monitor-a7              e393175+ nneq_112g      sign-off     +0.7     0        +2.9     -        -     2,473
+                                                timing
+monitor-a9              e393175+ nneq           sign-off     +16.7    0        +7.1     -        -     2,510
+                                                timing
+monitor-a9              e393175+ nneq_112g      sign-off     -4.1     -20.8    +7.1     -        -     2,419
+                                                timing
+monitor-a17             8eb5757  nneq           sign-off     +15.7    0        +7.9     -        0     2,543
+                                                timing
+monitor-a17             8eb5757  nneq_112g      sign-off     +6.6     0        +4.9     -        0     2,452
+                                                timing
 ======================= ======== ============== ============ ======== ======== ======== ======== ===== ============
 
 A commit marked with + had the top's layout scripts in the working tree, before they were committed
@@ -125,3 +137,8 @@ slack. Power-0 is release 1.3's RTL with the size recovery stage, power-1 the ga
 of f31dfce and 7c6861b, and power-4 that of 7cd40ed, which release-12 rebuilt with the same final
 DEFs. Release-11 (7c6861b) failed the 106G tile's electrical check and was stopped, so it has no
 figures here (runs/release.rst).
+
+The monitor runs are attempts A7, A9 and A17 of runs/link_monitor.rst, with the sign-off's partial
+timing checks on the top alone (the tiles are release 1.4's). A7 and A9 had later RTL and flow
+changes in the working tree; A17 is the layout of 8eb5757, which the project's build rebuilt with
+the same final DEFs.
