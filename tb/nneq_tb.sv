@@ -3264,10 +3264,12 @@ module nneq_tb;
 
     step("a MON_WORDS write during a window changes the next window's length only");
     set_window_length(120);
-    start_window(random_range(0, 63), "length kept");
+    start_window(45, "length kept");
     wait_fab(10);
     set_window_length(70);
     post(reg_read(4));
+    // THRESHOLD must keep 45 although the MON_WORDS write's low bits are 6
+    post(reg_read(3));
     read_monitor(1);
     read_monitor(6);
     finish_window();
