@@ -425,15 +425,29 @@ and 0.21% in the tile in the 106G grade, 1.97% and 0.23% in the 112G grade. The 
 less was missed in both grades (runs/power_recovery.rst). A chip that budgets eight macros should
 take the figures above, which are those of run release-12.
 
+Power in release 1.5
+--------------------
+
+With the link monitor idle, as in the ``workload`` run, the macro takes about 198.2 mW in the 106G
+grade and 199.1 mW in the 112G grade, 1.9 and 1.6 mW more than release 1.4 and above the bound of
+1.0 mW more; the monitor's own cells take 17 uW of it, and the rest is the top's larger layout
+(runs/link_monitor.rst). With a window counting through the run the macro takes about 200.8 mW and
+202.0 mW, and the static drop at the top rises from 2.09% to 2.23% (106G) and from 2.16% to 2.28%
+(112G), within its 2.5% share. A chip that budgets eight macros should take the counting figures
+for a lane whose monitor runs.
+
 Open items
 ----------
 
 The open items of signoff/pending, and the limits of the analysis, with their effect on the chip:
 
-- The top's own regions are used to 28.5% against 64% (``top_utilization``), although its
-  outline, 63,894 um2, meets the goal of 67,900 um2, and to 28.8% in the 112G grade, which keeps
+- The top's own regions are used to 42.9% against 64% (``top_utilization``), although its
+  outline, 63,894 um2, meets the goal of 67,900 um2, and to 41.6% in the 112G grade, which keeps
   the same outline (``top_utilization_112g``). Ludlamite-NNEQ plan, "Top floorplan", shows why.
-  This keeps both grades of release 1.4 from being signed off, and has no effect on the chip.
+  This keeps both grades of release 1.5 from being signed off, and has no effect on the chip.
+- The tops' mutant checks are listed: six survivors of the main draw change no port, and the
+  sign-off's prover cannot read the design to show it (runs/link_monitor.rst, "Mutants"). This has
+  no effect on the chip.
 - The SRAM has no layout in the kit, and its LEF abstract stands in the GDS, with its supply straps
   cut back to 40 nm from the signal pins on M4, where the abstract leaves 24 nm (runs/sram_pin_drc.rst).
   The chip must merge the real layout and repeat the DRC at its pins.
