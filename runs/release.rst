@@ -403,16 +403,25 @@ better test and lists the main draw's check for the prover's limit (signoff/pend
 release-14
 ----------
 
-Commit 2909bf3::
+Commit 2909bf3. The first pass of ``make signoff``::
 
   build: 522 s
   PASS  nneq_tile  1357 s
   OPEN  nneq  pending: nneq:mutants:all  1733 s
+  PASS  nneq_tile_112g  1361 s
+  FAIL  nneq_112g  SIGNOFF without a verdict, exit 1  1087 s
+
+The 112G top's sign-off stopped without a verdict when the machine's disk filled (``OSError: No
+space left on device`` in the sign-off's own trace), and the own checks after it failed on the same
+full disk; xcheck, check_floorplan and the 106G flat timing had passed before it filled. Old run
+folders were removed, and ``make signoff SIGNOFF_LEVELS=nneq_112g`` runs the 112G top's whole
+sign-off and every own check again in the same clone, on the same build (``build: 7 s``).
 
 This is release 1.5, with both grades. The final DEFs equal those of the project's build of the
 same flow (a75534d7... for the 106G top, bea51d76... for the 112G top) and release 1.4's for the
-tiles (c495fcb3..., c1b5d2e7...). The 106G tile passes its sign-off with release 1.4's figures
-(setup +13.2 ps, hold +3.7 ps, 15.312 mW, 0.21%, mutants 29 of 30 and 20 of 20). The 106G top
-passes every check but the mutants, which are listed (runs/link_monitor.rst, "Mutants"): setup
-+15.7 ps, hold +7.9 ps, 198.24 mW, static IR drop 2.11%, 11,177 synthesized cells, 2,543.3 um2, wire
-length 201,716 um (runs/signoff/nneq_tile.txt, runs/signoff/nneq.txt).
+tiles (c495fcb3..., c1b5d2e7...). The tiles pass their sign-off with release 1.4's figures: 106G
+setup +13.2 ps, hold +3.7 ps, 15.312 mW, 0.21%; 112G +6.9 ps, +3.6 ps, 15.351 mW, 0.23%; mutants 29 of
+30 and 20 of 20 in each. The 106G top passes every check but the mutants, which are listed
+(runs/link_monitor.rst, "Mutants"): setup +15.7 ps, hold +7.9 ps, 198.24 mW, static IR drop 2.11%,
+11,177 synthesized cells, 2,543.3 um2, wire length 201,716 um (runs/signoff/nneq_tile.txt,
+runs/signoff/nneq.txt, runs/signoff/nneq_tile_112g.txt).
