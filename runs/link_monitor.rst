@@ -22,24 +22,32 @@ fabric reset in mid-window with an access first after each. Since the bench sees
 the reference tries every first word that the packet's last beat and its response allow, and a
 window passes only if one start explains every read.
 
-Changed lines of tb/nneq_tb.sv against release 1.4 (commit 45339a6), besides the added monitor run
-and its checks:
+Changed lines of tb/nneq_tb.sv against release 1.4 (commit 45339a6). Eight lines of release 1.4
+were replaced; every other change adds lines, and no run or check was removed:
 
-=========================================== ====================================================
-Line (release 1.4)                          Change and reason
-=========================================== ====================================================
-``OP_REG_WRITE: if (address != 16'd2)``     writes to 2, 3 and 4 are allowed (new address map)
-``OP_REG_READ: if (address > 16'd2)``       reads of 0 to 9 are allowed (new address map)
-STATUS model                                MON_BUSY (bit 12) and MON_DONE (bit 13) from the
-                                            monitor's reference
-config run, ``reg_read(3)``,                the probes of an unknown register move to 10, 11
-``reg_write(3, ...)``, random register      and 16'hFFFF
-draw in the backpressure step
-``run_workload``                            with ``+counting`` (not one of design.json's runs)
-                                            the monitor counts through the run, for the power
-                                            of that mode
-dispatch                                    ``"monitor": run_monitor();``
-=========================================== ====================================================
+========================================================= ==============================================
+Line of release 1.4 (old number)                          Replacement and reason
+========================================================= ==============================================
+925, 926: ``return {12'h000, 4'(hidden), 5'h00, ...``     STATUS model with MON_BUSY (bit 12) and
+                                                          MON_DONE (bit 13), 0 unless a window ran
+947: ``OP_REG_WRITE: if (address != 16'd2) ...``          writes to 2, 3 and 4 allowed, BAD_ADDRESS
+                                                          otherwise (new address map)
+948: ``OP_REG_READ: if (address > 16'd2) ...``            reads of 0 to 9 allowed (new address map)
+1018: ``if (e.code == CODE_OK) begin``                    a REG_WRITE to 3 or 4 goes to the monitor's
+                                                          model, the old branch follows as ``else``
+2176: ``post(reg_write(3, random32()));``                 config run: the unmapped write probe moves
+                                                          to 10, and 11
+2178: ``post(reg_read(3));``                              config run: the unmapped read probe moves to
+                                                          10, 11 and 16'hFFFF
+2282: ``post(reg_read(random_range(0, 3)));``             backpressure step: a draw of 3 becomes 10,
+                                                          so one unmapped read stays in the mix
+========================================================= ==============================================
+
+The additions: the import of the reference package, the model of THRESHOLD, MON_WORDS and the
+STATUS bits and of their clear by a compute reset, the masks of reads that a fabric reset makes
+unknown, the monitor's helpers (sweep sets and words, the port log, window tracking), the
+``run_monitor`` task and its dispatch line, and, after the first release run, ``+counting`` in
+``run_workload`` and the read of MON_CTRL after a MON_WORDS write in the monitor run.
 
 The sign-off takes twelve bench runs at most, and release 1.4's list held twelve. The monitor run
 took the place of ``+test=mixed +seed=3``, which now runs as ``make bench-extra`` in make check,
