@@ -432,7 +432,7 @@ With the link monitor idle, as in the ``workload`` run, the macro takes about 19
 grade and 199.1 mW in the 112G grade, 1.9 and 1.6 mW more than release 1.4 and above the bound of
 1.0 mW more; the monitor's own cells take 17 uW of it, and the rest is the top's larger layout
 (runs/link_monitor.rst). With a window counting through the run the macro takes about 200.8 mW and
-202.0 mW, and the static drop at the top rises from 2.09% to 2.23% (106G) and from 2.16% to 2.28%
+202.0 mW, and the static drop at the top rises from 2.09% to 2.23% (106G) and from 2.17% to 2.28%
 (112G), within its 2.5% share. A chip that budgets eight macros should take the counting figures
 for a lane whose monitor runs.
 

@@ -120,9 +120,9 @@ with the same final DEFs).
 Release 1.5 against release 1.4
 -------------------------------
 
-Release 1.4 figures are those of run release-12; release 1.5 figures are those of the layout of
-commit 8eb5757 in the project's build, with the sign-off's partial runs, until the release run is
-recorded in runs/release.rst.
+Release 1.4 figures are those of run release-12; release 1.5's setup, hold, idle power and idle IR
+drop are those of run release-14 (runs/release.rst), whose final DEFs equal the layout of commit
+8eb5757 in the project's build, and the other figures were read from that build.
 
 ============================== ============ ============ ============ ============
 Figure                         106G, 1.4    106G, 1.5    112G, 1.4    112G, 1.5
@@ -144,7 +144,7 @@ Hold at FF, ps                 +3.8         +7.9          +4.1         +4.9
 Flat timing, least, ps         +13.0        +19.6         +5.2         +4.3   
 Power, monitor idle, mW        196.3        198.2         197.5        199.1  
 Power, monitor counting, mW    -            200.8        -            202.0 
-IR drop, idle                  1.94%        2.11%         1.97%        2.16%  
+IR drop, idle                  1.94%        2.11%         1.97%        2.17%  
 IR drop, counting (estimate)   -            2.23%        -            2.28%  
 ============================== ============ ============ ============ ============
 

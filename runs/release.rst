@@ -425,3 +425,33 @@ setup +13.2 ps, hold +3.7 ps, 15.312 mW, 0.21%; 112G +6.9 ps, +3.6 ps, 15.351 mW
 (runs/link_monitor.rst, "Mutants"): setup +15.7 ps, hold +7.9 ps, 198.24 mW, static IR drop 2.11%,
 11,177 synthesized cells, 2,543.3 um2, wire length 201,716 um (runs/signoff/nneq_tile.txt,
 runs/signoff/nneq.txt, runs/signoff/nneq_tile_112g.txt).
+
+The second pass::
+
+  build: make --no-print-directory all
+  build: 7 s
+  OPEN  nneq_112g  pending: nneq_112g:mutants:all  1666 s
+  PASS  flat_timing  8 s
+  PASS  scan_shift  9 s
+  PASS  xcheck  5 s
+  PASS  equivalence  12 s
+  PASS  check_floorplan  6 s
+  PASS  slvt_share  3 s
+  OPEN  top_utilization  pending: top_utilization  2 s
+  PASS  flat_timing_112g  10 s
+  PASS  scan_shift_112g  8 s
+  PASS  xcheck_112g  4 s
+  PASS  equivalence_112g  12 s
+  PASS  check_floorplan_112g  6 s
+  PASS  slvt_share_112g  2 s
+  OPEN  top_utilization_112g  pending: top_utilization_112g  2 s
+  PASS  sdc_period_112g  1 s
+  PASS  lef_compare_112g  15 s
+  PASS  handoff_112g  14 s
+  make signoff: OPEN, every miss is listed in signoff/pending
+
+The 112G top's sign-off ends OPEN on its listed mutant check alone: setup +6.6 ps, hold +4.9 ps,
+199.08 mW, static IR drop 2.17%, mutants 24 of 30 and 17 of 20 (runs/signoff/nneq_112g.txt). Every
+own check passes but the two listed utilization rows, and ``make handoff-check``, run afterwards in
+the same clone on the views that ``lef_compare_112g`` built, passes its 77 checks for the 106G
+grade. make signoff ends OPEN, every miss listed, so neither grade is signed off.
