@@ -288,6 +288,27 @@ gating-proof-reference:
 	formal/make_reference.sh
 	git diff --stat formal/reference
 
+# Link monitor proof (formal/monitor_count.sby): no count of the monitor wraps in a window of up to
+# 2^24 - 1 words. The self-test runs the counts on a copy of rtl/ whose low-margin totals keep 28
+# bits. That total wraps only after some 15 million words, far past any base case, so the proof
+# must fail in its induction step, on a total's assertion.
+.PHONY: monitor-proof monitor-proof-selftest
+MONITOR_SELFTEST := $(BUILD)/formal/monitor_selftest
+
+monitor-proof:
+	PROOF_TIMEOUT_S=300 formal/gating_proof.sh --work $(BUILD)/formal monitor_count
+
+monitor-proof-selftest:
+	@rm -rf $(MONITOR_SELFTEST) && mkdir -p $(MONITOR_SELFTEST)/narrow_rtl
+	cp rtl/* $(MONITOR_SELFTEST)/narrow_rtl/
+	sed -i 's/\(totals\[29 \* kind +: 29\] <= \)\(totals\[29 \* kind +: 29\] + {24'\''d0, half_sums\[5 \* kind +: 5\]}\);/\1(\2) \& {kind != 4, 28'\''hfffffff};/' \
+	  $(MONITOR_SELFTEST)/narrow_rtl/nneq_monitor_half.v
+	@test $$(diff rtl/nneq_monitor_half.v $(MONITOR_SELFTEST)/narrow_rtl/nneq_monitor_half.v | grep -c '^>') -eq 1 || \
+	  { echo "the low-margin total was not narrowed"; exit 1; }
+	PROOF_TIMEOUT_S=300 formal/gating_proof.sh --expect induction-fail --at 'totals[29 * kind +: 29]} ==' --task counts \
+	  --rtl $(MONITOR_SELFTEST)/narrow_rtl --work $(MONITOR_SELFTEST)/narrow monitor_count
+	@echo "the monitor proof failed on a low-margin total one bit narrower, as it must"
+
 # utilization of the top's own regions
 .PHONY: region-utilization region-utilization-selftest
 
