@@ -61,7 +61,8 @@ top_bench() {
 }
 
 # the tile's, through the top's bench, the four-state runs, the source rules, the power report's
-# self-test on its committed sample, release 1.3's RTL against 1.1 and the gating proofs from 1.3 on
+# self-test on its committed sample, release 1.3's RTL against 1.1, the gating proofs from 1.3 on
+# and the link monitor's count proof
 tile_bench() {
   step function-nneq_tile signoff run signoff/nneq_tile.toml --only lock,design,bench,coverage,mutants \
     -j $TILE_BENCH_JOBS --out "$OUT/function-nneq_tile"
@@ -74,6 +75,8 @@ tile_bench() {
   step rtl-equivalence-selftest make rtl-equivalence-selftest
   step gating-proof make gating-proof
   step gating-proof-selftest make gating-proof-selftest
+  step monitor-proof make monitor-proof
+  step monitor-proof-selftest make monitor-proof-selftest
 }
 
 # the flow at full size, and the checks on what it placed and routed
