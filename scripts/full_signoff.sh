@@ -12,7 +12,7 @@ BUILD=${BUILD:-build}
 SIGNOFF_BUILD=${SIGNOFF_BUILD:-$MAKE --no-print-directory all}
 SIGNOFF_CHECKS=${SIGNOFF_CHECKS:-flat_timing scan_shift xcheck equivalence check_floorplan slvt_share top_utilization \
   flat_timing_112g scan_shift_112g xcheck_112g equivalence_112g check_floorplan_112g slvt_share_112g \
-  top_utilization_112g sdc_period_112g lef_compare_112g handoff_112g}
+  top_utilization_112g sdc_period_112g lef_compare_112g handoff handoff_112g}
 OUT=${SIGNOFF_OUT:-$BUILD/signoff}
 LOGS=$OUT/logs
 LEVELS=${SIGNOFF_LEVELS:-nneq_tile nneq nneq_tile_112g nneq_112g}
@@ -90,6 +90,7 @@ flat_timing() {
 }
 
 # Both grades' abstracts of the top against release 1.2's, from the views of both grades.
+# It builds both grades' hand-off views, which the hand-off checks after it read.
 lef_compare() {
   "$MAKE" --no-print-directory handoff handoff-112g && "$MAKE" --no-print-directory lef-compare
 }
