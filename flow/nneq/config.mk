@@ -79,7 +79,11 @@ export CTS_CLUSTER_SIZE = 24
 # The trees' default non-default rule (double spacing on half the levels) crowded the spine's west
 # end, where both trees and the column's logic meet: the router needed a second call and 400 s.
 export CTS_NDR = none
-export HOLD_SLACK_MARGIN = 5
+# Hold repair pads only the ends under its margin, as in the tile. Padding every end near the
+# margin put 1,040 cells on FEC register inputs that had 9 to 40 ps of hold slack in release 1.5.
+# The margin of 7 ps covers the sample port registers, which sign-off read up to 3.7 ps below the
+# flow on that layout.
+export HOLD_SLACK_MARGIN = 7
 export SRAM_INSTANCE = u_regs.u_store.u_ram
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export PORT_REGISTERS = u_align.port_* u_fec_out.*
@@ -125,6 +129,3 @@ LAYOUT_STAGES = place clock route eco $(if $(wildcard $(BUILD)/nneq_tile/final.g
 export PICTURE_GROUPS = u_align. u_decide. u_fec_out. u_regs. u_cmd_fifo. u_rsp_fifo.
 export PICTURE_WIDTH = 720
 
-# Hold repair pads every end near its margin here: padding only the ends that miss it left the
-# sample port registers up to 12 ps short at sign-off, which reads their input wires lower.
-export HOLD_REPAIR_ARGS =
