@@ -1,6 +1,12 @@
 # Timing repair on the routed top
 
 source [file join [file dirname [info script]] setup.tcl]
+
+# With hold padded only to its margin, sign-off read the sample inputs' hold 6 to 17 ps below this
+# session at FF: it picks the reference register of the port budgets after extraction, and its
+# extraction gives the clock nets about 7% more capacitance. The repair here pads those inputs
+# against a minimum input delay of -15 ps, and the SDC keeps its 0.
+set_input_delay {*}[at_mean_arrival clk] -min -15 [get_ports smp_*]
 # The monitor fills half of the spine's rows, and the cells that the repair adds there move others as
 # they are legalized, so the top takes further rounds on its own result: the first adds about 600
 # buffers and 1,900 hold cells, the third a few dozen.
