@@ -94,14 +94,16 @@ export EARLY_CLOCK_REGISTERS = u_fec_out.llr*
 export EARLY_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export EARLY_CLOCK_LEAD = 24
 
-# Size recovery on the global route is off from release 1.5: with the monitor in the spine, the
-# routed repair could not mend the weak drivers that it left on the spine's long nets
-# (runs/link_monitor.rst). The margins stay for a level that turns it on.
-export SIZE_RECOVERY = 0
+# Size recovery on the global route, with the nets of the monitor's and the weight stages'
+# registers kept at their drives in both grades: in release 1.5's attempts the routed repair could
+# not mend the weak drivers that the recovery left on those long spine nets (runs/link_monitor.rst).
+# The port buffers and the sample and FEC nets, 1.7 mW of repair buffers, are what it takes down.
+export SIZE_RECOVERY = 1
 export SIZE_RECOVERY_SETUP_MARGIN = 15
 export SIZE_RECOVERY_HOLD_MARGIN = 5
 export SIZE_RECOVERY_KEEP_FANIN =
 export SIZE_RECOVERY_KEEP_FANOUT =
+export SIZE_RECOVERY_KEEP_SPINE = u_monitor.*/QN u_weight_west.*/QN u_weight_east.*/QN
 
 # routing to M7, fill, and repair on the routed top
 # The reserved M7 tracks are routing obstructions from the floorplan on, so the router leaves
