@@ -148,6 +148,50 @@ if {[info exists ::env(EARLY_CLOCK_REGISTERS)]} {
   legalize
 }
 
+# Loop launch registers
+# The decision-state copies launch the loop into every tile, whose capture registers sit about 185
+# ps behind the tile's clock pin. The tree builder put them at the foot of the mid-spine branch,
+# which it balanced against the monitor's gated registers beside them, so in release 1.5 they were
+# clocked about 90 ps after the tiles' capture registers (runs/decision_loop.rst). They get a leaf
+# buffer of their own, fed from LOOP_CLOCK_LEVELS levels above the leaf that held them. The paths
+# into them keep over 150 ps of setup at 106G and 70 ps at 112G, and hold repair below pads their
+# scan outputs.
+if {[info exists ::env(LOOP_CLOCK_REGISTERS)]} {
+  set loop_pins {}
+  foreach inst [$block getInsts] {
+    if {[string match $::env(LOOP_CLOCK_REGISTERS) [$inst getName]]} {
+      lappend loop_pins [$inst findITerm CLK]
+    }
+  }
+  set feed [[lindex $loop_pins 0] getNet]
+  for {set level 0} {$level < $::env(LOOP_CLOCK_LEVELS)} {incr level} {
+    set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
+  }
+  set loop_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(LOOP_CLOCK_BUFFER)] clkbuf_loop_clk]
+  set loop_net [odb::dbNet_create $block clknet_loop_clk]
+  $loop_net setSigType CLOCK
+  [$loop_buffer findITerm A] connect $feed
+  [$loop_buffer findITerm Y] connect $loop_net
+  set xs {}
+  set ys {}
+  foreach pin $loop_pins {
+    $pin disconnect
+    $pin connect $loop_net
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $loop_buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $loop_buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  puts [format "loop launch registers: %d on their own leaf, %d levels up, latest clock %.1f ps" \
+    [llength $loop_pins] $::env(LOOP_CLOCK_LEVELS) \
+    [tcl::mathfunc::max {*}[lmap pin $loop_pins {get_property [get_pins [string map {[ \\[ ] \\]} \
+      [[$pin getInst] getName]]/CLK] arrival_max_rise}]]]
+  legalize
+}
+
 source [file join $::env(FLOW_COMMON) clock_repair.tcl]
 
 # clock latency and port register arrivals

@@ -93,6 +93,11 @@ export PORT_REGISTERS = u_align.port_* u_fec_out.*
 export EARLY_CLOCK_REGISTERS = u_fec_out.llr*
 export EARLY_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export EARLY_CLOCK_LEAD = 24
+# The decision-state copies on a leaf of their own, two levels above the one that the tree builder
+# gives them, so that they launch the loop about when the tiles capture it
+export LOOP_CLOCK_REGISTERS = u_decide.dec_last_*
+export LOOP_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export LOOP_CLOCK_LEVELS = 2
 
 # Size recovery on the global route, with the nets of the monitor's and the weight stages'
 # registers kept at their drives in both grades: in release 1.5's attempts the routed repair could
