@@ -79,7 +79,11 @@ export CTS_CLUSTER_SIZE = 24
 # The trees' default non-default rule (double spacing on half the levels) crowded the spine's west
 # end, where both trees and the column's logic meet: the router needed a second call and 400 s.
 export CTS_NDR = none
-export HOLD_SLACK_MARGIN = 5
+# Hold repair pads only the ends under its margin, as in the tile. Padding every end near the
+# margin put 1,040 cells on FEC register inputs that had 9 to 40 ps of hold slack in release 1.5.
+# The margin of 7 ps covers the sample port registers, which sign-off read up to 3.7 ps below the
+# flow on that layout.
+export HOLD_SLACK_MARGIN = 7
 export SRAM_INSTANCE = u_regs.u_store.u_ram
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export PORT_REGISTERS = u_align.port_* u_fec_out.*
@@ -89,15 +93,22 @@ export PORT_REGISTERS = u_align.port_* u_fec_out.*
 export EARLY_CLOCK_REGISTERS = u_fec_out.llr*
 export EARLY_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export EARLY_CLOCK_LEAD = 24
+# The decision-state copies on a leaf of their own, two levels above the one that the tree builder
+# gives them, so that they launch the loop about when the tiles capture it
+export LOOP_CLOCK_REGISTERS = u_decide.dec_last_*
+export LOOP_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export LOOP_CLOCK_LEVELS = 2
 
-# Size recovery on the global route is off from release 1.5: with the monitor in the spine, the
-# routed repair could not mend the weak drivers that it left on the spine's long nets
-# (runs/link_monitor.rst). The margins stay for a level that turns it on.
-export SIZE_RECOVERY = 0
+# Size recovery on the global route, with the nets of the monitor's and the weight stages'
+# registers kept at their drives in both grades: in release 1.5's attempts the routed repair could
+# not mend the weak drivers that the recovery left on those long spine nets (runs/link_monitor.rst).
+# The port buffers and the sample and FEC nets, 1.7 mW of repair buffers, are what it takes down.
+export SIZE_RECOVERY = 1
 export SIZE_RECOVERY_SETUP_MARGIN = 15
 export SIZE_RECOVERY_HOLD_MARGIN = 5
 export SIZE_RECOVERY_KEEP_FANIN =
 export SIZE_RECOVERY_KEEP_FANOUT =
+export SIZE_RECOVERY_KEEP_SPINE = u_monitor.*/QN u_weight_west.*/QN u_weight_east.*/QN
 
 # routing to M7, fill, and repair on the routed top
 # The reserved M7 tracks are routing obstructions from the floorplan on, so the router leaves
@@ -125,6 +136,3 @@ LAYOUT_STAGES = place clock route eco $(if $(wildcard $(BUILD)/nneq_tile/final.g
 export PICTURE_GROUPS = u_align. u_decide. u_fec_out. u_regs. u_cmd_fifo. u_rsp_fifo.
 export PICTURE_WIDTH = 720
 
-# Hold repair pads every end near its margin here: padding only the ends that miss it left the
-# sample port registers up to 12 ps short at sign-off, which reads their input wires lower.
-export HOLD_REPAIR_ARGS =
