@@ -694,7 +694,7 @@ loop-report:
 	@$(call loop_session,ss ff,ss_ff)
 	$(PYTHON) scripts/loop_report.py --ss $(LOOP)/ss.rpt --ff $(LOOP)/ff.rpt --combined $(LOOP)/ss_ff.rpt \
 	  --def $(OUT)/final.def --tile-lef $(TILE_OUT)/views/nneq_tile.lef --target "make $(LOOP_TARGET)" \
-  --period $(CLK_PERIOD_PS) --sdc $(SDC_FUNC) \
+  --period $(CLK_PERIOD_PS) --sdc $(SDC_FUNC) --include decision_loop_clock.rst \
 	  --out $(LOOP_DOC)
 
 # Views for chip integration, from the final databases of both levels: the merged GDS, the

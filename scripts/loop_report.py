@@ -2,6 +2,7 @@
 """Writes runs/decision_loop.rst from the path reports of scripts/decision_loop.tcl."""
 
 import argparse
+import pathlib
 import re
 import statistics
 import subprocess
@@ -241,6 +242,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--period", type=float, default=PERIOD_PS, help="compute clock period, ps")
     parser.add_argument("--sdc", default="sdc/nneq_func.sdc", help="functional constraints of the top")
+    parser.add_argument("--include", help="hand-written part that the report ends with, beside --out")
     args = parser.parse_args()
 
     blocks = {}
@@ -414,6 +416,10 @@ reaches the ``dec_last`` copies, and every branch pays that. The best tile, {bes
 {bs['spine']:.1f} ps of spine on a branch of {branch[best]['distance']:.1f} um and {bs['slack']:+.1f} ps
 of slack.
 """
+    if args.include:
+        if not (pathlib.Path(args.out).parent / args.include).is_file():
+            raise ValueError(f"no {args.include} beside {args.out}")
+        text += f"\n.. include:: {args.include}\n"
     with open(args.out, "w") as handle:
         handle.write(reflow(text))
     print(f"{args.out}: worst setup {ws['slack']:+.1f} ps ({worst}), worst hold {hold_slack:+.1f} ps "
