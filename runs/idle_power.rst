@@ -75,6 +75,24 @@ technology LEF already gives it. The routed repair of the top therefore pads the
 against a minimum input delay of -15 ps in its own session (flow/nneq/eco.tcl), and the SDC keeps 0
 (a1c).
 
+The same trace of the release 1.6 layout reproduces its 1,656 hold cells. The sample port registers
+now take most of the routed repair's cells, against the tightened input delay, and the FEC register
+inputs one:
+
+::
+
+    eco_2: hold repair, margin 7 ps: 826 hold cells
+      group                                       ends    hold   setup  launch capture credit  cells
+      u_align.port_data/D                          216   -42.3   191.7   216.4   257.1    0.0    784
+      u_regs.u_store.u_ram/wd_in                     9    -9.2   353.9   219.7   285.2   -8.4     11
+      ...
+      u_fec_out.llr/D                                1     6.5   312.9   105.2   266.6   -5.0      1
+      ends under the margin: 258; cells on ends that met it before: 0
+
+The clock stage's repair adds 660 (721 in release 1.5), mostly on the SRAM's data and address
+inputs, whose clock arrives 56 to 79 ps after the registers that drive them, behind the SRAM's
+clock gate and its buffer (flow/nneq/clock.tcl). That skew was left as it is.
+
 Attempt 2: repair and port buffers
 ----------------------------------
 
