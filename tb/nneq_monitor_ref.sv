@@ -17,10 +17,17 @@ package nneq_monitor_pkg;
   localparam int SNAPSHOT_OFFSET = 11;
   localparam int COUNT_READ_WAIT = 44;
 
+  // A fabric reset stops the register block taking packets within this time of fab_rst_n falling
+  localparam real FABRIC_STOP_NS = 8.0;
+
   // Kinds of access
   localparam int ACCESS_START = 0;
   localparam int ACCESS_COUNT = 1;
   localparam int ACCESS_STATUS = 2;
+
+  // Outcomes of a register write caught by a fabric reset
+  localparam int WRITE_LOST = 1;
+  localparam int WRITE_LANDED = 2;
 
   localparam int STATUS_BUSY_BIT = 12;
   localparam int STATUS_DONE_BIT = 13;
@@ -56,6 +63,17 @@ package nneq_monitor_pkg;
     return llr_magnitude(pair[11:6]) <= threshold || llr_magnitude(pair[5:0]) <= threshold;
   endfunction
 
+  // A packet not taken through its last beat is forgotten by the parser, and one whose answer had
+  // begun on cfg_out was executed. Any other may or may not have reached the register block before
+  // it stopped taking packets, since nothing bounds the crossing from below.
+  function automatic int fabric_reset_outcomes(bit last_taken, bit answer_begun);
+    if (!last_taken)
+      return WRITE_LOST;
+    if (answer_begun)
+      return WRITE_LANDED;
+    return WRITE_LOST | WRITE_LANDED;
+  endfunction
+
   function automatic string count_name(int column);
     case (column)
       0: return "MON_LEVEL0";
@@ -76,6 +94,7 @@ package nneq_monitor_pkg;
     bit answered;
     bit lost;
     int chosen_edge;
+    int taken_by;
 
     function new(int access_kind, int number);
       kind = access_kind;
@@ -86,6 +105,17 @@ package nneq_monitor_pkg;
       answered = 1'b0;
       lost = 1'b0;
       chosen_edge = -1;
+      taken_by = -1;
+    endfunction
+
+    // A packet whose answer a fabric reset dropped, but which the register block took by edge
+    // stop_edge, since its write is seen to have landed
+    function void taken_before_reset(int stop_edge);
+      taken_by = stop_edge;
+    endfunction
+
+    function bit executed();
+      return answered || taken_by >= 0;
     endfunction
 
     // Edge x lies after the last beat was taken and before the response came back
@@ -94,6 +124,8 @@ package nneq_monitor_pkg;
     endfunction
 
     function int latest();
+      if (!answered && taken_by >= 0)
+        return taken_by;
       return answer_edge - wait_edges();
     endfunction
 
@@ -368,7 +400,7 @@ package nneq_monitor_pkg;
       foreach (reads[i])
         if (reads[i].answered)
           reads_checked++;
-      if (!start.answered || start.last_edge < 0) begin
+      if (!start.executed() || start.last_edge < 0) begin
         problem = $sformatf("%s: the MON_CTRL write was not answered", name());
         return 1'b0;
       end

@@ -830,6 +830,11 @@ module nneq_tb;
     int epoch;
     bit adopt_status;
     bit queued;
+    bit monitor_unsure;
+    int monitor_version;
+    logic [23:0] monitor_before;
+    bit cleared_before;
+    bit finished_before;
 
     function new();
       number = 0;
@@ -851,6 +856,7 @@ module nneq_tb;
       swap_tracked = 1'b0;
       adopt_status = 1'b0;
       queued = 1'b0;
+      monitor_unsure = 1'b0;
       for (int i = 0; i < 3; i++) begin
         data[i] = '0;
         mask[i] = '0;
@@ -900,6 +906,9 @@ module nneq_tb;
   bit monitor_registers_known = 1'b1;
   bit monitor_cleared = 1'b1;
   bit monitor_finished = 1'b0;
+  int threshold_version = 0;
+  int words_version = 0;
+  int monitor_unsure = 0;
   int bank_active = 0;
   bit bank_loaded [2];
   int bank_slot [2];
@@ -1007,6 +1016,42 @@ module nneq_tb;
       monitor_registers_known = 1'b0;
   endfunction
 
+  // A monitor write taken in the reset window is answered RESET and has had no effect. Until then
+  // the register it writes is unknown, and each register keeps a version so that a later write wins.
+  function automatic void remember_monitor(expected_response e, bit window);
+    if (e.address == 16'd3) begin
+      threshold_version++;
+      e.monitor_version = threshold_version;
+      e.monitor_before = 24'(monitor_threshold);
+    end else begin
+      words_version++;
+      e.monitor_version = words_version;
+      e.monitor_before = monitor_words;
+    end
+    e.cleared_before = monitor_cleared;
+    e.finished_before = monitor_finished;
+    e.monitor_unsure = window;
+    if (window)
+      monitor_unsure++;
+  endfunction
+
+  function automatic void restore_monitor(expected_response e);
+    if (!e.monitor_unsure)
+      return;
+    if (e.address == 16'd3 && e.monitor_version == threshold_version) begin
+      monitor_threshold = e.monitor_before[5:0];
+      monitor_cleared = e.cleared_before;
+      monitor_finished = e.finished_before;
+      threshold_version++;
+    end else if (e.address == 16'd4 && e.monitor_version == words_version) begin
+      monitor_words = e.monitor_before;
+      words_version++;
+    end
+    monitor_unsure--;
+    if (monitor_unsure == 0)
+      monitor_registers_known = 1'b1;
+  endfunction
+
   // Expected response and effects of a packet whose header has just been taken
   function automatic expected_response expect_packet(packet p);
     expected_response e;
@@ -1036,6 +1081,7 @@ module nneq_tb;
     end
 
     if (e.code == CODE_OK && opcode == OP_REG_WRITE && address != 16'd2) begin
+      remember_monitor(e, window);
       monitor_register_write(address, p.beats[1], window);
     end else if (e.code == CODE_OK) begin
       case (opcode)
@@ -1192,6 +1238,9 @@ module nneq_tb;
     monitor_registers_known = 1'b1;
     monitor_cleared = 1'b1;
     monitor_finished = 1'b0;
+    threshold_version++;
+    words_version++;
+    monitor_unsure = 0;
   endfunction
 
   // A fabric reset forgets every packet; executed ones have landed
@@ -1307,6 +1356,7 @@ module nneq_tb;
       if (!e.may_reset)
         fail($sformatf("RESET response to packet %0d (opcode %0d), which no compute reset cut",
                        e.number, e.opcode));
+      restore_monitor(e);
       return;
     end
 
@@ -1565,6 +1615,17 @@ module nneq_tb;
   // ---------------------------------------------------------------------------
   // Fabric-side monitor
 
+  // The response whose status beat was on cfg_out when the last fabric reset came
+  expected_response answer_cut = null;
+
+  // The last clk edge at which the register block may still take a packet after fab_rst_n falls
+  int fabric_stop_edge = 0;
+
+  always @(negedge fab_rst_n) begin
+    #(FABRIC_STOP_NS);
+    fabric_stop_edge = (clk === 1'b1) ? clk_edge : clk_edge - 1;
+  end
+
 
   always @(posedge fab_clk) begin
     // compute reset
@@ -1616,6 +1677,7 @@ module nneq_tb;
         fabric_reset_count++;
         ready_check_fabric = 1'b0;
         tx_queue.delete();
+        answer_cut = (collecting && pending.size() > 0) ? pending[0] : null;
         fabric_reset_forget();
       end
       collecting = 1'b0;
@@ -2081,6 +2143,349 @@ module nneq_tb;
     note_sweep(window_now);
     post(swap_packet());
     settle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Monitor registers across resets
+
+  localparam int RESET_COMPUTE = 1;
+  localparam int RESET_FABRIC = 2;
+  localparam int RESET_BOTH = 3;
+
+  // The last window that ended, whose counts a lost MON_CTRL write must leave alone
+  monitor_window window_ended;
+
+  // Polls STATUS until MON_DONE, reads one count, and checks the window
+  task automatic finish_window_brief(int number, int limit = 4000);
+    packet p;
+    int started;
+
+    started = clk_edge;
+    forever begin
+      p = reg_read(1);
+      window_now.add_read(watch(p, ACCESS_STATUS, 1));
+      post(p);
+      settle();
+      if (p.response != null && p.response.done && p.response.received[1][13] === 1'b1)
+        break;
+      if (clk_edge - started > limit) begin
+        fail($sformatf("%s: MON_DONE still 0 after %0d cycles", window_now.name(), limit));
+        break;
+      end
+      wait_clk(8);
+    end
+    read_monitor(number);
+    settle();
+    check_window(window_now);
+    monitor_finished = (p.response != null && p.response.done && p.response.received[1][13] === 1'b1);
+    window_ended = window_now;
+  endtask
+
+  // A MON_CTRL or MON_WORDS write with a new value, and for MON_CTRL its window
+  function automatic packet monitor_write(int number, string label, output logic [23:0] value);
+    packet p;
+
+    if (number == 3) begin
+      do
+        value = 24'(random_range(0, 63));
+      while (value == 24'(monitor_threshold));
+      p = reg_write(3, {26'(random32()), value[5:0]});
+      window_count++;
+      window_now = new(window_count, int'(value), window_length, watch(p, ACCESS_START, 3), label);
+    end else begin
+      do
+        value = 24'(random_range(1, 6));
+      while (value == monitor_words);
+      p = reg_write(4, {8'(random32()), value});
+    end
+    return p;
+  endfunction
+
+  // After a fabric reset caught the write: the register read back must be the old value or the
+  // new one as the reference allows, and the model takes what was read
+  task automatic adopt_monitor_write(packet p, int number, logic [23:0] old_value, logic [23:0] value,
+                                     output bit landed, output string outcome);
+    packet read;
+    logic [31:0] got;
+    int allowed;
+    bit last_taken;
+    bit began;
+
+    read = reg_read(number);
+    post(read);
+    settle();
+    landed = 1'b0;
+    outcome = "?";
+    if (read.response == null || !read.response.done || read.response.answered_reset) begin
+      fail($sformatf("register %0d unanswered after a fabric reset", number));
+      return;
+    end
+    got = read.response.received[1];
+    last_taken = p.response != null && p.response.last_taken;
+    began = p.response != null && (p.response.done || answer_cut == p.response);
+    allowed = fabric_reset_outcomes(last_taken, began);
+    if (got === 32'(value))
+      landed = 1'b1;
+    else if (got !== 32'(old_value))
+      fail($sformatf("register %0d reads %h after a fabric reset caught a write of %h over %h", number,
+                     got, value, old_value));
+    if (landed && (allowed & WRITE_LANDED) == 0)
+      fail($sformatf("a write of register %0d landed, but its last beat was not taken before the fabric reset",
+                     number));
+    if (!landed && (allowed & WRITE_LOST) == 0)
+      fail($sformatf("a write of register %0d was lost, but its answer had begun before the fabric reset",
+                     number));
+    outcome = !last_taken ? "-" : began ? "A" : landed ? "L" : "D";
+    if (number == 3) begin
+      monitor_threshold = got[5:0];
+    end else begin
+      monitor_words = got[23:0];
+      window_length = int'(got[23:0]);
+    end
+    monitor_registers_known = 1'b1;
+  endtask
+
+  // A MON_CTRL or MON_WORDS write caught by a reset in each clk cycle from the one in which its
+  // header is put on cfg_in until its answer is back, and the registers read back after each
+  task automatic sweep_monitor_write(int resets, int number, int span);
+    string outcomes;
+    int landed_count;
+
+    outcomes = "";
+    landed_count = 0;
+    for (int offset = 0; offset < span; offset++) begin
+      packet p;
+      logic [23:0] value;
+      logic [23:0] old_value;
+      bit cleared;
+      bit finished;
+      bit landed;
+      string outcome;
+      int reset_edge;
+
+      if (resets == RESET_COMPUTE && number == 3) begin
+        set_window_length(random_range(1, 4));
+        settle();
+      end
+      if (!monitor_registers_known)
+        fail("testbench: MON_CTRL and MON_WORDS unknown before a reset sweep step");
+      old_value = (number == 3) ? 24'(monitor_threshold) : monitor_words;
+      cleared = monitor_cleared;
+      finished = monitor_finished;
+      p = monitor_write(number, (resets == RESET_FABRIC) ? "fabric sweep" : "compute sweep", value);
+      post(p);
+      while (!(host_tvalid === 1'b1 && cfg_in_tdata === p.beats[0]))
+        @(posedge clk);
+      wait_clk(offset);
+      drive_point();
+      reset_edge = clk_edge;
+      if (resets == RESET_FABRIC)
+        hold_fabric_reset();
+      else
+        hold_compute_reset();
+      recover();
+      settle();
+
+      if (resets == RESET_FABRIC) begin
+        drop_watched();
+        adopt_monitor_write(p, number, old_value, value, landed, outcome);
+        if (number == 3 && landed) begin
+          if (!window_now.start.answered)
+            window_now.start.taken_before_reset(fabric_stop_edge);
+          finish_window_brief(5 + offset % 5);
+        end else if (number == 3 && window_ended != null) begin
+          monitor_cleared = cleared;
+          monitor_finished = finished;
+          window_now = window_ended;
+          read_monitor(1);
+          read_monitor(5 + offset % 5);
+          settle();
+          check_window(window_now);
+        end
+      end else begin
+        if (!monitor_registers_known)
+          fail("MON_CTRL and MON_WORDS unknown after a compute reset caught a write");
+        landed = p.response != null && p.response.done && !p.response.answered_reset
+                 && p.header_clk_edge > reset_edge;
+        outcome = (p.response == null || !p.response.done) ? "?" : p.response.answered_reset ? "R"
+                  : landed ? "L" : "C";
+        window_length = int'(monitor_words);
+        post(reg_read(3));
+        post(reg_read(4));
+        post(reg_read(1));
+        post(reg_read(5 + offset % 5));
+        settle();
+        if (number == 3 && landed) begin
+          window_now.length = int'(monitor_words);
+          finish_window_brief(5 + offset % 5);
+        end else begin
+          window_now = null;
+        end
+      end
+      outcomes = {outcomes, outcome};
+      if (landed)
+        landed_count++;
+    end
+    note($sformatf("register %0d: %0d of %0d writes landed, by offset %s", number, landed_count, span,
+                   outcomes));
+  endtask
+
+  // Clk cycles from the edge after a monitor write's header is put on cfg_in until its answer
+  task automatic monitor_write_span(int number, output int span);
+    packet p;
+    logic [23:0] value;
+
+    p = monitor_write(number, "span", value);
+    post(p);
+    while (!(host_tvalid === 1'b1 && cfg_in_tdata === p.beats[0]))
+      @(posedge clk);
+    span = clk_edge;
+    settle();
+    span = clk_edge - span;
+    if (number == 3)
+      finish_window_brief(5);
+    else
+      window_length = int'(value);
+  endtask
+
+  // A window counting when the reset comes, then a MON_CTRL write waiting on cfg_in while the
+  // reset holds cfg_in_tready low, so that it is taken in the first cycle of cfg_in_tready, and
+  // every monitor register read back
+  task automatic monitor_first_access(int resets, string label, int slot);
+    monitor_window earlier;
+    packet first;
+    int threshold;
+
+    set_window_length(random_range(300, 400));
+    start_window(random_range(0, 63), label);
+    wait_window_started();
+    read_monitor(random_range(5, 9));
+    read_monitor(1);
+    settle();
+    wait_clk(20);
+    earlier = window_now;
+    threshold = random_range(0, 63);
+    first = reg_write(3, {26'(random32()), 6'(threshold)});
+    if (resets != RESET_FABRIC)
+      window_length = 0;
+    if (resets == RESET_COMPUTE) begin
+      window_count++;
+      window_now = new(window_count, threshold, window_length, watch(first, ACCESS_START, 3),
+                       {label, ", first after it"});
+      fork
+        pulse_compute_reset();
+        begin
+          while (cfg_in_tready !== 1'b0)
+            @(posedge fab_clk);
+          post(first);
+        end
+      join
+    end else begin
+      if (resets == RESET_FABRIC)
+        pulse_fabric_reset();
+      else
+        pulse_both_resets();
+      drop_watched();
+      if (cfg_in_tready !== 1'b0)
+        fail("testbench: cfg_in_tready high as the reset ends");
+      window_count++;
+      window_now = new(window_count, threshold, window_length, watch(first, ACCESS_START, 3),
+                       {label, ", first after it"});
+      post(first);
+    end
+    post(reg_read(3));
+    post(reg_read(4));
+    read_monitor(1);
+    for (int number = 5; number <= 9; number++)
+      read_monitor(number);
+    settle();
+    if (first.response == null || !first.response.done || first.response.may_reset)
+      fail($sformatf("%s: the MON_CTRL write presented during the reset was not taken after it", label));
+    finish_window();
+    check_window(earlier);
+    if (resets != RESET_FABRIC) begin
+      post(load_packet(slot));
+      post(swap_packet());
+      settle();
+    end
+    set_window_length(random_range(20, 60));
+    start_window(random_range(0, 63), {label, ", next window"});
+    read_monitor(1);
+    finish_window();
+  endtask
+
+  // MON_WORDS and MON_CTRL writes presented while rst_n is low, and again once cfg_in_tready
+  // has fallen
+  task automatic monitor_writes_in_reset(int slot);
+    for (int pass = 0; pass < 2; pass++) begin
+      packet words_write;
+      packet control;
+      int words;
+      int threshold;
+
+      words = random_range(2, 6);
+      threshold = random_range(0, 63);
+      words_write = reg_write(4, {8'(random32()), 24'(words)});
+      control = reg_write(3, {26'(random32()), 6'(threshold)});
+      window_count++;
+      window_now = new(window_count, threshold, words, watch(control, ACCESS_START, 3),
+                       (pass == 0) ? "written while rst_n is low" : "written while cfg_in_tready is low");
+      fork
+        pulse_compute_reset();
+        begin
+          if (pass == 0)
+            while (rst_n !== 1'b0)
+              @(posedge clk);
+          else
+            while (cfg_in_tready !== 1'b0)
+              @(posedge fab_clk);
+          post(words_write);
+          post(control);
+        end
+      join
+      settle();
+      if (!monitor_registers_known)
+        fail("MON_CTRL and MON_WORDS unknown after writes presented in a compute reset");
+      note($sformatf("writes presented %s: MON_WORDS %s, MON_CTRL %s",
+                     (pass == 0) ? "while rst_n is low" : "while cfg_in_tready is low",
+                     words_write.response.answered_reset ? "RESET" : "OK",
+                     control.response.answered_reset ? "RESET" : "OK"));
+      if (pass == 1 && (words_write.response.answered_reset || control.response.answered_reset))
+        fail("a monitor write presented once cfg_in_tready had fallen was answered RESET");
+      post(reg_read(4));
+      post(reg_read(3));
+      settle();
+      post(load_packet(slot));
+      post(swap_packet());
+      settle();
+      if (!control.response.answered_reset) begin
+        window_now.length = int'(monitor_words);
+        window_length = int'(monitor_words);
+        read_monitor(1);
+        finish_window();
+      end else begin
+        window_now = null;
+        for (int number = 1; number <= 9; number++)
+          post(reg_read(number));
+        settle();
+      end
+    end
+  endtask
+
+  // The monitor's reset cases, on a stream of live words
+  task automatic monitor_reset_cases(int resets, int slot);
+    if (port_log == null)
+      port_log = new;
+    port_logging = 1'b1;
+    if (stream_mode == STREAM_OFF)
+      stream_mode = STREAM_ON;
+    if (resets == RESET_COMPUTE) begin
+      step("monitor writes presented while the compute domain is in reset");
+      monitor_writes_in_reset(slot);
+    end
+    step("a reset in mid-window, and a MON_CTRL write in the first cycle after it ends");
+    monitor_first_access(resets, (resets == RESET_COMPUTE) ? "compute reset"
+                                 : (resets == RESET_FABRIC) ? "fabric reset" : "both resets", slot);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2770,6 +3175,7 @@ module nneq_tb;
     settle();
     stream_mode = STREAM_ON;
     wait_clk(40);
+    monitor_reset_cases(RESET_COMPUTE, 0);
     finish_checks();
   endtask
 
@@ -2859,6 +3265,7 @@ module nneq_tb;
     pulse_fabric_reset();
     post(reg_read(0));
     settle();
+    monitor_reset_cases(RESET_FABRIC, 1);
     finish_checks();
   endtask
 
@@ -2918,6 +3325,7 @@ module nneq_tb;
     install_set(4, random_set());
     post(reg_read(1));
     wait_clk(120);
+    monitor_reset_cases(RESET_BOTH, 4);
     finish_checks();
   endtask
 
@@ -2925,6 +3333,8 @@ module nneq_tb;
     packet first;
     packet second;
     int span;
+    int control_span;
+    int words_span;
 
     start();
     fill_scratch_area();
@@ -2974,6 +3384,22 @@ module nneq_tb;
       note($sformatf("the read was answered at %0d of %0d offsets, %0d of them RESET", answered,
                      span + 4, reset_answers));
     end
+
+    step("MON_CTRL and MON_WORDS writes caught by fab_rst_n, then by rst_n, at every clk offset");
+    port_log = new;
+    port_logging = 1'b1;
+    install_set(0, random_set());
+    stream_mode = STREAM_ON;
+    wait_clk(40);
+    set_window_length(random_range(2, 5));
+    monitor_write_span(3, control_span);
+    monitor_write_span(4, words_span);
+    note($sformatf("a MON_CTRL write takes %0d clk cycles there and back, a MON_WORDS write %0d",
+                   control_span, words_span));
+    sweep_monitor_write(RESET_FABRIC, 3, control_span + 4);
+    sweep_monitor_write(RESET_FABRIC, 4, words_span + 4);
+    sweep_monitor_write(RESET_COMPUTE, 3, control_span + 4);
+    sweep_monitor_write(RESET_COMPUTE, 4, words_span + 4);
     finish_checks();
   endtask
 
