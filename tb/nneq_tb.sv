@@ -2245,9 +2245,32 @@ module nneq_tb;
     monitor_registers_known = 1'b1;
   endtask
 
+  // Waits for a fab_clk edge that leads the next clk edge by the middle of the given third of the
+  // clk period, within 20 ps. The phase drifts by 33 ps every fab_clk cycle, so the wait is
+  // about 21 cycles at most.
+  task automatic wait_phase(int third);
+    real lead;
+    real target;
+    int waited;
+
+    target = clk_step * real'(2 * third + 1) / 6.0;
+    waited = 0;
+    do begin
+      @(posedge fab_clk);
+      #(0.01);
+      lead = clk_rise + clk_step - $realtime + 0.01;
+      waited++;
+    end while ((lead < target - 0.02 || lead > target + 0.02) && waited < 100);
+    if (waited >= 100)
+      fail("testbench: the clock phase for a reset sweep step never came");
+  endtask
+
   // A MON_CTRL or MON_WORDS write caught by a reset in each clk cycle from the one in which its
-  // header is put on cfg_in until its answer is back, and the registers read back after each
-  task automatic sweep_monitor_write(int resets, int number, int span);
+  // header is put on cfg_in until its answer is back, and the registers read back after each.
+  // A fabric reset reaches the register block on fab_clk edges, so its offsets also step through
+  // three phases of clk against fab_clk. With queued the write waits in the command FIFO behind a
+  // count read.
+  task automatic sweep_monitor_write(int resets, int number, int span, bit queued = 1'b0);
     string outcomes;
     int landed_count;
 
@@ -2273,6 +2296,9 @@ module nneq_tb;
       cleared = monitor_cleared;
       finished = monitor_finished;
       p = monitor_write(number, (resets == RESET_FABRIC) ? "fabric sweep" : "compute sweep", value);
+      wait_phase((resets == RESET_FABRIC) ? offset % 3 : 0);
+      if (queued)
+        post(reg_read(5));
       post(p);
       while (!(host_tvalid === 1'b1 && cfg_in_tdata === p.beats[0]))
         @(posedge clk);
@@ -2326,16 +2352,18 @@ module nneq_tb;
       if (landed)
         landed_count++;
     end
-    note($sformatf("register %0d: %0d of %0d writes landed, by offset %s", number, landed_count, span,
-                   outcomes));
+    note($sformatf("register %0d%s: %0d of %0d writes landed, by offset %s", number,
+                   queued ? " behind a count read" : "", landed_count, span, outcomes));
   endtask
 
   // Clk cycles from the edge after a monitor write's header is put on cfg_in until its answer
-  task automatic monitor_write_span(int number, output int span);
+  task automatic monitor_write_span(int number, output int span, input bit queued = 1'b0);
     packet p;
     logic [23:0] value;
 
     p = monitor_write(number, "span", value);
+    if (queued)
+      post(reg_read(5));
     post(p);
     while (!(host_tvalid === 1'b1 && cfg_in_tdata === p.beats[0]))
       @(posedge clk);
@@ -3335,6 +3363,8 @@ module nneq_tb;
     int span;
     int control_span;
     int words_span;
+    int control_queued;
+    int words_queued;
 
     start();
     fill_scratch_area();
@@ -3394,10 +3424,15 @@ module nneq_tb;
     set_window_length(random_range(2, 5));
     monitor_write_span(3, control_span);
     monitor_write_span(4, words_span);
-    note($sformatf("a MON_CTRL write takes %0d clk cycles there and back, a MON_WORDS write %0d",
-                   control_span, words_span));
+    monitor_write_span(3, control_queued, 1'b1);
+    monitor_write_span(4, words_queued, 1'b1);
+    note($sformatf("a MON_CTRL write takes %0d clk cycles there and back, a MON_WORDS write %0d, %s",
+                   control_span, words_span, $sformatf("and %0d and %0d behind a count read",
+                                                       control_queued, words_queued)));
     sweep_monitor_write(RESET_FABRIC, 3, control_span + 4);
     sweep_monitor_write(RESET_FABRIC, 4, words_span + 4);
+    sweep_monitor_write(RESET_FABRIC, 3, control_queued - 20, 1'b1);
+    sweep_monitor_write(RESET_FABRIC, 4, words_queued - 20, 1'b1);
     sweep_monitor_write(RESET_COMPUTE, 3, control_span + 4);
     sweep_monitor_write(RESET_COMPUTE, 4, words_span + 4);
     finish_checks();
