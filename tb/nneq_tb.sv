@@ -2184,6 +2184,7 @@ module nneq_tb;
   // A MON_CTRL or MON_WORDS write with a new value, and for MON_CTRL its window
   function automatic packet monitor_write(int number, string label, output logic [23:0] value);
     packet p;
+    monitor_access access;
 
     if (number == 3) begin
       do
@@ -2191,7 +2192,8 @@ module nneq_tb;
       while (value == 24'(monitor_threshold));
       p = reg_write(3, {26'(random32()), value[5:0]});
       window_count++;
-      window_now = new(window_count, int'(value), window_length, watch(p, ACCESS_START, 3), label);
+      access = watch(p, ACCESS_START, 3);
+      window_now = new(window_count, int'(value), window_length, access, label);
     end else begin
       do
         value = 24'(random_range(1, 6));
@@ -2381,6 +2383,7 @@ module nneq_tb;
   // every monitor register read back
   task automatic monitor_first_access(int resets, string label, int slot);
     monitor_window earlier;
+    monitor_access access;
     packet first;
     int threshold;
 
@@ -2398,8 +2401,8 @@ module nneq_tb;
       window_length = 0;
     if (resets == RESET_COMPUTE) begin
       window_count++;
-      window_now = new(window_count, threshold, window_length, watch(first, ACCESS_START, 3),
-                       {label, ", first after it"});
+      access = watch(first, ACCESS_START, 3);
+      window_now = new(window_count, threshold, window_length, access, {label, ", first after it"});
       fork
         pulse_compute_reset();
         begin
@@ -2417,8 +2420,8 @@ module nneq_tb;
       if (cfg_in_tready !== 1'b0)
         fail("testbench: cfg_in_tready high as the reset ends");
       window_count++;
-      window_now = new(window_count, threshold, window_length, watch(first, ACCESS_START, 3),
-                       {label, ", first after it"});
+      access = watch(first, ACCESS_START, 3);
+      window_now = new(window_count, threshold, window_length, access, {label, ", first after it"});
       post(first);
     end
     post(reg_read(3));
@@ -2448,6 +2451,7 @@ module nneq_tb;
     for (int pass = 0; pass < 2; pass++) begin
       packet words_write;
       packet control;
+      monitor_access access;
       int words;
       int threshold;
 
@@ -2456,7 +2460,8 @@ module nneq_tb;
       words_write = reg_write(4, {8'(random32()), 24'(words)});
       control = reg_write(3, {26'(random32()), 6'(threshold)});
       window_count++;
-      window_now = new(window_count, threshold, words, watch(control, ACCESS_START, 3),
+      access = watch(control, ACCESS_START, 3);
+      window_now = new(window_count, threshold, words, access,
                        (pass == 0) ? "written while rst_n is low" : "written while cfg_in_tready is low");
       fork
         pulse_compute_reset();
