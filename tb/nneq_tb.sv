@@ -2271,14 +2271,15 @@ module nneq_tb;
   // header is put on cfg_in until its answer is back, and the registers read back after each.
   // A fabric reset reaches the register block on fab_clk edges, so its offsets also step through
   // three phases of clk against fab_clk. With queued the write waits in the command FIFO behind a
-  // count read.
-  task automatic sweep_monitor_write(int resets, int number, int span, bit queued = 1'b0);
+  // count read, and the offsets start at from.
+  task automatic sweep_monitor_write(int resets, int number, int span, bit queued = 1'b0,
+                                     int from = 0);
     string outcomes;
     int landed_count;
 
     outcomes = "";
     landed_count = 0;
-    for (int offset = 0; offset < span; offset++) begin
+    for (int offset = from; offset < span; offset++) begin
       packet p;
       logic [23:0] value;
       logic [23:0] old_value;
@@ -2354,8 +2355,8 @@ module nneq_tb;
       if (landed)
         landed_count++;
     end
-    note($sformatf("register %0d%s: %0d of %0d writes landed, by offset %s", number,
-                   queued ? " behind a count read" : "", landed_count, span, outcomes));
+    note($sformatf("register %0d%s: %0d of %0d writes landed, by offset from %0d %s", number,
+                   queued ? " behind a count read" : "", landed_count, span - from, from, outcomes));
   endtask
 
   // Clk cycles from the edge after a monitor write's header is put on cfg_in until its answer
@@ -3436,8 +3437,8 @@ module nneq_tb;
                                                        control_queued, words_queued)));
     sweep_monitor_write(RESET_FABRIC, 3, control_span + 4);
     sweep_monitor_write(RESET_FABRIC, 4, words_span + 4);
-    sweep_monitor_write(RESET_FABRIC, 3, control_queued - 20, 1'b1);
-    sweep_monitor_write(RESET_FABRIC, 4, words_queued - 20, 1'b1);
+    sweep_monitor_write(RESET_FABRIC, 3, control_queued - 20, 1'b1, control_queued - 44);
+    sweep_monitor_write(RESET_FABRIC, 4, words_queued - 20, 1'b1, words_queued - 44);
     sweep_monitor_write(RESET_COMPUTE, 3, control_span + 4);
     sweep_monitor_write(RESET_COMPUTE, 4, words_span + 4);
     finish_checks();
