@@ -2355,7 +2355,7 @@ module nneq_tb;
       if (landed)
         landed_count++;
     end
-    note($sformatf("register %0d%s: %0d of %0d writes landed, by offset from %0d %s", number,
+    note($sformatf("register %0d%0s: %0d of %0d writes landed, by offset from %0d %s", number,
                    queued ? " behind a count read" : "", landed_count, span - from, from, outcomes));
   endtask
 
