@@ -2480,7 +2480,7 @@ module nneq_tb;
       settle();
       if (!monitor_registers_known)
         fail("MON_CTRL and MON_WORDS unknown after writes presented in a compute reset");
-      note($sformatf("writes presented %s: MON_WORDS %s, MON_CTRL %s",
+      note($sformatf("writes presented %0s: MON_WORDS %0s, MON_CTRL %0s",
                      (pass == 0) ? "while rst_n is low" : "while cfg_in_tready is low",
                      words_write.response.answered_reset ? "RESET" : "OK",
                      control.response.answered_reset ? "RESET" : "OK"));
