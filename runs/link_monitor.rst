@@ -226,6 +226,10 @@ What went unchecked
 -------------------
 
 The monitor run covers windows of up to a few hundred words; no window near 2^24 words was run,
-and the claim that no count wraps rests on the arithmetic of doc/plan.rst. A MON_CTRL write caught
-by a fabric reset, and a monitor write inside the compute reset, were not run. The counting mode's
-power and IR drop were measured on the workload at TT only.
+and in release 1.5 the claim that no count wraps rested on the arithmetic of doc/plan.rst. A
+MON_CTRL write caught by a fabric reset, and a monitor write inside the compute reset, were not run.
+The counting mode's power and IR drop were measured on the workload at TT only.
+
+From release 1.6 the formal proof of formal/monitor_count.sby (``make monitor-proof``, formal/
+README.rst, "Link monitor counts") shows that no count wraps in a window of up to 2^24 - 1 words,
+and the bench runs the monitor writes across both resets (runs/monitor_resets.rst).
