@@ -39,7 +39,8 @@
   "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "nneq_tb",
-    "files": ["model/nneq_model.sv", "tb/nneq_monitor_ref.sv", "tb/nneq_tb.sv"],
+    "files": ["model/nneq_model.sv", "tb/nneq_monitor_ref.sv", "tb/nneq_tb.sv", "tb/nneq_gate_list.sv",
+              "tb/nneq_gate_check.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
