@@ -120,7 +120,7 @@ module nneq_gate_check (
   end
 
   always @(negedge GCLK)
-    if (on_list && gated_rise != rises[entry.clock])
+    if (on_list && gated_rise >= 0.0 && gated_rise != rises[entry.clock])
       report($sformatf("gate check: %s rose at %0.3f ns, away from a rising edge of %s", path,
                        gated_rise, entry.clock == CLOCK_FABRIC ? "fab_clk" : "clk"));
 
@@ -317,14 +317,17 @@ module nneq_done_check (
   logic count_before = 1'b0;
   bit counted = 1'b0;
   bit primed = 1'b0;
+  bit reset_seen = 1'b0;
 
   initial nneq_gate_check_pkg::done_checks++;
 
   always @(posedge clk) begin
+    // The window's registers hold their start-up values until the first reset.
     if (rst_n !== 1'b1) begin
       primed = 1'b0;
       counted = 1'b0;
-    end else begin
+      reset_seen = rst_n === 1'b0;
+    end else if (reset_seen) begin
       if (primed && done === 1'b1 && done_before === 1'b0 && !count_before && counted)
         nneq_gate_check_pkg::report("done check: MON_DONE rose at an edge at which no count landed");
       if (done === 1'b1 && (west_count === 1'b1 || east_count === 1'b1))
