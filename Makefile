@@ -193,6 +193,27 @@ bench-extra:
 	$(call run_fourstate,$(BUILD)/bench_extra/files.f,+test=mixed +seed=3 +period_ns=0.6776) > $(BUILD)/bench_extra/mixed_3.log 2>&1
 	tail -n 1 $(BUILD)/bench_extra/mixed_3.log | grep -qx 'BENCH PASS'
 
+# Clock gate rules, MON_DONE and the weight stages' data registers, checked by the bench's checkers
+# bound inside the design, on every run of design.json's list in the four-state simulator. The
+# sign-off's bench takes no bind (its design check counts each one as a reach inside the design),
+# so these files stay out of design.json's bench list.
+GATE_CHECK_FILES = tb/nneq_gate_list.sv tb/nneq_gate_check.sv
+
+.PHONY: gate-checks
+
+gate-checks:
+	mkdir -p $(BUILD)/gate_checks
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); print("\n".join(d["files"] + ["model/fakeram7_128x64.v"] + d["bench"]["files"] + sys.argv[1:] + ["+incdir+rtl"]))' $(GATE_CHECK_FILES) > $(BUILD)/gate_checks/files.f
+	echo $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $(BUILD)/gate_checks/files.f
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BUILD)/gate_checks/runs.txt
+	set -e; while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
+	  $(call run_fourstate,$(BUILD)/gate_checks/files.f,$$args +period_ns=0.6776) > $(BUILD)/gate_checks/$$name.log 2>&1 || true; \
+	  grep -q 'gate checks: 971 clock gates checked, 971 listed' $(BUILD)/gate_checks/$$name.log; \
+	  tail -n 1 $(BUILD)/gate_checks/$$name.log | grep -qx 'BENCH PASS'; \
+	  echo "$$name: BENCH PASS"; \
+	done < $(BUILD)/gate_checks/runs.txt
+
 # the landing checks
 check:
 	scripts/ci_checks.sh

@@ -60,14 +60,16 @@ top_bench() {
   step area-report-selftest make area-report-selftest
 }
 
-# the tile's, through the top's bench, the four-state runs, the source rules, the power report's
-# self-test on its committed sample, release 1.3's RTL against 1.1 and the gating proofs from 1.3 on
+# the tile's, through the top's bench, the four-state runs, the gate checks, the source rules, the
+# power report's self-test on its committed sample, release 1.3's RTL against 1.1 and the gating
+# proofs from 1.3 on
 tile_bench() {
   step function-nneq_tile signoff run signoff/nneq_tile.toml --only lock,design,bench,coverage,mutants \
     -j $TILE_BENCH_JOBS --out "$OUT/function-nneq_tile"
   step xcheck make xcheck
   step xcheck-112g make xcheck-112g
   step bench-extra make bench-extra
+  step gate-checks make gate-checks
   step rtl-source-check make rtl-source-check-selftest
   step power-report-selftest make power-report-selftest
   step rtl-equivalence make rtl-equivalence
