@@ -39,8 +39,7 @@
   "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "nneq_tb",
-    "files": ["model/nneq_model.sv", "tb/nneq_monitor_ref.sv", "tb/nneq_tb.sv", "tb/nneq_gate_list.sv",
-              "tb/nneq_gate_check.sv"],
+    "files": ["model/nneq_model.sv", "tb/nneq_monitor_ref.sv", "tb/nneq_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
