@@ -59,6 +59,7 @@ module nneq_gate_check (
 
   int id;
   string path;
+  string clock_name;
   gate_entry_t entry;
   bit on_list = 1'b0;
   int distance;
@@ -96,6 +97,10 @@ module nneq_gate_check (
 
   always @(posedge resolved) begin
     entry = entries[id];
+    if (entry.clock == CLOCK_FABRIC)
+      clock_name = "fab_clk";
+    else
+      clock_name = "clk";
     on_list = listed[id];
     distance = STAGE3_TO_FEC - (entry.stage - 3);
     every_edge = on_list && entry.role != ROLE_TILE_FIELD && entry.role != ROLE_LOADER
@@ -121,8 +126,8 @@ module nneq_gate_check (
 
   always @(negedge GCLK)
     if (on_list && gated_rise >= 0.0 && gated_rise != rises[entry.clock])
-      report($sformatf("gate check: %s rose at %0.3f ns, away from a rising edge of %s", path,
-                       gated_rise, entry.clock == CLOCK_FABRIC ? "fab_clk" : "clk"));
+      report($sformatf("gate check: %s rose at %0.3f ns, away from a rising edge of %s",
+                       path, gated_rise, clock_name));
 
   always @(posedge sample) begin
     if (armed) begin
@@ -149,13 +154,15 @@ module nneq_gate_check (
         // weight group's gate only for such words.
         ROLE_TILE_STAGE, ROLE_TILE_WEIGHTS: begin
           if (quiet_edges > distance + 2) begin
-            if (entry.role == ROLE_TILE_STAGE && history[distance - 1] != fec_valid)
-              report($sformatf("gate check: %s was %s for a word that fec_valid shows as %s",
-                                     path, history[distance - 1] ? "open" : "closed",
-                                     fec_valid ? "valid" : "not valid"));
+            if (entry.role == ROLE_TILE_STAGE && history[distance - 1] && !fec_valid)
+              report($sformatf("gate check: %s was open for a word that fec_valid shows as not valid",
+                               path));
+            if (entry.role == ROLE_TILE_STAGE && !history[distance - 1] && fec_valid)
+              report($sformatf("gate check: %s was closed for a word that fec_valid shows as valid",
+                               path));
             if (entry.role == ROLE_TILE_WEIGHTS && history[distance - 1] && !fec_valid)
               report($sformatf("gate check: %s was open for a word that is not valid at the FEC port",
-                                     path));
+                               path));
           end
           history = {history[14:0], ENA === 1'b1};
         end
@@ -172,7 +179,7 @@ module nneq_gate_check (
       if (entry.role == ROLE_TILE_WEIGHTS && ENA === 1'b1) begin
         if (last_command == commands)
           report($sformatf("gate check: %s opens again with no command or reset since it last opened",
-                                 path));
+                           path));
         last_command = commands;
       end
     end
