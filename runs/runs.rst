@@ -112,6 +112,26 @@ monitor-a17             8eb5757  nneq           sign-off     +15.7    0        +
                                                 timing
 monitor-a17             8eb5757  nneq_112g      sign-off     +6.6     0        +4.9     -        0     2,452
                                                 timing
+power16-a1              7ef66bd  nneq           sign-off     +13.7    0        +5.0     -        -     2,399
+                                                timing
+power16-a1              7ef66bd  nneq_112g      sign-off     +4.8     0        -6.7     -        -     2,331
+                                                timing
+power16-a1c             113e724  nneq           sign-off     +8.4     0        +5.0     -        -     2,423
+                                                timing
+power16-a1c             113e724  nneq_112g      sign-off     +0.3     0        +6.2     -        -     2,355
+                                                timing
+power16-a2c             2ec93d9  nneq           sign-off     +12.0    0        +5.4     -        -     2,380
+                                                timing
+power16-a2c             2ec93d9  nneq_112g      sign-off     +6.2     0        +3.6     -        -     2,338
+                                                timing
+power16-a3              c17c582+ nneq           sign-off     +12.5    0        +4.9     -        -     2,381
+                                                timing
+power16-a3              c17c582+ nneq_112g      sign-off     +2.4     0        +6.3     -        -     2,324
+                                                timing
+power16-a3b             c17c582  nneq           sign-off     +17.6    0        +4.4     -        -     2,380
+                                                timing
+power16-a3b             c17c582  nneq_112g      sign-off     +5.7     0        +5.8     -        -     2,330
+                                                timing
 ======================= ======== ============== ============ ======== ======== ======== ======== ===== ============
 
 A commit marked with + had the top's layout scripts in the working tree, before they were committed
@@ -142,3 +162,8 @@ The monitor runs are attempts A7, A9 and A17 of runs/link_monitor.rst, with the 
 timing checks on the top alone (the tiles are release 1.4's). A7 and A9 had later RTL and flow
 changes in the working tree; A17 is the layout of 8eb5757, which the project's build rebuilt with
 the same final DEFs.
+
+The power16 runs are the attempts of runs/idle_power.rst on both tops, with the sign-off's partial
+timing checks (setup at SS, hold at FF). Power16-a3 had leaves of 24 in the 112G grade's settings in
+the working tree; power16-a3b is the layout of c17c582, which the release run rebuilt with the same
+final DEFs.
