@@ -167,7 +167,8 @@ a clean clone of commit d40cc6a), or the release 1.2 layout, whose figures come 
 G6 cite the release run ``release-10`` (``make signoff`` from a clean clone of commit 16bff97),
 whose bench check passed at all four levels, and the 112G grade's build of that commit. Rows P1 to
 P9 cite the release run ``release-12`` (``make signoff`` from a clean clone of commit 7cd40ed), and rows
-M1 to M4 the layouts of release 1.5 (runs/link_monitor.rst and runs/release.rst). All
+M1 and M4 the layouts of release 1.5 and M2 and M3 those of release 1.6 (runs/link_monitor.rst,
+runs/idle_power.rst, runs/gate_checks.rst and runs/release.rst). All
 twelve bench runs also passed on each of the two RTL changes of release 1.1 (b99dca1, 2af2863).
 
 ==== ====================================================================== ============================
@@ -313,15 +314,23 @@ M1   The routed spine of both tops, counted by scripts/spine_tracks.py on   pass
      325 of 606 tracks. Global route stopped the flow on overflow in
      attempt A3 (454 nets against 374 tracks at the west end). The 112G
      top's setup at SS reads +6.6 ps.
-M2   The sign-off's power with the monitor idle, and the monitor's own      bound missed, listed in the
-     cells' share of it (runs/link_monitor.rst): 17 uW at 106G, 18 uW at    README
-     112G. The macro's figure misses the 1.0 mW bound by the layout's other
-     growth, given there by class.
-M3   The bench's monitor run: 12 windows read STATUS and a count back to    passes
-     back as they end, and each count read after MON_DONE = 1 must be
-     final; windows are started with traffic in flight, and words of an old
-     window are dropped by tag. A mutant that sets MON_DONE one edge early
-     survives the port-only bench (listed).
+M2   The gate checks of the bench (make gate-checks, runs/gate_checks.rst): passes; the sign-off's
+     every monitor gate with reset registers must be open in every cycle of mutant check cannot run the
+     a compute reset, and no monitor gate may open at rest outside a        gate checks
+     register access; they fail on the copies of survivors 4 and 22 (reset  (runs/gate_checks.rst)
+     term of the gate enables) and 104 and 107 (gates held open). The
+     sign-off's power with the monitor idle in run release-15: 197.22 mW
+     (106G) and 198.42 mW (112G), within the bounds (runs/idle_power.rst);
+     the monitor's own cells take 17 uW and 18 uW.
+M3   The bench's monitor run: 12 windows read STATUS and a count back as    passes
+     they end, and each count read after MON_DONE = 1 must be final;
+     windows are started with traffic in flight, and words of an old window
+     are dropped by tag. The MON_DONE check of make gate-checks, at the
+     monitor's registers: MON_DONE rises only at the edge at which a count
+     lands, and no count lands after it; it fails on the copy that sets
+     MON_DONE one edge early (runs/gate_checks.rst).
+     formal/monitor_count.sby proves that no count wraps in a window of up
+     to 2^24 - 1 words.
 M4   The sign-off's power and static IR drop on the counting workload (the  passes (estimate)
      workload run with +counting, through the configuration's workload
      variable) on each top (runs/link_monitor.rst), against the top's 2.5%

@@ -455,3 +455,52 @@ The 112G top's sign-off ends OPEN on its listed mutant check alone: setup +6.6 p
 own check passes but the two listed utilization rows, and ``make handoff-check``, run afterwards in
 the same clone on the views that ``lef_compare_112g`` built, passes its 77 checks for the 106G
 grade. make signoff ends OPEN, every miss listed, so neither grade is signed off.
+
+release-15
+----------
+
+Commit 80a6fb6, 3 hours 11 minutes::
+
+  build: 590 s
+  PASS  nneq_tile  2510 s
+  OPEN  nneq  pending: nneq:mutants:all  2953 s
+  PASS  nneq_tile_112g  2494 s
+  OPEN  nneq_112g  pending: nneq_112g:mutants:all  2746 s
+  PASS  flat_timing  9 s
+  PASS  scan_shift  9 s
+  PASS  xcheck  3 s
+  PASS  equivalence  13 s
+  PASS  check_floorplan  5 s
+  PASS  slvt_share  3 s
+  OPEN  top_utilization  pending: top_utilization  2 s
+  PASS  flat_timing_112g  9 s
+  PASS  scan_shift_112g  8 s
+  PASS  xcheck_112g  3 s
+  PASS  equivalence_112g  12 s
+  PASS  check_floorplan_112g  5 s
+  PASS  slvt_share_112g  3 s
+  OPEN  top_utilization_112g  pending: top_utilization_112g  2 s
+  PASS  sdc_period_112g  1 s
+  PASS  lef_compare_112g  16 s
+  PASS  handoff  18 s
+  PASS  handoff_112g  21 s
+  make signoff: OPEN, every miss is listed in signoff/pending
+
+This is release 1.6, with both grades. The build took 590 s, and its final DEFs equal those of the
+project's build of the same flow (0c7c951a... for the 106G top, bae2ec39... for the 112G top) and
+release 1.4's for the tiles (c495fcb3..., c1b5d2e7...): the flow gives the same layout at 8 threads
+as at the 4 and 5 of the attempts. The tiles pass their sign-off with release 1.4's and 1.5's
+figures: 106G setup +13.2 ps, hold +3.7 ps, 15.312 mW, 0.21%; 112G +6.9 ps, +3.6 ps, 15.351 mW, 0.23%;
+mutants 29 of 30 and 20 of 20 in each. The 106G top passes every check but the mutants, which are
+listed: setup +17.6 ps, hold +4.4 ps at FF, 197.22 mW against the bound of 197.3 mW, static IR drop
+2.09%, 16,799 placed cells, 2,379.9 um2, wire length 200,313 um, mutants 24 of 30 and 17 of 20 with
+release 1.5's survivors (signoff/pending). The 112G top passes every check but the mutants: setup +5.7 ps, hold +5.8 ps at FF, 198.42 mW
+against the bound of 198.5 mW, static IR drop 2.19%, 15,983 placed cells, 2,329.7 um2, mutants 24 of
+30 and 17 of 20 with the same survivors. Flat timing gives 76 paths in each grade, none negative. Every own check passes but the two
+listed utilization rows, and both grades' hand-off checks pass their 77 checks (runs/signoff/
+nneq_tile.txt, runs/signoff/nneq.txt, runs/signoff/nneq_tile_112g.txt, runs/signoff/nneq_112g.txt).
+make signoff ends OPEN, every miss listed, so neither grade is signed off.
+
+``make check`` passed from another clean clone of the same commit with an empty home folder, run
+beside this release run on the same machine: 44 checks in 2,875 s, the function check of the top
+(its bench, coverage and 50 mutants) 2,476 s of it.
