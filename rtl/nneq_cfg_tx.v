@@ -42,8 +42,9 @@ module nneq_cfg_tx (
 
   // packets without a started response
   // While the link is held nothing starts, and every packet counted is owed a RESET. The packet
-  // parser stops taking headers at 16, which only a run of compute resets with the output stalled
-  // can reach, so the count never wraps.
+  // parser stops taking headers at 16, so the count never wraps. With the output stalled, 10
+  // packets can wait, and after one compute reset the RESET responses owed and the packets taken
+  // behind them reach 16.
   assign backlog_full = pending[4];
 
   always @(posedge clk) begin

@@ -130,7 +130,8 @@ module nneq_monitor_window (
         empty <= words == 24'd0;
       end
 
-      if (last3 && landed) begin
+      // The window's last word lands, unless a start on the same edge abandons the window.
+      if (last3 && landed && !start) begin
         busy_flag <= 1'b0;
         done_flag <= 1'b1;
       end

@@ -384,6 +384,13 @@ package nneq_monitor_pkg;
       return 1'b1;
     endfunction
 
+    // Returns 1 if the reads agree with the given first word; check() must have run before
+    function bit agrees_from(monitor_port_log log, int first);
+      if (first < lowest || first >= lowest + candidates)
+        return 1'b0;
+      return try_start(log, first);
+    endfunction
+
     // Returns 1 if some first word between the write's last beat and its answer agrees with every
     // read, and keeps the earliest such word
     function bit check(monitor_port_log log);

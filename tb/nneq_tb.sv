@@ -2145,6 +2145,128 @@ module nneq_tb;
     settle();
   endtask
 
+  // Scripted live words for the restarts: in word j the first j / 8 symbols (at most 36) have a
+  // positive sample and the rest a negative one, of random magnitudes, so that under a sweep set the
+  // count of each level rises or falls by one every eight words. Every sum of 8 or 40 words in a row
+  // then differs from the next one's, and a window's final counts tell its first word.
+  task automatic script_ramp(int count);
+    logic [215:0] word;
+    int positive;
+
+    for (int j = 0; j < count; j++) begin
+      positive = (j / 8 < 36) ? j / 8 : 36;
+      for (int i = 0; i < 36; i++)
+        word[6*i +: 6] = (i < positive) ? 6'(random_range(1, 31)) : 6'(-random_range(1, 32));
+      script_word(word);
+    end
+  endtask
+
+  // A restart behind a window that is still taking words, on a continuous stream: MON_WORDS, a
+  // count read that keeps the register block busy while the rest wait in its queue, MON_CTRL
+  // (window 1), MON_WORDS = 40, with read_first set a MON_LEVEL0 read of window 1, MON_CTRL
+  // (window 2), then STATUS and the five counts back to back, and STATUS polled until MON_DONE as
+  // the integration notes do. Both windows are checked against the reference (window 1 only with
+  // read_first, since it needs a read). Returns window 2's x and, with read_first, window 1's x
+  // where its reads pin it, else MONITOR_NEVER.
+  task automatic restart_window(int first_length, bit read_first, string label, output int first_x,
+                                output int second_x, output monitor_window first,
+                                output monitor_window second);
+    first_x = MONITOR_NEVER;
+    second_x = MONITOR_NEVER;
+    settle();
+    wait_script();
+    stream_mode = STREAM_SCRIPT;
+    script_ramp(480);
+    set_window_length(first_length);
+    post(reg_read(5));
+    start_window(random_range(0, 63), {label, ", abandoned"});
+    first = window_now;
+    set_window_length(40);
+    if (read_first)
+      read_monitor(5);
+    start_window(random_range(0, 63), {label, ", restarted"});
+    second = window_now;
+    read_monitor(1);
+    for (int number = 5; number <= 9; number++)
+      read_monitor(number);
+    finish_window();
+    if (second.agreeing == 1)
+      second_x = second.start.chosen_edge;
+    if (!read_first)
+      return;
+    check_window(first);
+    if (first.agreeing == 1)
+      first_x = first.start.chosen_edge;
+  endtask
+
+  // Restarts placed so that the abandoned window's last word lands at x + 1 to x + 4 of the
+  // restart, where x is the edge at which the register block begins the second MON_CTRL write.
+  // The spacing of the two writes comes from a window 1 of 8 words, which ends before its read.
+  task automatic run_restart_offsets();
+    monitor_window first;
+    monitor_window second;
+    int first_x;
+    int second_x;
+    int spacing;
+    int length;
+    int first_word;
+    int offset;
+
+    // A sweep set in the active bank puts each symbol's first LLR at its own sample
+    post(load_packet(2));
+    post(swap_packet());
+    settle();
+
+    restart_window(8, 1'b1, "restart spacing", first_x, second_x, first, second);
+    if (first_x == MONITOR_NEVER || second_x == MONITOR_NEVER) begin
+      fail($sformatf("restart: the spacing was not pinned (%0d and %0d first words agree)",
+                     first.agreeing, second.agreeing));
+      spacing = 21;
+    end else begin
+      spacing = second_x - first_x;
+      note($sformatf("restart: window 2's x is window 1's x + %0d", spacing));
+    end
+
+    for (int target = 1; target <= 4; target++) begin
+      // window 1's words are on the port from x + START_OFFSET, and each lands LAND_OFFSET later
+      length = spacing + target - START_OFFSET - LAND_OFFSET + 1;
+      restart_window(length, 1'b1, $sformatf("restart at x + %0d", target), first_x, second_x, first,
+                     second);
+      if (second_x == MONITOR_NEVER) begin
+        fail($sformatf("restart at x + %0d: window 2's first word was not pinned", target));
+        continue;
+      end
+      // window 1's x from the spacing, which its read must agree with
+      first_word = port_log.first_from(second_x - spacing + START_OFFSET);
+      if (!first.agrees_from(port_log, first_word)) begin
+        fail($sformatf("restart at x + %0d: window 1's read disagrees with its x at window 2's x - %0d",
+                       target, spacing));
+        continue;
+      end
+      offset = port_log.port_edge[first_word + length - 1] + LAND_OFFSET - second_x;
+      if (offset != target)
+        fail($sformatf("restart at x + %0d: window 1 of %0d words landed at x + %0d", target, length,
+                       offset));
+      else
+        note($sformatf("restart: window 1 of %0d words landed at window 2's x + %0d", length, offset));
+    end
+
+    // The packets of the integration notes' case, without the read of window 1, for window 1 of
+    // every length from 0 to 24 words. Window 1's x is not pinned here, so these offsets are not
+    // measured: one length puts the landing on window 2's x + 2.
+    for (length = 0; length <= 24; length++)
+      restart_window(length, 1'b0, $sformatf("back to back behind %0d words", length), first_x,
+                     second_x, first, second);
+
+    // back to set 0 active and set 1 in the other bank, on the live stream
+    wait_script();
+    stream_mode = STREAM_ON;
+    post(load_packet(0));
+    post(swap_packet());
+    post(load_packet(1));
+    settle();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Monitor registers across resets
 
@@ -3762,6 +3884,9 @@ module nneq_tb;
     end
     finish_window();
     check_window(earlier);
+
+    step("a restart where the abandoned window's last word lands at x + 1 to x + 4 of the restart");
+    run_restart_offsets();
 
     step("writes to registers 5 to 9 and above 9 during a window, reads of MON_CTRL and MON_WORDS");
     set_window_length(150);
