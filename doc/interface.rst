@@ -99,7 +99,9 @@ Packets arrive on ``cfg_in`` as AXI4-Stream beats of 32 bits, with ``cfg_in_tlas
 The first beat is the header. Every packet is answered with exactly one response packet on
 ``cfg_out``, and responses leave in the order in which the packets were received. Packets are
 executed one at a time, in order: a packet starts only after the previous one has finished, so two
-packets never act at once on the weight store, a bank or a register.
+packets never act at once on the weight store, a bank or a register. An idle register block takes
+a packet at the third rising edge of ``clk`` after the first ``fab_clk`` edge that follows the
+packet's last beat.
 
 Header fields:
 
@@ -303,10 +305,12 @@ the domains then completes inside the block, and ``cfg_in_tready`` stays low unt
 The compute domain leaves reset on the second rising edge of ``clk`` after ``rst_n`` rises. A word
 taken at the third rising edge or later is processed; words presented earlier, and while ``rst_n``
 is low, are ignored. ``fec_valid`` is low from the third rising edge after ``rst_n`` falls until the
-first live word after the reset comes out. In the same way the fabric domain enters reset on the
+first live word after the reset comes out. Words due on the port after the first and second rising
+edges after the fall still come out. In the same way the fabric domain enters reset on the
 second rising edge of ``fab_clk`` after ``fab_rst_n`` falls.
 
-Every count of edges and every time in this section assumes that each synchronizer settles at once.
+Every count of edges and every time in this section holds at the rated periods (``clk`` 677.6 or
+640.0 ps, ``fab_clk`` 2.0 ns) and assumes that each synchronizer settles at once.
 A synchronizer that resolves late adds one edge of its own clock for each crossing on the way.
 
 Compute reset alone (``rst_n``):
@@ -318,8 +322,9 @@ Compute reset alone (``rst_n``):
 - both FIFOs are emptied, and ``cfg_in_tready`` is low from at most 4 rising edges of ``fab_clk``
   after ``rst_n`` falls until the handshake has completed, at most 12 rising edges of ``fab_clk``
   after ``rst_n`` rises;
-- a response whose status beat is already on ``cfg_out`` is finished, beat for beat, through its
-  own ``cfg_out_tlast``;
+- a response starts when its status beat first shows on ``cfg_out`` with ``cfg_out_tvalid`` high.
+  A response that has started by the ``fab_clk`` edge at which the reset takes ``cfg_in_tready`` low
+  is finished, beat for beat, through its own ``cfg_out_tlast``;
 - every other packet that was received through its last beat and not yet answered gets a RESET
   response, in order, after the response in progress;
 - a packet whose header was taken before ``cfg_in_tready`` fell for the reset and whose last beat is
@@ -328,10 +333,13 @@ Compute reset alone (``rst_n``):
 - a packet answered with RESET has taken effect in full or not at all, never in part: one that had
   been executed (a store write, a load, a swap) has taken effect, one still waiting in the FIFO has
   not, and a cut packet never has;
-- while 16 packets are waiting for their responses to start, ``cfg_in_tready`` stays low. Only
-  RESET responses owed by several compute resets with ``cfg_out`` stalled can build up that many.
+- while 16 packets are waiting for their responses to start, ``cfg_in_tready`` stays low. With
+  ``cfg_out`` stalled, 10 packets can wait, and after a compute reset up to 16.
 
 Fabric reset alone (``fab_rst_n``):
+
+``fab_rst_n`` is also the reset of both configuration streams (ARESETn in AXI4-Stream), so the host
+holds ``cfg_in_tvalid`` low while it is low.
 
 - the packet parser and the response sender are cleared, ``cfg_out_tvalid`` and ``cfg_in_tready``
   are low from the second rising edge of ``fab_clk`` after ``fab_rst_n`` falls, and a response in
