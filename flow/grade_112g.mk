@@ -53,6 +53,8 @@ export PLACE_DENSITY = 0.60
 # routed repair keeps 20 ps of setup and 7 ps of hold here.
 export ECO_SETUP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 7
+# The 112G top read +7.0 ps of hold at FF with the routed repair at 7 ps (run top16-a).
+export ECO_HOLD_SLACK_MARGIN = 7
 endif
 
 # compute clock period, for the checks that set their own clocks (the SDCs give it as well)

@@ -84,6 +84,10 @@ export CTS_NDR = none
 # The margin of 7 ps covers the sample port registers, which sign-off read up to 3.7 ps below the
 # flow on that layout.
 export HOLD_SLACK_MARGIN = 7
+# The routed repair's own hold margin (flow/nneq/eco.tcl): sign-off read ends on the clock root's
+# east branch up to 10.3 ps below the flow at FF (run top16-a, at 7 ps: -3.0 ps). At 12 ps the
+# repair adds 1,035 hold cells in place of 748, and sign-off reads +6.3 ps (run top16-b).
+export ECO_HOLD_SLACK_MARGIN = 12
 export SRAM_INSTANCE = u_regs.u_store.u_ram
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export PORT_REGISTERS = u_align.port_* u_fec_out.*
