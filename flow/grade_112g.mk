@@ -55,6 +55,11 @@ export ECO_SETUP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 7
 # The 112G top read +7.0 ps of hold at FF with the routed repair at 7 ps (run top16-a).
 export ECO_HOLD_SLACK_MARGIN = 7
+# Chain ends whose clock leads the mean by more than 10 ps get a later clock (flow/nneq/clock.tcl):
+# in run top16-a the end of chain 1 read 35.4 ps ahead at sign-off, against 32, and 20.5 ps here.
+export PORT_CLOCK_LEAD = 10
+export PORT_CLOCK_PORTS = scan_out*
+export PORT_CLOCK_BUFFER = BUFx2_ASAP7_75t_L
 endif
 
 # compute clock period, for the checks that set their own clocks (the SDCs give it as well)

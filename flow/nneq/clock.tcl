@@ -192,6 +192,76 @@ if {[info exists ::env(LOOP_CLOCK_REGISTERS)]} {
   legalize
 }
 
+# Scan chain ends
+# The last register of each of the top's chains drives a scan_out port, so sign-off holds its clock
+# within 5% of the period of the mean arrival, as it does every port register's. The chain ends
+# where the stitching finds it: in the 112G layout of release 1.7 it was a register of a response
+# FIFO slot, whose gate stands high on the tree, 35.4 ps ahead of the mean of clk at SS against 32
+# at sign-off and 20.5 ps here (run top16-a). A register of clk that drives a port of
+# PORT_CLOCK_PORTS through buffers alone, and whose clock leads the mean by more than PORT_CLOCK_LEAD
+# (ps), gets clock buffers of its own in front of its clock pin, one at a time, at most three.
+proc port_register {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return $inst
+    }
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr inputs
+      }
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || $inputs != 1} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+}
+if {[info exists ::env(PORT_CLOCK_LEAD)] && $::env(PORT_CLOCK_LEAD) ne ""} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} continue
+    if {[lsearch -exact [get_property [get_property $pin clocks] name] clk] < 0} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {![string match $::env(PORT_CLOCK_PORTS) [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+    set register [port_register [$bterm getName]]
+    if {$register eq ""} continue
+    set clock_pin [get_pins [string map {[ \\[ ] \\]} [$register getName]]/CLK]
+    if {[lsearch -exact [get_property [get_property $clock_pin clocks] name] clk] < 0} continue
+    set lead [expr {$mean - [get_property $clock_pin arrival_max_rise]}]
+    set before $lead
+    for {set count 0} {$count < 3 && $lead > $::env(PORT_CLOCK_LEAD)} {incr count} {
+      set name port_clock$added
+      insert_buffer -load_pins $clock_pin -buffer_cell $::env(PORT_CLOCK_BUFFER) -buffer_name $name -net_name $name
+      set buffer [[[[$register findITerm CLK] getNet] getFirstOutput] getInst]
+      lassign [$register getLocation] x y
+      $buffer setLocation $x $y
+      estimate_parasitics -placement
+      set lead [expr {$mean - [get_property $clock_pin arrival_max_rise]}]
+      incr added
+    }
+    puts [format "port register %s of %s: clock %.1f ps ahead of the mean, %.1f ps after %d buffers" \
+      [$register getName] [$bterm getName] $before $lead $count]
+  }
+  legalize
+}
+
 source [file join $::env(FLOW_COMMON) clock_repair.tcl]
 
 # clock latency and port register arrivals
