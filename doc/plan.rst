@@ -958,7 +958,8 @@ the take from the open flag and takes the tag on two wires, and runs its own cop
 only if its tag equals the window's present tag, and a start flips the tag, so a word of an earlier
 window that is still in the pipeline at a start is dropped. MON_BUSY falls and MON_DONE rises on the
 edge at which the window's last word lands, so a read of STATUS and a read of a count never see the
-flags ahead of the counts (review finding M3).
+flags ahead of the counts (review finding M3). A start wins over the landing of the earlier
+window's last word on the same edge, so that window ends with no MON_DONE.
 
 Mid-spine is crossed by five wires: the open flag and the tag going east, a serial command wire
 going east, the east snapshot's serial wire coming west, and the FEC port's valid bit, which each

@@ -492,9 +492,9 @@ release 1.4's for the tiles (c495fcb3..., c1b5d2e7...): the flow gives the same 
 as at the 4 and 5 of the attempts. The tiles pass their sign-off with release 1.4's and 1.5's
 figures: 106G setup +13.2 ps, hold +3.7 ps, 15.312 mW, 0.21%; 112G +6.9 ps, +3.6 ps, 15.351 mW, 0.23%;
 mutants 29 of 30 and 20 of 20 in each. The 106G top passes every check but the mutants, which are
-listed: setup +17.6 ps, hold +4.4 ps at FF, 197.22 mW against the bound of 197.3 mW, static IR drop
+listed: setup +17.6 ps, hold +1.3 ps at FF, 197.22 mW against the bound of 197.3 mW, static IR drop
 2.09%, 16,799 placed cells, 2,379.9 um2, wire length 200,313 um, mutants 24 of 30 and 17 of 20 with
-release 1.5's survivors (signoff/pending). The 112G top passes every check but the mutants: setup +5.7 ps, hold +5.8 ps at FF, 198.42 mW
+release 1.5's survivors (signoff/pending). The 112G top passes every check but the mutants: setup +5.7 ps, hold +5.2 ps at FF, 198.42 mW
 against the bound of 198.5 mW, static IR drop 2.19%, 15,983 placed cells, 2,329.7 um2, mutants 24 of
 30 and 17 of 20 with the same survivors. Flat timing gives 76 paths in each grade, none negative. Every own check passes but the two
 listed utilization rows, and both grades' hand-off checks pass their 77 checks (runs/signoff/

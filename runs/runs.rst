@@ -132,6 +132,18 @@ power16-a3b             c17c582  nneq           sign-off     +17.6    0        +
                                                 timing
 power16-a3b             c17c582  nneq_112g      sign-off     +5.7     0        +5.8     -        -     2,330
                                                 timing
+top16-a                 38f58e6  nneq           sign-off     +18.4    0        -3.0     -        -     2,346
+                                                timing
+top16-a                 38f58e6  nneq_112g      sign-off     +5.1     0        +7.0     -        -     2,360
+                                                timing
+top16-b                 8c24aa5  nneq           sign-off     +14.5    0        +6.3     -        -     2,363
+                                                timing
+top16-c                 64465c4+ nneq           sign-off     +19.0    0        +3.3     -        -     2,350
+                                                timing
+top16-d                 64465c4+ nneq           sign-off     +24.9    0        +4.3     -        -     2,354
+                                                timing
+top16-e                 a97d9be  nneq_112g      sign-off     +1.9     0        +4.4     -        -     2,356
+                                                timing
 ======================= ======== ============== ============ ======== ======== ======== ======== ===== ============
 
 A commit marked with + had the top's layout scripts in the working tree, before they were committed
@@ -167,3 +179,7 @@ The power16 runs are the attempts of runs/idle_power.rst on both tops, with the 
 timing checks (setup at SS, hold at FF). Power16-a3 had leaves of 24 in the 112G grade's settings in
 the working tree; power16-a3b is the layout of c17c582, which the release run rebuilt with the same
 final DEFs.
+
+The top16 runs are the attempts of runs/monitor_restart.rst on both tops after the link monitor's
+mend, with the sign-off's partial timing checks. Top16-a failed hold at the 106G top and port skew
+at the 112G top; top16-b and top16-e are the layouts of release 1.7.
