@@ -504,3 +504,56 @@ make signoff ends OPEN, every miss listed, so neither grade is signed off.
 ``make check`` passed from another clean clone of the same commit with an empty home folder, run
 beside this release run on the same machine: 44 checks in 2,875 s, the function check of the top
 (its bench, coverage and 50 mutants) 2,476 s of it.
+
+release-16
+----------
+
+Commit a97d9be, stopped during the 106G top's run; the own checks ran beside its end in the same
+clone::
+
+  build: 1181 s
+  PASS  nneq_tile  4131 s
+  (nneq: stopped with its mutant and DRC checks running, every other check passed)
+  PASS  flat_timing  15 s
+  PASS  scan_shift  13 s
+  PASS  xcheck  8 s
+  PASS  equivalence  23 s
+  PASS  check_floorplan  11 s
+  PASS  slvt_share  3 s
+  OPEN  top_utilization  pending: top_utilization  4 s
+  PASS  flat_timing_112g  15 s
+  PASS  scan_shift_112g  12 s
+  PASS  xcheck_112g  6 s
+  PASS  equivalence_112g  21 s
+  PASS  check_floorplan_112g  10 s
+  PASS  slvt_share_112g  3 s
+  OPEN  top_utilization_112g  pending: top_utilization_112g  4 s
+  PASS  sdc_period_112g  1 s
+  PASS  lef_compare_112g  28 s
+  PASS  handoff  27 s
+  PASS  handoff_112g  26 s
+  make signoff: OPEN, every miss is listed in signoff/pending
+
+This is release 1.7, with the link monitor's restart mend (runs/monitor_restart.rst). The build
+took 1,181 s beside a ``make check`` of 8c24aa5 and partial sign-off runs, and its final DEFs equal
+those of the project's build of the same commit: 8150e035... for the 106G top, acc2c185... for the
+112G top, and release 1.4's for the tiles (c495fcb3..., c1b5d2e7...). The tile's whole run took
+4,131 s, against 2,510 s in release-15, with the make check and partial runs beside it, and the
+top's had run 6,350 s when it was stopped. The run was stopped in the 106G top's run, before the 112G
+tile and top, to land within the session's time; ``make signoff SIGNOFF_BUILD=true SIGNOFF_OUT=build/
+signoff_own`` with ``SIGNOFF_LEVELS`` set to a blank then ran the own checks of both grades in the
+same clone, which is where the lines after the 106G top come from.
+
+The 106G tile passes with release 1.4's figures: setup +13.2 ps, hold +3.7 ps (func, FF, the port
+wt_addr[3] to u_bank.beat_addr[3]/D), 15.312 mW, static IR drop 0.21%, mutants 29 of 30 and 20 of
+20. The 106G top's whole run had passed placement, grid, size,
+structure, design, equiv, parasitics, electrical, corners, slack, crossings, routing, lvs,
+exceptions, clocks, constrained, sdc, rtl, macros, power, coverage, ir, gatesim and bench when it
+was stopped, with its mutant check (still in the prover's reading of the RTL after 50 minutes) and
+DRC running; its timing reports give setup +14.5 ps at SS and hold +6.3 ps at FF (func,
+u_decide.pre_map[64] to pre_map[67]/SI), and its IR reports 1.93% on VDD and 1.61% on VSS. Flat timing gives 76 paths in each grade, none negative, the least +12.4 ps
+(106G) and +3.6 ps (112G), both on map_out into u_tile0. Every own check passes but the two listed
+utilization rows, and both grades' hand-off checks pass their 77 checks (runs/signoff/nneq_tile.txt
+is the tile's run; runs/signoff/nneq.txt stays release-15's, since the top's run did not end). The 112G levels were not run whole in release 1.7: the 112G tile's final DEF
+is release-15's, and the 112G top's partial runs are those of attempt top16-e.
+
