@@ -508,12 +508,12 @@ beside this release run on the same machine: 44 checks in 2,875 s, the function 
 release-16
 ----------
 
-Commit a97d9be, stopped during the 106G top's run; the own checks ran beside its end in the same
+Commit a97d9be, stopped during the 106G top's mutant check; the own checks ran beside its end in the same
 clone::
 
   build: 1181 s
   PASS  nneq_tile  4131 s
-  (nneq: stopped with its mutant and DRC checks running, every other check passed)
+  (nneq: stopped with its mutant check running, every other check passed)
   PASS  flat_timing  15 s
   PASS  scan_shift  13 s
   PASS  xcheck  8 s
@@ -548,9 +548,9 @@ The 106G tile passes with release 1.4's figures: setup +13.2 ps, hold +3.7 ps (f
 wt_addr[3] to u_bank.beat_addr[3]/D), 15.312 mW, static IR drop 0.21%, mutants 29 of 30 and 20 of
 20. The 106G top's whole run had passed placement, grid, size,
 structure, design, equiv, parasitics, electrical, corners, slack, crossings, routing, lvs,
-exceptions, clocks, constrained, sdc, rtl, macros, power, coverage, ir, gatesim and bench when it
-was stopped, with its mutant check (still in the prover's reading of the RTL after 50 minutes) and
-DRC running; its timing reports give setup +14.5 ps at SS and hold +6.3 ps at FF (func,
+exceptions, clocks, constrained, sdc, rtl, macros, power, coverage, ir, gatesim, bench and drc
+when it was stopped, with its mutant check still in the prover's reading of the RTL after 50
+minutes; its timing reports give setup +14.5 ps at SS and hold +6.3 ps at FF (func,
 u_decide.pre_map[64] to pre_map[67]/SI), and its IR reports 1.93% on VDD and 1.61% on VSS. Flat timing gives 76 paths in each grade, none negative, the least +12.4 ps
 (106G) and +3.6 ps (112G), both on map_out into u_tile0. Every own check passes but the two listed
 utilization rows, and both grades' hand-off checks pass their 77 checks (runs/signoff/nneq_tile.txt
