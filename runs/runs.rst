@@ -144,6 +144,10 @@ top16-d                 64465c4+ nneq           sign-off     +24.9    0        +
                                                 timing
 top16-e                 a97d9be  nneq_112g      sign-off     +1.9     0        +4.4     -        -     2,356
                                                 timing
+release-17              97d90c8  nneq_tile      sign-off     +13.2    0        +3.7     -        0     3,356
+release-17              97d90c8  nneq           sign-off     +14.5    0        +6.3     -        0     2,363
+release-17              97d90c8  nneq_tile_112g sign-off     +6.9     0        +3.6     -        0     3,208
+release-17              97d90c8  nneq_112g      sign-off     +1.9     0        +4.4     -        0     2,356
 ======================= ======== ============== ============ ======== ======== ======== ======== ===== ============
 
 A commit marked with + had the top's layout scripts in the working tree, before they were committed
